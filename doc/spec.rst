@@ -1,0 +1,743 @@
+============================
+Martinique-MFE specification
+============================
+
+Martinique-MFE is the memory folding engine of the FPGA-prototyping bridge
+chip. The narrow memories of a prototyped design (1 to 4 bytes wide, up to 256
+deep, on mixed user clocks) are packed side by side into 64-bit SRAM words, and
+the engine executes 32 user memory port operations in every 300 MHz emulation
+step (9.6 G operations per second). A step is four cycles of the 1.2 GHz fold
+clock. The macros have no write mask, so every port operation is a
+read-merge-write pair in one bank.
+
+The block is built in ASAP7 and signed off at the slow corner (SS, 0.63 V,
+100 C). It has two levels: the top level ``mfe_top`` and four placed copies of
+one hardened partition, ``mfe_channel``. The bridge chip carries two engines,
+one for each fabric half.
+
+The behaviour at the ports, which you verify against, is given in
+*Martinique-MFE interface*. This document gives the design behind it.
+
+Data flow
+=========
+
+The fabric sends one step as a frame of two request beats on a valid/ready
+link at 600 MHz. The first beat carries the context index, the 16-bit
+domain-tick vector and operations 0 to 15. The second beat carries operations
+16 to 31. User clocks arrive as tick enables, not as clocks.
+
+The top reads the 32 slot descriptors of the context from the schedule store
+and sends each channel a step bundle: its 8 operations, their 8 descriptors,
+the tick vector and a valid bit. An operation executes only if the tick of its
+descriptor's domain is set in that step.
+
+In the channel, the fold sequencer binds every executing operation to a bank
+slot. Each bank has two slots per step, and each slot is a read-merge-write
+pair of two fold cycles. The pair reads the 64-bit word, rotates the write data
+to the field's byte position, merges the enabled bytes and writes the word
+back in the next fold cycle. When two consecutive pairs of a bank address the
+same word, the second one takes the first one's merged word from a forwarding
+register and does not read the macro. The read unpack extracts the field,
+applies the port's read-during-write mode and returns the result zero-extended
+to 32 bits with an updated bit. The top collects the 32 results and returns
+them as a frame of two response beats.
+
+Configuration uses the same two-beat frame with the config bit set. The data
+field of each lane carries the descriptor of the operation slot that the lane
+carries in an operation frame, so one config frame writes all 32 descriptors
+of one context. Every frame, including a config frame and a frame that is
+dropped for a framing error, gets one response pair in order, unless a reset
+or an out-of-phase align discards it first.
+
+The engine holds no port output state, because one lane carries a different
+port in each context. The fabric holds each port's output register and loads it
+where the updated bit is set.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 48 20
+
+   * - Unit (instance)
+     - Level
+     - Function
+     - Clock
+   * - ``mfe_fabric_port`` (``u_fabric_port``)
+     - top
+     - request capture, frame checking, response buffer and response beats,
+       ``fab_phase``
+     - clk_half, clk_fold
+   * - ``mfe_config_decoder`` (``u_config_decoder``)
+     - top
+     - config frames into schedule store writes
+     - clk_fold
+   * - ``mfe_schedule_store`` (``u_schedule_store``)
+     - top
+     - two 64x256 SRAMs (``u_sram_0``, ``u_sram_1``), descriptor reads
+     - clk_fold
+   * - ``mfe_step_dispatch`` (``u_step_dispatch``)
+     - top
+     - step bundles to the four channels
+     - clk_step
+   * - ``mfe_channel`` (``u_channel_0`` to ``u_channel_3``)
+     - top
+     - the hardened partition, 8 operations per step
+     - own clocks
+   * - ``mfe_clock_divider`` (``u_clock_divider``)
+     - both
+     - phase counter, clk_half (and clk_step in the top), scan clock mux
+     - clk_fold
+   * - ``mfe_reset_align`` (``u_reset_align``)
+     - both
+     - reset and align pipeline to the divider and all logic
+     - clk_fold
+   * - ``mfe_fold_sequencer`` (``u_fold_sequencer``)
+     - channel
+     - bundle capture, tick check, bank slot binding, conflicts
+     - clk_fold
+   * - ``mfe_merge_bank`` (``u_bank_0`` to ``u_bank_3``)
+     - channel
+     - one 256x64 bank (``u_sram``), rotation, byte merge, forwarding, own
+       clock gate (``u_clock_gate``)
+     - clk_fold
+   * - ``mfe_read_unpack`` (``u_read_unpack``)
+     - channel
+     - field extraction, read-during-write mode, updated bits
+     - clk_fold, clk_half
+
+SRAMs, clock gates and clock muxes stand behind wrappers (``mfe_sram_256x64``,
+``mfe_sram_64x256``, ``mfe_clock_gate``, ``mfe_clock_mux``), one module per
+file. The wide registers of the top load through ``mfe_clock_gate`` instances
+rather than hold multiplexers, and every bank pipeline has its own clock gate
+with ``scan_en`` on its test enable.
+
+The channel has the parameter ``BANKS`` (3 to 5 accepted, 4 planned).
+Operations per step are 8 x ``BANKS`` and the SRAM count is 4 x ``BANKS`` + 2.
+Only ``BANKS`` = 4 gives 32 operations per step and 18 SRAMs, so the top never
+overrides it, and a size estimate that proves wrong is corrected in the size
+table below rather than by changing ``BANKS``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 14 42
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Notes
+   * - schedule store
+     - ``fakeram7_64x256``
+     - 2 (top)
+     - 33.25 x 46.80
+     - SRAM 0 holds channels 0 and 1, SRAM 1 channels 2 and 3. 521 signal
+       pins, all on the west edge on M4.
+   * - bank
+     - ``fakeram_256x64``
+     - 4 per channel, 16 in all
+     - 16.72 x 42.00
+     - Packed user memory. 139 signal pins, all on the west edge on M4.
+
+Both macros are single-port and have a typical timing view only. Timing takes
+a 10% derate on them, and every figure that rests on them is an estimate. The
+kit has no usable simulation model for either, so the project's own
+behavioural models stand behind the wrappers (``rtl/macros/``, not
+synthesized). With the chip enable set, a rising clock returns the old word of
+the address, also on a write, and a write replaces the whole word. With the
+chip enable low the read data hold. Memory starts unknown.
+
+The wrappers hold the chip enable low while ``scan_en`` is set and while the
+level's ``warn`` is set, so a scan shift, a reset or an out-of-phase align
+never writes a bank or the schedule store. Contents are kept over reset.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Source
+   * - clk_fold
+     - 833.3 ps
+     - block pin ``clk_fold``, from the chip PLL
+   * - clk_half
+     - 1,666.6 ps
+     - divide-by-2 of clk_fold, one divider in the top and one in each channel
+   * - clk_step
+     - 3,333.2 ps
+     - divide-by-4 of clk_fold, from the top's divider only (the channels
+       have no clk_step)
+   * - clk_scan
+     - 10 ns
+     - the same pin ``clk_fold`` in scan shift, replacing all three
+
+Fold edges are numbered, and the edges of step n are 4n to 4n+3. Each divider
+holds a two-bit counter ``phase`` on clk_fold that holds p after edge 4n+p. It
+counts up modulo 4 and loads 0 at the edge after ``restart``. It keeps
+counting while reset is asserted, so registers on the divided clocks see the
+reset.
+
+clk_half is the register ``half_q``, which is 1 while the phase is 0 or 2.
+clk_step is the register ``step_q``, which is 1 while the phase is 0 or 1. Both
+are clk_fold registers and feed a clock mux (``u_half_mux``, ``u_step_mux``,
+each a kit cell ``u_cell``) that selects clk_fold when ``scan_mode`` is 1. The
+generated clocks are defined on the mux outputs. clk_half therefore rises at
+the edges that load phase 0 and 2, and clk_step at the edges that load phase 0.
+
+No false path, multicycle path or clock group is set among clk_fold, clk_half
+and clk_step. Every crossing between them is timed as one fold cycle.
+
+Reset and align
+---------------
+
+``rst_n`` (active low) and ``align`` (active high) are synchronous to clk_fold.
+The same module ``mfe_reset_align`` serves both levels. The top registers both
+pins once (stage 1). The stage-1 registers feed the top's own
+``mfe_reset_align`` and the ``rst_n`` and ``align`` ports of all four channels,
+and each ``mfe_reset_align`` registers them again (stage 2). All five dividers
+therefore act on the same fold edge. Every reset in the design is synchronous,
+because the ASAP7 scan flops have no asynchronous reset.
+
+A trigger is ``rst_n`` low at stage 2 or an out-of-phase align at stage 2. An
+align is in phase when its stage-1 sample falls on an edge that loads phase 0.
+It changes nothing. An align at any other phase would shorten a step, so the
+block treats it as a reset of its logic and keeps the memories.
+
+A trigger sets ``warn``, which clears ``fab_req_ready`` and ``fab_rsp_valid`` at
+the next clk_half edge and blocks every SRAM chip enable at both levels.
+``warn`` is held until the logic leaves reset. ``logic_reset`` is the
+synchronous reset of all other logic. It is held for 8 fold cycles after the
+divider restart, so every clk_half register sees at least four edges in reset
+and every clk_step register at least two, from any start state.
+
+The table gives the exact edges. L is the first stage-1 edge that samples
+``rst_n`` low, R the first stage-1 edge after it that samples ``rst_n`` high,
+and E the stage-1 edge that samples an out-of-phase align.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Event
+     - Reset
+     - Out-of-phase align
+   * - stage-1 sample
+     - L (low), R (first high)
+     - E
+   * - stage-2 sample, trigger seen
+     - L+1
+     - E+1
+   * - ``warn`` loaded 1, SRAM enables blocked from the next edge
+     - L+2
+     - E+2
+   * - ``fab_req_ready`` and ``fab_rsp_valid`` cleared
+     - first clk_half edge after L+2
+     - first clk_half edge after E+2
+   * - ``logic_reset`` loaded 1
+     - L+4
+     - E+4
+   * - dividers load phase 0 (``restart``)
+     - R+4
+     - E+4
+   * - ``logic_reset`` loaded 0
+     - R+12
+     - E+12
+   * - first ``fab_req_ready`` decided
+     - R+14
+     - E+14
+   * - earliest first beat accepted
+     - R+16
+     - E+16
+
+A later trigger starts the count again, so the logic leaves reset 8 fold
+cycles after the last restart. The minimum length of ``rst_n`` is one fold
+cycle, low at one rising edge of clk_fold. The stretch above then clears every
+clock, pipeline and handshake. The port view of reset and align, with the
+outcomes of every combination, is in *Martinique-MFE interface*, section
+*Reset and align*.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock on ``clk_fold``
+   * - func
+     - 0
+     - 0
+     - clk_fold, 833.3 ps
+   * - shift
+     - 1
+     - 1
+     - clk_scan, 10 ns
+
+Other combinations are not timed. Every flop is on a scan chain. The top has
+8 chains of its own, and each channel has 4, which pass through the top.
+Leaving shift mode needs a reset of minimum length after ``scan_mode`` falls,
+because the divider phases and all state are then arbitrary.
+
+Step schedule
+=============
+
+The table gives every edge of the frame of step n without backpressure. The
+first beat arrives at 4n and the second at 4n+2. Consecutive frames overlap,
+so at full rate each edge also carries the events of steps n-3 to n+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14 16
+
+   * - Edge
+     - Event
+     - Clock
+     - Where
+   * - 4n
+     - first request beat captured, ``fab_req_ready`` set for the second beat
+     - clk_half
+     - top
+   * - 4n+1
+     - schedule store reads ``{context, 0}`` in both SRAMs
+     - clk_fold
+     - top
+   * - 4n+2
+     - second request beat captured, schedule store reads ``{context, 1}``,
+       the ``{context, 0}`` words are held in a register, ``fab_req_ready``
+       for the next first beat is decided
+     - clk_half, clk_fold
+     - top
+   * - 4n+3
+     - ``{context, 0}`` written in both SRAMs (config frame only)
+     - clk_fold
+     - top
+   * - 4n+4
+     - step bundles launched to all four channels, ``{context, 1}`` written
+       in both SRAMs (config frame only)
+     - clk_step, clk_fold
+     - top
+   * - 4n+5
+     - bundle captured, operations bound to bank slots
+     - clk_fold
+     - channel
+   * - 4n+6
+     - pair 0 reads in every bank
+     - clk_fold
+     - channel
+   * - 4n+7
+     - pair 0 writes
+     - clk_fold
+     - channel
+   * - 4n+8
+     - pair 1 reads
+     - clk_fold
+     - channel
+   * - 4n+9
+     - pair 1 writes
+     - clk_fold
+     - channel
+   * - 4n+10
+     - channel results launched
+     - clk_half (channel)
+     - channel
+   * - 4n+11
+     - results captured into the response buffer
+     - clk_fold
+     - top
+   * - 4n+12
+     - first response beat launched
+     - clk_half
+     - top
+   * - 4n+13
+     - no event of this frame
+     -
+     -
+   * - 4n+14
+     - first response beat taken if ``fab_rsp_ready`` is 1, second response
+       beat launched
+     - clk_half
+     - top
+
+The bank cycles of consecutive steps abut (4n+6 to 4n+9, then 4n+10 to
+4n+13), so every bank is busy in every fold cycle at full rate. The schedule
+store is busy at 4n+1 to 4n+4 of a config frame, and the next frame reads at
+4n+5 and 4n+6, so a context can be used in the frame right after its config
+frame.
+
+Results leave the block at most three steps after the last beat (the second
+response beat is launched at 4n+14, twelve fold edges after 4n+2). This
+leaves no spare cycle in the schedule.
+
+If the second beat is late, the first beat waits, ``fab_req_ready`` stays low
+at phase 0, the schedule store reads repeat at 4m+1 and 4m+2 of every step m,
+and the bundle is launched at the clk_step edge after the second beat
+arrives. A bundle carries valid only when both beats of an operation frame are
+in. Config frames and dropped frames send a bundle without valid, and the
+channels then have no bank activity.
+
+Floorplan
+=========
+
+Top
+---
+
+The top is about 3:1. The four channels sit in a row along the north side,
+with plain channels of at most 10 um between them. A strip along the south
+edge holds the fabric port, the step dispatch registers of each channel
+beneath that channel, and in the middle the config decoder, the schedule
+store, the divider and the reset pipeline. The fabric pins are on the long
+south edge in the order of the pin-order file, with each lane group beneath
+its channel.
+
+SRAM 0 is placed left of centre in R0 with its pins facing west, towards
+channels 0 and 1. SRAM 1 is placed right of centre mirrored (MY) with its pins
+facing east, towards channels 2 and 3. Only the address and control nets then
+cross a macro. The top routes on M1 to M7 and carries M7 straps over the
+channels, which reach the channels' M6 supply straps.
+
+Channel
+-------
+
+The channel is near square and sized for 56% utilization, counting standard
+cells and macros over the core area. The four banks are flush with the north
+edge in two mirrored pairs. In each pair the west bank is mirrored (MY) and
+the east bank is R0, so both face a shared merge-logic channel between them.
+The fold sequencer and the read unpack sit between the banks and the pins.
+Every top-facing pin is on the south edge, on the vertical layers M3 and M5,
+with the clock pin at the centre. The channel routes on M1 to M6, and its
+supply pins are M6 straps.
+
+Derived sizes and margins
+=========================
+
+Areas
+-----
+
+The channel's width is set by its banks. Four banks of 16.72 um and two
+merge-logic channels of 14 um of rows inside 1 um halos give
+4 x 16.72 + 2 x (14 + 2 x 1.0) = 98.9 um. The height then follows from the
+area at 56%, counting the banks (4 x 16.72 x 42.00 = 2,809 um\ :sup:`2`):
+
+  core height = (placed cell area + 2,809 um\ :sup:`2`) / 0.56 / 98.9 um
+
+With the plan's estimate of 21,000 cells at about 0.15 um\ :sup:`2` a cell
+(between a two-input gate at 0.087 um\ :sup:`2` and a flop at
+0.29 um\ :sup:`2`), the core is about 99 x 107 um. The first synthesis gives
+the cell area, and the height is set from it in the channel's layout
+settings, so the final size is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation (on the estimate)
+   * - channel core
+     - (3,150 + 2,809) / 0.56 = 10,640 um\ :sup:`2`, 98.9 um wide, about
+       107 um high
+   * - top width
+     - 4 channels of about 101 um (die) and 3 plain channels of at most
+       10 um, about 435 um
+   * - top height
+     - the channel height and a strip of about 50 um (the 46.8 um store
+       macros with halos), about 160 um, so 2.7:1, and closer to 3:1 as
+       the channel gets lower
+
+The strip is sized by the row of channels and by the schedule store macros,
+not by its cells, so its utilization stays low. That room goes to the wide
+register banks of the fabric port and to the nets that fan out to the
+channels.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Pins
+     - Edge
+   * - channel
+     - 633 inbound bundle bits, 266 outbound result bits, 13 clock, control
+       and scan pins, 912 in all
+     - south edge, about 99 um, alternating M3 (36 nm pitch) and M5 (48 nm
+       pitch), which gives one pin in every 6.0 M3 tracks and every 4.5 M5
+       tracks
+   * - top
+     - 1,280 fabric pins (744 request inputs, ``fab_req_ready``, 533 response
+       outputs and ``fab_rsp_ready``, ``fab_phase``), 53 clock, control and
+       scan pins, 1,333 in all
+     - south edge, about 435 um, one pin per 0.33 um
+
+The inbound bundle is valid (1), ticks (16), 8 addresses (64), 8 data words
+(256), 8 byte-enable groups (32), 8 write flags (8) and 8 descriptors (256).
+The outbound results are valid (1), 8 data words (256), 8 updated bits (8) and
+conflict (1).
+
+Flops in the top
+----------------
+
+The top holds about 10,000 flops: the two request beat registers (about
+1,465 bits), the ``{context, 0}`` hold register (512), four dispatch registers
+(4 x 633 = 2,532) and five response entries of about 1,060 bits each (32
+results, 32 updated bits and the flags), counting the capture and output
+registers among the five. Its own placed count will therefore land near 15,000
+to 18,000 cells against the 12,000-cell estimate. Hold multiplexers on these
+registers would take it well past that, which is why they load through clock
+gates.
+
+Response buffer depth
+---------------------
+
+``fab_req_ready`` for a first beat at 4n is decided at 4n-2. At full rate the
+frames of steps n-4 to n-1 then still hold entries, because the second
+response beat of step n-4 is launched at 4n-2 and taken at 4n at the earliest.
+With the frame that is being admitted, five entries are needed. Four entries
+would admit four frames in every five steps, 25.6 operations per step.
+
+Turn loop
+---------
+
+The read-merge-write turn is one fold cycle by construction. Read data leave
+the macro, pass the byte-lane select and the forwarding mux, and reach the
+write port of the same macro at the next edge. There are four such loops per
+channel, each 64 bits wide. The loop starts and ends at one macro clock pin,
+so it has no skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - fold cycle
+     - 833.3
+   * - setup uncertainty (3%)
+     - -25
+   * - read access, 218 ps typical with the 10% derate
+     - -240
+   * - write setup
+     - -50
+   * - left for logic and wires
+     - 518
+   * - the same before the 5% data-path derate
+     - about 494
+
+Hold buffers for the 50 ps macro hold go on the write-data register leg, never
+on the read-data leg of the loop.
+
+Crossings
+---------
+
+The 899 bundle and result pins of each channel are launched by a divided
+clock and captured by clk_fold. Every such crossing has one fold cycle
+(833.3 ps) less up to 100 ps of skew, 733 ps, and after the 25 ps uncertainty
+of the capturing clk_fold 708 ps for clock-to-output, wires and setup.
+
+The top's registers for each channel sit in the strip beneath it, so the top
+needs little more than the route to the channel pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Crossing
+     - Top's share
+     - Channel's constraint
+     - Channel keeps
+   * - bundle in (top clk_step to channel clk_fold)
+     - 70 ps clock-to-output, 180 ps route and repeaters, 100 ps skew
+     - 350 ps input delay on the channel's clk_half
+     - 458 ps
+   * - results out (channel clk_half to top clk_fold)
+     - 250 ps route and repeaters, 30 ps setup, 100 ps skew
+     - 380 ps output delay on clk_fold
+     - 428 ps
+   * - ``rst_n``, ``align`` (top stage 1 to channel stage 2)
+     - 70 ps clock-to-output, 250 ps route to the farthest channel, 100 ps
+       skew
+     - 420 ps input delay on clk_fold
+     - 388 ps
+
+The channel keeps 833.3 ps less its constraint and the 25 ps uncertainty. For
+the bundle and for the results, the top's share without the skew and the
+channel's share add up to the 708 ps above. The port budgets are listed in
+*Martinique-MFE interface*, section *Channel ports*.
+
+Clock insertion
+---------------
+
+The insertion delay from the block pin to any flop is at most 600 ps for
+clk_fold and 700 ps for the divided clocks, counted across both levels. The
+clock pin of the top is near the middle of its south edge, beside the
+divider, and the farthest channel clock pin is about 220 um away (170 um along
+the strip and 50 um across it). About five repeater stages of 30 to 40 ps at
+the slow corner cover that, so the top keeps 200 ps for its route to the
+channel clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock
+     - Total
+     - Top route to channel pin
+     - Channel's own tree
+   * - clk_fold
+     - 600 ps
+     - 200 ps
+     - 400 ps
+   * - clk_half (channel divider)
+     - 700 ps
+     - 200 ps
+     - 500 ps
+   * - clk_half, clk_step (top divider)
+     - 700 ps
+     - all in the top
+     -
+
+The skew of at most 100 ps also holds between clk_fold and a divided clock at
+the two ends of every crossing, so the top balances its dispatch and capture
+registers against the insertion that the channel's timing view reports.
+
+Static IR drop
+--------------
+
+The drops of the two levels add, so the 3% limit of each rail is split: 2% in
+the channel and 1% in the top. The macro estimates are 3 mW for each 256x64
+bank and 2 mW for each 64x256 store macro. A channel carries 12 mW of macros.
+The top carries 4 mW of its own macros, and its M7 grid also carries the
+current of all four channels (48 mW of macros) to their M6 straps, and it
+must hold its 1% with that load. Logic power comes from the workload run's
+activity and is pending.
+
+Threshold voltage
+-----------------
+
+SLVT cells are at most 35% of the cells of each level.
+
+Size table
+==========
+
+The estimates are the plan's. The first synthesis column is filled from the
+first synthesis run of each level and recorded in the run table. The
+specification's cell ceilings are twice the estimates (42,000 for the channel
+and 24,000 for the top's own cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 22 22
+
+   * - Level
+     - Cells (estimate)
+     - SRAMs
+     - Expected
+     - **First synthesis**
+   * - ``mfe_channel`` (each)
+     - 21,000
+     - 4
+     - below 21,000
+     - pending
+   * - four channels
+     - 84,000
+     - 16
+     - below 84,000
+     - pending
+   * - ``mfe_top`` (own cells)
+     - 12,000
+     - 2
+     - 15,000 to 18,000
+     - pending
+   * - placed total
+     - 96,000
+     - 18
+     - 99,000 to 102,000 if the channels meet their estimate
+     - pending
+
+Verification plan
+=================
+
+The specification and the reference model come before the RTL. The reference
+model is written in SystemVerilog without DPI (``model/``) from this
+specification and *Martinique-MFE interface*. The self-checking testbench
+(``tb/``) drives the top level and compares every response beat with the
+model. It is written from the specification, independently of the RTL. Each
+run below is selected with ``+test=NAME`` and runs on the RTL and on the
+netlists, in the simulator and in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``+test=workload``
+     - Sustained full-rate traffic. Prints the operations per step (at least
+       32) and the read latency in steps (at most 3), and gives the activity
+       for power.
+   * - ``+test=contexts``
+     - A context switch every step, with no-change writes, idle domains and
+       conflicts. Checks every result and updated bit.
+   * - ``+test=gaps``
+     - Random valid gaps before and between the beats of a frame.
+   * - ``+test=backpressure``
+     - Response backpressure at every phase, the five-entry buffer and the
+       admission rule of ``fab_req_ready``.
+   * - ``+test=descriptors``
+     - Every width and offset with all four byte enables set, offsets past
+       byte 7, banks out of range, disabled slots, and every read-during-write
+       mode on pairs that share a word.
+   * - ``+test=framing``
+     - A second beat without a first, two first beats, a reset between the
+       beats, and a dropped last frame. Checks one in-order error response per
+       dropped frame.
+   * - ``+test=reset``
+     - Reset at its minimum length alone, in mid-traffic, at each fold edge of
+       a frame and of a crossing, and from a random start state, with an
+       access in the first cycle that the link allows. Checks the edge
+       counts, ``fab_req_ready`` against ``logic_reset`` and ``fab_phase``.
+   * - ``+test=align``
+     - Aligns in phase and out of phase during traffic, at every phase and
+       together with reset. Checks the same edge counts and that an in-phase
+       align changes nothing.
+   * - ``+test=config``
+     - Config frames that rewrite a context in use, followed at once by
+       operation frames on that context.
+   * - ``+test=random``
+     - Constrained-random frames, descriptors, gaps and backpressure.
+
+The project's own checks cover what sign-off does not measure: a scan shift
+simulation through every chain that also checks that no SRAM is enabled
+during shift, a four-state simulation in which no control output is unknown
+after reset, the divider phases on the netlist after reset and after in-phase
+and out-of-phase aligns, flat timing across the hierarchy, and the floorplan
+and scan targets (``scripts/check_floorplan``).
+
+The request link and the response order are model-checked in Murphi before
+the RTL, and ``make model`` runs the models outside the continuous
+integration checks. The models, what they leave out and what they found are
+described in :doc:`protocol_models`.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. Until it is, the ports, the step schedule and the
+rules in *Martinique-MFE interface* are the reference, and a change to them
+goes through the same review as the plan. At the freeze the outlines of both
+levels join the specification's limits, and coverage joins the continuous
+integration checks.
