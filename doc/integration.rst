@@ -91,7 +91,7 @@ delay. Sequence them as follows:
 #. Start clk_fold.
 #. Drive ``rst_n`` low for at least one fold cycle (low at one rising edge).
 #. Release ``rst_n``. If R is the first edge that samples it high, the
-   dividers restart at phase 0 at R+4, the logic leaves reset at R+12, and the
+   dividers restart at phase 0 at R+4, the logic leaves reset at R+13, and the
    first request beat can be taken at R+16.
 
 An align pulse lasts one fold cycle. Send the same pulse to both engines and

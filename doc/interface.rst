@@ -618,8 +618,8 @@ load phase 0 (an out-of-phase align).
      - Reset
      - Out-of-phase align
    * - last edge at which a bank or store word can be written
-     - L+2
-     - E+2
+     - L+2 or L+3
+     - E+2 or E+3
    * - ``fab_req_ready`` and ``fab_rsp_valid`` are 0 from
      - the first clk_half edge after L+2 (L+3 or L+4)
      - the first clk_half edge after E+2 (E+3 or E+4)

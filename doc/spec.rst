@@ -239,20 +239,20 @@ and E the stage-1 edge that samples an out-of-phase align.
      - L+1
      - E+1
    * - ``warn`` loaded 1, SRAM enables blocked from the next edge
-     - L+2
-     - E+2
+     - L+2 or L+3 (the first odd-phase edge)
+     - E+2 or E+3 (the first odd-phase edge)
    * - ``fab_req_ready`` and ``fab_rsp_valid`` cleared
-     - first clk_half edge after L+2
-     - first clk_half edge after E+2
+     - the clk_half edge after ``warn`` rises
+     - the clk_half edge after ``warn`` rises
    * - ``logic_reset`` loaded 1
-     - L+4
-     - E+4
+     - L+4 or L+5 (the first odd-phase edge)
+     - E+5
    * - dividers load phase 0 (``restart``)
      - R+4
      - E+4
-   * - ``logic_reset`` loaded 0
-     - R+12
-     - E+12
+   * - ``logic_reset`` and ``warn`` loaded 0
+     - R+13
+     - E+13
    * - first ``fab_req_ready`` decided
      - R+14
      - E+14
@@ -260,8 +260,11 @@ and E the stage-1 edge that samples an out-of-phase align.
      - R+16
      - E+16
 
-A later trigger starts the count again, so the logic leaves reset 8 fold
-cycles after the last restart. The minimum length of ``rst_n`` is one fold
+``warn`` and ``logic_reset`` change only at edges that load phase 1 or 3.
+Registers on clk_half and clk_step therefore never see them change at their
+own edge, and a zero-delay simulation, in which the divided clocks rise a
+delta after clk_fold, behaves as the layout does. A later trigger starts the
+count again, so the logic leaves reset 9 fold cycles after the last restart. The minimum length of ``rst_n`` is one fold
 cycle, low at one rising edge of clk_fold. The stretch above then clears every
 clock, pipeline and handshake. The port view of reset and align, with the
 outcomes of every combination, is in *Martinique-MFE interface*, section
