@@ -371,8 +371,8 @@ module mfe_fabric_port (
   end
 
   // Check the room accounting
-  assert property (@(posedge clk_half) disable iff (logic_reset) in_flight <= 3'd5);
-  assert property (@(posedge clk_fold) disable iff (logic_reset) entry_write |-> (write_index != read_index) | (write_pointer[2] == read_pointer[2]));
+  assert property (@(posedge clk_half) disable iff (logic_reset !== 1'b0) in_flight <= 3'd5);
+  assert property (@(posedge clk_fold) disable iff (logic_reset !== 1'b0) entry_write |-> (write_index != read_index) | (write_pointer[2] == read_pointer[2]));
 
   for (genvar g = 0; g < CHANNELS; g++) begin : g_response_group
     logic                  hold_clock;
