@@ -1,0 +1,82 @@
+# Channel functional timing
+
+# Fold clock
+create_clock -name clk_fold -period 833.3 [get_ports clk_fold]
+set_clock_uncertainty -setup 25 [get_clocks clk_fold]
+set_clock_uncertainty -hold 8 [get_clocks clk_fold]
+
+# Half clock
+# Define clk_half on the output pin of the divider's clock mux cell, the first leaf pin that carries it.
+set half_mux [get_cells -hierarchical *u_clock_divider*u_half_mux*u_cell]
+set half_mux_out [get_pins -of_objects $half_mux -filter "direction == output"]
+create_generated_clock -name clk_half -source [get_ports clk_fold] -divide_by 2 $half_mux_out
+set_clock_uncertainty -setup 50 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+# Propagate after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan off
+# Hold scan_mode low so that the clock mux passes the divided clock, not the fold root.
+set_case_analysis 0 [get_ports scan_mode]
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  # Hold scan_en low so that flops load functional data and the bank clock gates follow their enables.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Widen the bank macro's derate to 10% because its Liberty is a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+# Leave drivers out (no_port_drivers 1) when writing this block's timing views, since a driver on
+# clk_fold would be counted into every arc of the view.
+if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set fold_reference [at_mean_arrival clk_fold]
+set half_reference [at_mean_arrival clk_half]
+
+# Step bundle
+# The bundle leaves the top's dispatch registers on clk_step, which rises with this clk_half.
+# The 350 ps cover their clock-to-output (70 ps), the top's route and repeaters (180 ps) and
+# the arrival difference between that clk_step and this clk_half (100 ps).
+set step_inputs [get_ports step_*]
+set_input_delay {*}$half_reference -max 350 $step_inputs
+set_input_delay {*}$half_reference -min 0 $step_inputs
+
+# Results
+# The 380 ps cover the top's route and input repeaters up to its capture registers (250 ps),
+# their setup (30 ps) and the arrival difference between the two clk_fold trees (100 ps).
+set result_outputs [get_ports read_*]
+set_output_delay {*}$fold_reference -max 380 $result_outputs
+set_output_delay {*}$fold_reference -min 0 $result_outputs
+
+# Reset and align
+# Both come from the top's first-stage registers, which fan out to all four channels (70 ps
+# clock-to-output, 250 ps of route and 100 ps of arrival difference).
+set control_inputs [get_ports {rst_n align}]
+set_input_delay {*}$fold_reference -max 420 $control_inputs
+set_input_delay {*}$fold_reference -min 0 $control_inputs
+
+# Scan ports
+# The top wires these straight to its own scan pins (330 ps in, 250 ps out), so its route
+# (100 ps) and the arrival difference between the two clk_fold trees (100 ps) come on top.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$fold_reference -max 530 $scan_inputs
+set_input_delay {*}$fold_reference -min 0 $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$fold_reference -max 450 $scan_outputs
+set_output_delay {*}$fold_reference -min 0 $scan_outputs

@@ -1,0 +1,46 @@
+# Channel scan shift timing
+
+# Scan clock
+create_clock -name clk_scan -period 10000 [get_ports clk_fold]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+
+# Propagate after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan on
+# Hold scan_mode high so that every clock mux passes the fold root, which carries clk_scan.
+set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_en high so that flops shift and the bank clock gates stay open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Widen the bank macro's derate to 10% because its Liberty is a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival clk_scan]
+
+# Every port on the scan clock
+# The top's own budget of 3 ns and its route of up to 300 ps lie ahead of every pin.
+set data_inputs [get_ports -filter "direction == input" {step_* rst_n align scan_in*}]
+set_input_delay {*}$scan_reference -max 3300 $data_inputs
+set_input_delay {*}$scan_reference -min 0 $data_inputs
+set data_outputs [all_outputs]
+set_output_delay {*}$scan_reference -max 3300 $data_outputs
+set_output_delay {*}$scan_reference -min 0 $data_outputs

@@ -1,0 +1,58 @@
+include = "signoff/mfe_channel.limits.toml"
+design = "designs/mfe_channel.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfe_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfe_channel.shift.sdc"]
+
+[files]
+synth = "build/synth/mfe_channel/synth.v"
+
+[[timing.port]]
+name = "step_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "read_*"
+modes = ["func"]
+output_ns = [0.0, 0.38]
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "align"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk_fold"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
