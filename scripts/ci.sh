@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=(
+  "bench-ci"
+  "synth-channel"
+  "place-ci-channel"
+  "check-place-channel"
+  "equiv-channel"
+  "early-channel"
+  "synth-top"
+  "early-top"
+  "check-floorplan"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  echo "== ci step $step"
+  start=$(date +%s)
+  if timeout 5400 make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    echo "   FAILED in $(( $(date +%s) - start )) s, last lines of build/ci/$step.log:"
+    tail -n 30 "build/ci/$step.log" | sed 's/^/   | /'
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

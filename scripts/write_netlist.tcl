@@ -1,0 +1,4 @@
+# Netlist from a layout database
+
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_VERILOG)
