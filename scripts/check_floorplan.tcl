@@ -26,7 +26,6 @@ set targets {
 
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
-set ::env(FLOW_CONFIG) $::env(CHECK_CONFIG)
 set target [dict get $targets $level]
 puts "checking $def_file against the $level targets"
 
@@ -55,6 +54,7 @@ proc result {name ok detail} {
   }
 }
 
+# Convert database units to microns
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }

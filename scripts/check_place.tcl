@@ -61,6 +61,35 @@ foreach inst $macros {
 }
 result "macros legal" [expr {[llength $illegal] == 0}] "[llength $macros] macros [join $illegal {, }]"
 
+# Every cell with an output drives something
+set unloaded {}
+foreach inst [$block getInsts] {
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getBTermCount] > 0} {
+      set loaded 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set loaded 1
+      }
+    }
+  }
+  if {$outputs > 0 && !$loaded} {
+    lappend unloaded [$inst getName]
+  }
+}
+result "loaded cells" [expr {[llength $unloaded] == 0}] "[llength $unloaded] cells drive nothing [lrange $unloaded 0 4]"
+
 # Every supply pin on its net, and each net one connected grid
 set floating {}
 foreach inst [$block getInsts] {

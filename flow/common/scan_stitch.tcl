@@ -45,6 +45,36 @@ proc output_net {inst} {
   return $net
 }
 
+# Remove a net that drives nothing, with the tie, buffer or inverter behind it
+proc remove_unloaded {net} {
+  if {[$net getBTermCount] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
 # Order flops in rows of scan_row_height, turning at the end of each row
 proc snake {flops direction} {
   global scan_row_height
@@ -97,20 +127,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # Free the scan output from its tie cell
+  # Free the scan output from its tie-off
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  if {$tie_net ne "NULL" && [$tie_net getBTermCount] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$tie_net getITerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
+  if {$tie_net ne "NULL"} {
+    remove_unloaded $tie_net
   }
   set out_net [odb::dbNet_create $block scan_out_chain_$chain]
   $bterm connect $out_net
