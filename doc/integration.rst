@@ -114,8 +114,10 @@ The fabric router abuts the block on its long south edge. All 1,280 fabric
 pins are on that edge, in the order of the pin-order file
 ``flow/mfe_top/pin_order.txt``, which the layout keeps. The order runs west
 to east and puts the lane group of each channel beneath that channel, with the
-frame signals, ``fab_phase``, the clock, reset, align and scan pins in the
-middle and ``clk_fold`` at the centre of the edge. Wire the router's pins in
+frame signals, ``fab_phase``, the clock, reset, align and the top's own scan
+pins in the middle and ``clk_fold`` at the centre of the edge. The scan pins
+of channel g (bits 8+4g to 8+4g+3) sit in the middle of that channel's lane
+group, between lanes 4g+1 and 4g+2, close to the ends of its chains. Wire the router's pins in
 the same order, so that the link needs no crossing wires.
 
 Both links run at 600 MHz on the block's clk_half, with 750 ps of input and
@@ -141,9 +143,10 @@ Scan
 The block has 24 scan chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the
 top's own chains, and bits 8+4g to 8+4g+3 pass through the top to the four
 chains of channel g. Every flop is on a chain, and the SRAMs are not enabled
-while ``scan_en`` is 1. The chain lengths are pending until the chains are
-stitched. In the RTL the top's own scan outputs are tied low, so the chains
-exist only in the stitched netlist.
+while ``scan_en`` is 1. The top's own chains hold 1,234 flops each and each
+channel's chains 493 or 494. The scan flop of the kit has only an inverted
+output, so the data inverts at every flop of a chain. In the RTL the scan
+outputs are tied low, so the chains exist only in the stitched netlist.
 
 To leave shift, set ``scan_en`` and ``scan_mode`` to 0, run clk_fold at
 833.3 ps, and then apply a reset of at least one fold cycle. The divider

@@ -701,8 +701,10 @@ Scan
 
 Other combinations are not supported. In shift mode every divided clock is
 replaced by the pin's clock, and the chains are ``scan_in[c]`` to
-``scan_out[c]``. Chains 8+4g to 8+4g+3 run through channel g. The chain
-lengths are pending until the chains are stitched.
+``scan_out[c]``. Chains 8+4g to 8+4g+3 run through channel g. The top's
+chains hold 1,234 flops each and the channel's 493 or 494, and the data
+inverts at every flop, because the kit's scan flop has only an inverted
+output.
 
 To leave scan shift:
 

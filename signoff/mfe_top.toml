@@ -32,3 +32,16 @@ load_ff = 4
 name = "clk_fold"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "mfe_channel"
+lef = "build/flow/mfe_channel/views/mfe_channel.lef"
+lib = { slow = "build/flow/mfe_channel/views/mfe_channel_slow.lib", typical = "build/flow/mfe_channel/views/mfe_channel_typical.lib", fast = "build/flow/mfe_channel/views/mfe_channel_fast.lib" }
