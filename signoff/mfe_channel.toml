@@ -56,3 +56,12 @@ load_ff = 4
 name = "clk_fold"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# The schedule store SRAM of the top, needed by the bench that runs the channel in place
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]

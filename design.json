@@ -1,0 +1,50 @@
+{
+  "top": "mfe_top",
+  "files": [
+    "rtl/mfe_clock_gate.sv",
+    "rtl/mfe_clock_mux.sv",
+    "rtl/mfe_clock_divider.sv",
+    "rtl/mfe_reset_align.sv",
+    "rtl/mfe_sram_256x64.sv",
+    "rtl/mfe_sram_64x256.sv",
+    "rtl/mfe_fold_sequencer.sv",
+    "rtl/mfe_merge_bank.sv",
+    "rtl/mfe_read_unpack.sv",
+    "rtl/mfe_channel.sv",
+    "rtl/mfe_fabric_port.sv",
+    "rtl/mfe_config_decoder.sv",
+    "rtl/mfe_schedule_store.sv",
+    "rtl/mfe_step_dispatch.sv",
+    "rtl/mfe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_fold", "period_ns": 0.8333, "target_ns": 0.8333}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mfe_tb",
+    "files": ["model/mfe_model_pkg.sv", "tb/mfe_bench_pkg.sv", "tb/mfe_tb.sv"],
+    "inc": ["tb"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=contexts",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=descriptors",
+      "+test=framing",
+      "+test=reset",
+      "+test=align",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mfe_model_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mfe_top/config.tcl", "sdc": ["constraints/mfe_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
