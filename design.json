@@ -42,7 +42,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/mfe_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "mfe_channel"],
   "platform": "asap7",
   "flow": {"config": "flow/mfe_top/config.tcl", "sdc": ["constraints/mfe_top.func.sdc"]},
   "goal": null,

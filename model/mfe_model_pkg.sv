@@ -35,6 +35,7 @@ package mfe_model_pkg;
     response_beat_t first;
     response_beat_t second;
     bit             operation;
+    bit             unknown;
     int             executed;
     int             last_edge;
   } response_pair_t;
@@ -123,6 +124,7 @@ package mfe_model_pkg;
     pair.second.data_mask = '1;
     pair.second.last = 1'b1;
     pair.operation = 1'b0;
+    pair.unknown = 1'b0;
     pair.executed = 0;
     pair.last_edge = last_edge;
     return pair;
@@ -255,6 +257,16 @@ package mfe_model_pkg;
       int ctx = first.ctx;
       bit [15:0] ticks = first.ticks;
       pair.operation = 1'b1;
+
+      // Descriptors that were never written give unknown results and may write any word
+      if (!context_known(ctx)) begin
+        pair.unknown = 1'b1;
+        for (int g = 0; g < CHANNELS; g++)
+          for (int b = 0; b < BANKS; b++)
+            for (int w = 0; w < WORDS; w++)
+              memory_known[g][b][w] = '0;
+        return pair;
+      end
 
       for (int g = 0; g < CHANNELS; g++) begin
         int bound_count [BANKS];

@@ -262,6 +262,12 @@ package mfe_bench_pkg;
       end
       void'(tx_queue.pop_front());
       last_request_edge = k;
+
+      // A beat taken after a trigger is lost with the reset, and the restart edge may be taken as either slot
+      if (window_active && k > window_trigger &&
+          ((phase == 0 && link_pending) || (phase == 2 && !link_pending)))
+        return;
+
       if (phase == 0) begin
         if (link_pending)
           fail("beat taken at phase 0 while a first beat waits");
@@ -318,7 +324,8 @@ package mfe_bench_pkg;
         return;
       end
       head = expected[0];
-      compare_beat(o, (rsp_beat == 0) ? head.pair.first : head.pair.second, rsp_beat, head.pair.last_edge);
+      if (!head.pair.unknown)
+        compare_beat(o, (rsp_beat == 0) ? head.pair.first : head.pair.second, rsp_beat, head.pair.last_edge);
       if (rsp_beat == 0) begin
         rsp_beat = 1;
         expected[0].taken = k;
@@ -457,7 +464,6 @@ package mfe_bench_pkg;
         window_active = 1'b0;
         settled = 1'b1;
       end
-
 
       // Outputs on clk_half hold between its edges
       if (settled && previous >= 0 && (phase == 1 || phase == 3) && !window_active) begin
@@ -626,7 +632,8 @@ package mfe_bench_pkg;
       for (int g = 0; g < CHANNELS; g++)
         for (int k = 0; k < CHANNEL_OPS; k++) begin
           bit [3:0] be = rng.chance(50) ? 4'hf : 4'(rng.word());
-          set_op(first, second, g, k, rng.range(0, address_hi), rng.word(), be, rng.chance(write_percent));
+          set_op(first, second, g, k, pick_address(ctx, g, k, address_hi), rng.word(), be,
+                 rng.chance(write_percent));
         end
       offer_frame(first, second, gap_before, gap_between, hold);
     endfunction
@@ -651,6 +658,14 @@ package mfe_bench_pkg;
     endfunction
 
     // Context layouts
+    // Address that lands on words 0..address_hi through the slot's base, now and then any address
+    function int pick_address(int ctx, int channel, int k, int address_hi);
+      int base = table_desc[ctx][channel][k][7:0];
+      if (rng.chance(10))
+        return rng.range(0, 255);
+      return (rng.range(0, address_hi) - base) & 255;
+    endfunction
+
     function void layout_full(int ctx, int rotate, int base_hi, bit any_mode);
       for (int g = 0; g < CHANNELS; g++)
         for (int k = 0; k < CHANNEL_OPS; k++) begin
@@ -711,7 +726,8 @@ package mfe_bench_pkg;
       for (int g = 0; g < CHANNELS; g++)
         for (int k = 0; k < CHANNEL_OPS; k++) begin
           bit [3:0] be = rng.chance(50) ? 4'hf : 4'(rng.word());
-          set_op(first, second, g, k, rng.range(0, address_hi), rng.word(), be, rng.chance(write_percent));
+          set_op(first, second, g, k, pick_address(ctx, g, k, address_hi), rng.word(), be,
+                 rng.chance(write_percent));
         end
     endfunction
 

@@ -77,7 +77,7 @@ module mfe_tb;
 
   // Watchdog
   initial begin
-    #(200000.0);
+    #(50000.0);
     $display("BENCH FAIL watchdog expired at edge %0d", (bench == null) ? 0 : bench.edge_count);
     $error("watchdog");
     $finish;

@@ -34,9 +34,9 @@
       if (keep_tables)
         ;
       else if (diverse)
-        bench.layout_diverse(c, 15);
+        bench.layout_diverse(c, 255);
       else
-        bench.layout_full(c, c, 15, 1'b1);
+        bench.layout_full(c, c, 255, 1'b1);
       bench.offer_config(c);
     end
     bench.fill_words(31, 0, words - 1);
@@ -49,7 +49,7 @@
     bench.layout_words(31);
     bench.offer_config(31);
     for (int c = 0; c < 4; c++) begin
-      bench.layout_full(c, c, 31, 1'b0);
+      bench.layout_full(c, c, 255, 1'b0);
       bench.offer_config(c);
     end
     drain();
@@ -75,7 +75,7 @@
 
     boot(0, 3);
     for (int c = 0; c < 8; c++)
-      bench.layout_diverse(c, 15);
+      bench.layout_diverse(c, 255);
 
     // Give lane 5 a no-change port in context 2 and a read-first port in context 3
     bench.table_desc[2][1][1] = encode_descriptor(8'h10, 1, 1, 2, 3, 0);
@@ -278,9 +278,9 @@
     drain();
 
     $display("[%s] config frame with a wrong last", bench.test_name);
-    bench.layout_full(3, 2, 15, 1'b1);
+    bench.layout_full(3, 2, 255, 1'b1);
     bench.offer_config(3);
-    bench.layout_diverse(4, 15);
+    bench.layout_diverse(4, 255);
     begin
       request_beat_t head = bench.random_beat();
       request_beat_t tail = bench.random_beat();
@@ -357,7 +357,7 @@
     bench.check_first_access = 1'b1;
     boot(6, 1);
     for (int c = 0; c < 4; c++) begin
-      bench.layout_diverse(c, 15);
+      bench.layout_diverse(c, 255);
       bench.offer_config(c);
     end
     bench.fill_words(31, 0, 31);
@@ -497,14 +497,14 @@
     bench.layout_words(31);
     bench.offer_config(31);
     bench.fill_words(31, 0, 31);
-    bench.layout_full(5, 0, 15, 1'b1);
+    bench.layout_full(5, 0, 255, 1'b1);
     bench.offer_config(5);
 
     $display("[%s] rewriting the context of the previous and next frames", bench.test_name);
     for (int i = 0; i < 8; i++) begin
       bench.offer_random_ops(5, 16'hffff, 15, 50);
       bench.offer_random_ops(5, 16'hffff, 15, 50);
-      bench.layout_full(5, i + 1, 15, 1'b1);
+      bench.layout_full(5, i + 1, 255, 1'b1);
       bench.offer_config(5);
       bench.offer_random_ops(5, 16'hffff, 15, 50);
     end
@@ -512,8 +512,8 @@
 
     $display("[%s] config frames back to back", bench.test_name);
     for (int i = 0; i < 4; i++) begin
-      bench.layout_diverse(6, 15);
-      bench.layout_diverse(7, 15);
+      bench.layout_diverse(6, 255);
+      bench.layout_diverse(7, 255);
       bench.offer_config(6);
       bench.offer_config(7);
       bench.offer_random_ops(6, bench.random_ticks(), 31, 50);
@@ -524,12 +524,14 @@
     drain();
 
     $display("[%s] config frames with gaps and backpressure", bench.test_name);
+    bench.layout_diverse(4, 255);
+    bench.offer_config(4);
     bench.rsp_ready_percent = 40;
     bench.latency_check = 1'b0;
     for (int i = 0; i < 40; i++) begin
       int ctx = bench.rng.range(4, 7);
       if (bench.rng.chance(30)) begin
-        bench.layout_diverse(ctx, 15);
+        bench.layout_diverse(ctx, 255);
         bench.offer_config(ctx, bench.rng.chance(30) ? 1 : 0, bench.rng.chance(30) ? bench.rng.range(1, 2) : 0, bench.rng.chance(50));
       end else begin
         bench.offer_random_ops(ctx, bench.random_ticks(), 31, 50, bench.rng.chance(20) ? 1 : 0, 0);
@@ -561,7 +563,7 @@
         bench.offer_random_ops(ctx, bench.random_ticks(), 31, bench.rng.range(10, 90), bench.rng.chance(15) ? bench.rng.range(1, 2) : 0,
                          bench.rng.chance(15) ? bench.rng.range(1, 2) : 0, bench.rng.chance(30));
       end else if (choice < 85) begin
-        bench.layout_diverse(ctx, 15);
+        bench.layout_diverse(ctx, 255);
         bench.offer_config(ctx, 0, bench.rng.chance(20) ? 1 : 0, bench.rng.chance(30));
       end else if (choice < 90) begin
         bench.random_frame(ctx, 16'hffff, 31, 50, first, second);
