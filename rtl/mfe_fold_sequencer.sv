@@ -102,7 +102,6 @@ module mfe_fold_sequencer #(
   // The bundle is loaded at every fold edge without an enable. The top holds it for a whole
   // step, so it is stable from 4n+5 to 4n+9 and no logic sits in front of these registers.
   always_ff @(posedge clk_fold) begin
-    bundle_valid <= step_valid;
     bundle_ticks <= step_ticks;
     bundle_addr <= step_addr;
     bundle_wdata <= step_wdata;
@@ -110,6 +109,15 @@ module mfe_fold_sequencer #(
     bundle_write <= step_write;
     for (int k = 0; k < 8; k++) begin
       bundle_desc[k] <= step_desc[32*k +: 23];
+    end
+  end
+
+  // Capture the valid bit at 4n+5 alone
+  // The bundle of restart+8 arrives at the edge where reset ends. It was offered to logic in
+  // reset, so its valid is dropped and held low for the whole step.
+  always_ff @(posedge clk_fold) begin
+    if (phase == 2'd0) begin
+      bundle_valid <= step_valid & ~logic_reset;
     end
   end
 
