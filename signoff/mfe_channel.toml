@@ -11,6 +11,8 @@ sdc = ["constraints/mfe_channel.shift.sdc"]
 
 [files]
 synth = "build/synth/mfe_channel/synth.v"
+def = "build/flow/mfe_channel/handoff/mfe_channel.def"
+gds = "build/flow/mfe_channel/handoff/mfe_channel.gds"
 
 [[timing.port]]
 name = "step_*"
@@ -65,3 +67,18 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# The channel's own bench, driving the step bundles and checking the results at every fold edge
+[[extra_bench]]
+top = "mfe_channel_tb"
+files = ["tb/mfe_channel_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=traffic +seed=1",
+  "+test=reset +seed=2",
+  "+test=align +seed=3",
+  "+test=stress +seed=4",
+  "+test=mixed +seed=5 +scan=0",
+  # Offers a valid bundle at restart + 8, which the channel must ignore, and at restart + 12
+  "+test=first +seed=6"
+]

@@ -11,6 +11,8 @@ sdc = ["constraints/mfe_top.shift.sdc"]
 
 [files]
 synth = "build/synth/mfe_top/synth.v"
+def = "build/flow/mfe_top/9_final.def"
+gds = "build/flow/mfe_top/mfe_top.gds"
 
 [[timing.port]]
 name = "scan_*"
@@ -43,5 +45,6 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "mfe_channel"
-lef = "build/flow/mfe_channel/views/mfe_channel.lef"
-lib = { slow = "build/flow/mfe_channel/views/mfe_channel_slow.lib", typical = "build/flow/mfe_channel/views/mfe_channel_typical.lib", fast = "build/flow/mfe_channel/views/mfe_channel_fast.lib" }
+lef = "build/flow/mfe_channel/handoff/mfe_channel.lef"
+gds = "build/flow/mfe_channel/handoff/mfe_channel.gds"
+lib = { slow = "build/flow/mfe_channel/handoff/mfe_channel_slow.lib", typical = "build/flow/mfe_channel/handoff/mfe_channel_typical.lib", fast = "build/flow/mfe_channel/handoff/mfe_channel_fast.lib" }
