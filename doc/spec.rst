@@ -637,40 +637,48 @@ SLVT cells are at most 35% of the cells of each level.
 Size table
 ==========
 
-The estimates are the plan's. The first synthesis column is filled from the
-first synthesis run of each level and recorded in the run table. The
+The estimates are the plan's. The synthesis column comes from ``make synth``
+on the RTL of commit 0d222fc (cells after mapping, macros apart, with the
+flops in parentheses), and it replaces the estimates as the planned size. The
 specification's cell ceilings are twice the estimates (42,000 for the channel
-and 24,000 for the top's own cells).
+and 24,000 for the top's own cells), and both levels stay well inside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 14 22 22
+   :widths: 24 14 10 22 30
 
    * - Level
      - Cells (estimate)
      - SRAMs
      - Expected
-     - **First synthesis**
+     - Synthesis (planned size)
    * - ``mfe_channel`` (each)
      - 21,000
      - 4
      - below 21,000
-     - pending
+     - 12,645 (1,974 flops)
    * - four channels
      - 84,000
      - 16
      - below 84,000
-     - pending
+     - 50,580
    * - ``mfe_top`` (own cells)
      - 12,000
      - 2
      - 15,000 to 18,000
-     - pending
+     - 18,876 (9,872 flops)
    * - placed total
      - 96,000
      - 18
      - 99,000 to 102,000 if the channels meet their estimate
-     - pending
+     - 69,456 before taps, scan, tree and repair
+
+The channel lands at 60% of its estimate because its datapath is narrow: the
+turn loop is one and-or level per bit, and the binding logic is shared by the
+four banks. The top lands 5% over the expected range because the kit's scan
+flop has only an inverted output. Registers keep their polarity, so about
+5,100 inverters follow the flops' outputs. Without them the top would hold
+about 13,800 cells.
 
 Verification plan
 =================
