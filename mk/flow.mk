@@ -8,6 +8,7 @@ TOP_NETLIST ?= $(BUILD)/synth/mfe_top/synth.v
 CHANNEL_SDC ?= constraints/mfe_channel.func.sdc
 TOP_SDC ?= constraints/mfe_top.func.sdc
 CHANNEL_VIEWS := $(FLOW_BUILD)/mfe_channel/views
+CHANNEL_HANDOFF ?= $(FLOW_BUILD)/mfe_channel/handoff
 OPENROAD ?= openroad
 
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
@@ -24,7 +25,7 @@ endef
 define layout_level
 $(1)_env := FLOW_LEVEL=$(1) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
   FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$(2) FLOW_SDC=$(3) \
-  FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CHANNEL_VIEWS=$(CHANNEL_VIEWS)
+  FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CHANNEL_VIEWS=$(CHANNEL_HANDOFF)
 $(1)_inputs_1_floorplan := $(2) flow/$(1)/pin_order.txt $(4)
 
 $$(foreach stage,$(STAGES),$$(eval $$(call layout_stage,$(1),$$(stage),$(3))))
@@ -50,9 +51,11 @@ previous_odb_$(1) := $(FLOW_BUILD)/$(1)/$(2).odb
 endef
 
 $(eval $(call layout_level,mfe_channel,$(CHANNEL_NETLIST),$(CHANNEL_SDC)))
-$(eval $(call layout_level,mfe_top,$(TOP_NETLIST),$(TOP_SDC),$(CHANNEL_VIEWS)/mfe_channel.lef $(CHANNEL_VIEWS)/mfe_channel_slow.lib))
+# The top places the routed channel by its hand-off views (mk/route.mk).
+$(eval $(call layout_level,mfe_top,$(TOP_NETLIST),$(TOP_SDC),$(CHANNEL_HANDOFF)/mfe_channel.lef $(CHANNEL_HANDOFF)/mfe_channel_slow.lib))
 
-# Channel views for the top, also rebuilt only when their inputs change
+# Placed channel views, for synthesis of the top before the channel is
+# routed; also rebuilt only when their inputs change
 $(CHANNEL_VIEWS)/views.hash: $(FLOW_BUILD)/mfe_channel/6_place.hash FORCE
 	$(call write_hash,$@,flow/common/setup.tcl flow/common/views.tcl flow/mfe_channel/config.tcl $(CHANNEL_SDC) $<)
 
@@ -73,7 +76,7 @@ place-top: $(FLOW_BUILD)/mfe_top/6_place.odb $(FLOW_BUILD)/mfe_top/mfe_top.place
 FORCE:
 
 # Floorplan and scan checks
-check_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_CHANNEL_VIEWS=$(CHANNEL_VIEWS)
+check_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLOW_CHANNEL_VIEWS=$(CHANNEL_HANDOFF)
 BAD_FLOORPLAN := tests/cases/check_floorplan/bad_channel.def
 BAD_CONSTRAINTS := tests/cases/check_place/unmatched.sdc
 

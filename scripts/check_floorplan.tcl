@@ -127,9 +127,11 @@ if {$level eq "mfe_channel"} {
   result "bank count" [expr {[llength $banks] == 4}] "[llength $banks] banks"
   result "bank orientation" [expr {$orients eq {MY R0 MY R0}}] \
     "west to east $orients, pairs MY R0 face their merge channels"
+  # Banks may stand up to one M4 track pitch below the edge, which keeps
+  # their pins on the tracks.
   set flush 1
   foreach inst $banks {
-    if {abs([um [[$inst getBBox] yMax]] - $core_top) > 0.01} {
+    if {[um [[$inst getBBox] yMax]] > $core_top || $core_top - [um [[$inst getBBox] yMax]] > 0.048} {
       set flush 0
     }
   }

@@ -100,10 +100,62 @@ proc snake {flops direction} {
   return $order
 }
 
+# Find the clock source of a flop through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [$net getName]
+}
+
+# Snake through each clock's flops in turn
+# A scan path between two clocks needs hold buffers for the skew between
+# their trees, so a chain crosses from one clock to the next only a few times.
+proc snake_by_clock {flops direction sources} {
+  set groups [dict create]
+  foreach entry $flops {
+    dict lappend groups [dict get $sources [lindex $entry 0]] $entry
+  }
+  set keys [lsort [dict keys $groups]]
+  if {$direction eq "south"} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  foreach key $keys {
+    lappend order {*}[snake [dict get $groups $key] $direction]
+  }
+  return $order
+}
+
 # Cut the die into vertical bands of equal flop count, one chain a band
 # Each chain runs north through the west half of its band and back south
 # through the east half, so that both ends lie near the south pin field.
 set scan_enable [port_net scan_en]
+set sources [dict create]
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  dict set sources $inst [clock_source $inst]
+}
 set by_x [lsort -integer -index 1 $flops]
 set per_chain [expr {double($flop_count) / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -111,13 +163,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {int(round(($chain + 1) * $per_chain)) - 1}]
   set band [lrange $by_x $first $last]
   set half [expr {[llength $band] / 2}]
-  set order [concat [snake [lrange $band 0 [expr {$half - 1}]] north] [snake [lrange $band $half end] south]]
+  set order [concat [snake_by_clock [lrange $band 0 [expr {$half - 1}]] north $sources] \
+    [snake_by_clock [lrange $band $half end] south $sources]]
 
   set previous [port_net "scan_in\[$chain\]"]
   set length 0
   set last_place {}
+  set crossings 0
+  set last_source ""
   foreach entry $order {
     lassign $entry inst x y
+    set source [dict get $sources $inst]
+    if {$last_source ne "" && $source ne $last_source} {
+      incr crossings
+    }
+    set last_source $source
     if {$last_place ne ""} {
       set length [expr {$length + abs($x - [lindex $last_place 0]) + abs($y - [lindex $last_place 1])}]
     }
@@ -144,7 +204,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [[lindex $order end 0] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "chain $chain: [llength $order] flops from scan_in\[$chain\] to scan_out\[$chain\], [format %.0f [ord::dbu_to_microns $length]] um between flops"
+  puts "chain $chain: [llength $order] flops from scan_in\[$chain\] to scan_out\[$chain\], [format %.0f [ord::dbu_to_microns $length]] um between flops, $crossings changes of clock"
 }
 global_connect
 

@@ -48,10 +48,20 @@ set bank_width 16.72
 set bank_height 42.0
 set merge_width [expr {($core_width - 4 * $bank_width) / 2}]
 set macro_places {
-  *bank?0?*u_macro MY 0 [expr {$core_height - $bank_height}]
-  *bank?1?*u_macro R0 [expr {$bank_width + $merge_width}] [expr {$core_height - $bank_height}]
-  *bank?2?*u_macro MY [expr {2 * $bank_width + $merge_width}] [expr {$core_height - $bank_height}]
-  *bank?3?*u_macro R0 [expr {$core_width - $bank_width}] [expr {$core_height - $bank_height}]
+  *bank?0?*u_macro MY 0 [bank_y]
+  *bank?1?*u_macro R0 [expr {$bank_width + $merge_width}] [bank_y]
+  *bank?2?*u_macro MY [expr {2 * $bank_width + $merge_width}] [bank_y]
+  *bank?3?*u_macro R0 [expr {$core_width - $bank_width}] [bank_y]
+}
+
+# Find the bank row under the north edge of the core
+# The bank pins lie on the M4 tracks (0.012 + 0.048 k um) only where the
+# macro origin is a multiple of 0.048 um, so the banks stand up to one track
+# pitch below the edge. Off the tracks the router finds no way into them.
+proc bank_y {} {
+  global core_space core_height bank_height
+  set core_y [lindex $core_space 0]
+  return [expr {floor(($core_y + $core_height - $bank_height) / 0.048 + 1e-6) * 0.048 - $core_y}]
 }
 
 # Pins on the south edge, clock in the middle

@@ -1,0 +1,19 @@
+# Hold repair in both modes
+
+source [file join [file dirname [info script]] route_setup.tcl]
+load_stage 7_cts_func
+read_timing {func shift}
+
+# Repair hold of the scan paths
+# The functional constraints cannot see shift timing, where every clock mux
+# passes the fold root, so both modes are timed together here.
+estimate_parasitics -placement
+report_clocks_slack cts_shift_before_repair
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+# Report shift timing after the repair
+estimate_parasitics -placement
+report_clocks_slack cts_shift
+save_stage 7_cts
