@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 set divider_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $divider_pins] \
-  -buffer_name divider_clock -net_name divider_clock]
+  -buffer_name divider_clock_buffer -net_name divider_clock]
 set_dont_touch $divider_buffer
 puts "cts divider flops on their own tap: $divider_pins"
 
@@ -91,10 +91,10 @@ while {1} {
   incr stages
   if {$stages == 1} {
     set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $chain_loads] \
-      -buffer_name fold_delay_$stages -net_name fold_delay_$stages]
+      -buffer_name fold_delay_${stages}_buffer -net_name fold_delay_$stages]
   } else {
     set buffer [insert_buffer -buffer_cell $chain_buffer -net $chain_net_name \
-      -buffer_name fold_delay_$stages -net_name fold_delay_$stages]
+      -buffer_name fold_delay_${stages}_buffer -net_name fold_delay_$stages]
   }
   lappend chain $buffer
   set chain_net_name [get_full_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
@@ -115,7 +115,7 @@ foreach clock $divided_clocks mux $clock_muxes {
     }
     incr delays
     set buffer [insert_buffer -buffer_cell $chain_buffer -net $head \
-      -buffer_name ${clock}_delay_$delays -net_name ${clock}_delay_$delays]
+      -buffer_name ${clock}_delay_${delays}_buffer -net_name ${clock}_delay_$delays]
     lappend chain $buffer
     set head [get_full_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
   }
@@ -140,7 +140,7 @@ foreach pattern $divider_flops {
       set load [iterm_name $iterm]
       for {set index 0} {$index < $divider_scan_buffers} {incr index} {
         insert_buffer -buffer_cell $divider_scan_buffer -load_pins [get_pins $load] \
-          -buffer_name divider_scan_delay -net_name divider_scan_delay
+          -buffer_name divider_scan_delay_buffer -net_name divider_scan_delay
       }
       puts "cts $divider_scan_buffers buffers ahead of $load"
     }
@@ -238,7 +238,7 @@ foreach entry $srams {
   }
   set parent [[$best findITerm A] getNet]
   set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -248,7 +248,7 @@ foreach entry $srams {
   set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
   $buffer setLocation [expr {int($pin_x + $side * [ord::microns_to_dbu 2.0])}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells $name]
+  set_dont_touch [get_cells ${name}_buffer]
   puts "sram [$inst getName] on $name from [$parent getName]"
 }
 global_connect
@@ -269,7 +269,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$direct} {
     set name [string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer -net_name ${name}_port
     puts "cts buffer behind input [$bterm getName]"
   }
 }
