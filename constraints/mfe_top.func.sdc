@@ -45,7 +45,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Leave drivers out (no_port_drivers 1) when writing this block's timing views, since a driver on
+# clk_fold would be counted into every arc of the view.
+if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets

@@ -18,6 +18,10 @@ read_def $results/9_final.def
 # The display controls work only inside the viewer, so the drawing runs as
 # a script that the viewer sources before it closes.
 set image $results/$design.routed.png
+if {[info exists ::env(FLOW_PICTURE)]} {
+  set image $::env(FLOW_PICTURE)
+  set picture_width $::env(FLOW_PICTURE_WIDTH)
+}
 gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
