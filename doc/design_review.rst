@@ -10,7 +10,7 @@ easing any requirement. The fixed plan is *Martinique-MFE specification*, and
 the rules at the ports are in *Martinique-MFE interface*.
 
 The Status column says whether the test or run that covers a finding is in
-the repository now (in place) or not yet (planned).
+the repository.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ the repository now (in place) or not yet (planned).
      - The engine holds no port output. Every result carries an updated bit,
        and the fabric holds the port outputs.
      - ``+test=contexts``
-     - planned
+     - in place
    * - O2
      - With no second beat at 4n+2, the bundle still launched at 4n+4 with the
        previous step's operations 4 to 7, and the late second beat was then
@@ -39,7 +39,7 @@ the repository now (in place) or not yet (planned).
      - A bundle is valid only when both beats are in. While a first beat
        waits, ready stays low at phase 0 and the store reads repeat.
      - ``+test=gaps``
-     - planned
+     - in place
    * - O3
      - The response buffer depth was open. Ready decided at 4n-2 still counts
        the frame accepted at 4n-16, so four entries give 25.6 operations per
@@ -47,7 +47,7 @@ the repository now (in place) or not yet (planned).
      - minor
      - Five entries, counting the capture and output registers.
      - ``+test=workload``, ``+test=backpressure``
-     - planned
+     - in place
    * - O4
      - A field could run past byte 7. Offset 6 with width 4 rotated data
        bytes 2 and 3 into word bytes 0 and 1 of a neighbour.
@@ -55,7 +55,7 @@ the repository now (in place) or not yet (planned).
      - Offset + width of at most 8 is a descriptor rule, and the merge never
        writes a byte past byte 7.
      - ``+test=descriptors``
-     - planned
+     - in place
    * - L1
      - Reset stopped the dividers with clk_half and clk_step high, so no
        divided-clock register saw reset, and after release the channels ran
@@ -64,9 +64,9 @@ the repository now (in place) or not yet (planned).
      - The dividers count through reset and restart at phase 0 on release
        and on align. The logic stays in reset 8 fold cycles after the restart.
        An out-of-phase align resets the logic and keeps the memories.
-     - ``+test=reset``, ``+test=align``, divider-phase check on the netlist
-       (scripts)
-     - planned
+     - ``+test=reset``, ``+test=align``, ``make check-dividers`` on the
+       netlists
+     - in place
    * - L2
      - Framing by phase alone let one stray beat shift every later step. A
        second beat held over a reset was taken as a first beat.
@@ -74,15 +74,15 @@ the repository now (in place) or not yet (planned).
      - ``last`` is checked on every beat. A mismatched beat is dropped with
        any pending first beat and reported as a framing error.
      - ``+test=framing``
-     - planned
+     - in place
    * - L3
      - Scan shift wrote random words into both memories, and leaving shift
        kept the shifted divider phases.
      - minor
      - The SRAM wrappers hold chip enable low while ``scan_en`` is set.
        Leaving shift needs a reset of minimum length.
-     - scan shift simulation (scripts)
-     - planned
+     - ``make check-scan``
+     - in place
    * - B1
      - The top needs about 10,000 flops against its 12,000-cell estimate,
        and hold multiplexers would take it past 1.5 times the estimate.
@@ -90,24 +90,24 @@ the repository now (in place) or not yet (planned).
      - Wide registers load through clock gates. The expected 15,000 to
        18,000 cells are stated, and the first synthesis gives the corrected
        size. The cell ceilings are twice the estimates.
-     - first synthesis count (runs/)
-     - planned
+     - run record *First synthesis of both levels*
+     - in place
    * - B2
      - All 521 signal pins of the 64x256 macro are on its west edge, so an
        unrotated SRAM 1 sent 512 nets to channels 2 and 3 across the macro on
        M6, with about 480 usable tracks.
      - serious
      - SRAM 1 is mirrored (MY) with its pins facing east.
-     - floorplan check (``scripts/check_floorplan``)
-     - planned
+     - ``make check-place-channel``, ``make check-place-top``
+     - in place
    * - B3
      - The turn-loop budget took 218 ps as the derated read access and left
        out the 5% data-path derate.
      - minor
      - 240 ps derated access, 518 ps left, about 494 ps before the derate.
        Hold buffers go on the write-data leg, never on the read-data leg.
-     - placed slow-corner timing report of the turn loops (runs/)
-     - planned
+     - run record *Turn loops after routing*
+     - in place
    * - B4
      - The channel's inbound delays referenced a clk_step that clocks nothing
        in the channel, so the constraints would match nothing.
@@ -115,7 +115,7 @@ the repository now (in place) or not yet (planned).
      - Inbound delays reference the channel's clk_half, which rises with the
        top's clk_step at 4n+4.
      - ``signoff run --early`` on the channel in CI
-     - planned
+     - in place
    * - R1
      - Neither clk_half nor its phase reached the boundary. A router whose
        divider restarts one fold cycle off samples response data at 833 ps,
@@ -123,9 +123,9 @@ the repository now (in place) or not yet (planned).
      - serious
      - The ``fab_phase`` output gives the phase, timed like the fabric ports.
        The fold-edge counts from ``rst_n`` release and from align are exact.
-     - ``+test=reset``, ``+test=align``, divider-phase check on the netlist
-       (scripts)
-     - planned
+     - ``+test=reset``, ``+test=align``, ``make check-dividers`` on the
+       netlists
+     - in place
    * - R2
      - A write with all four byte enables to a one-byte field at offset 2
        also wrote bytes 3 to 5, which hold neighbouring memories.
@@ -133,7 +133,7 @@ the repository now (in place) or not yet (planned).
      - Field byte i is written only when its enable is set and i is below
        the width.
      - ``+test=descriptors``
-     - planned
+     - in place
    * - R3
      - On a read-first memory, P (operation 0) writes 55 to a word holding 11
        and Q (operation 1) reads it on the same user clock edge. Q got 55
@@ -142,7 +142,7 @@ the repository now (in place) or not yet (planned).
      - Read-first results come from the word as it stood before the step.
        The forwarded word stays the merge base.
      - ``+test=descriptors``, ``+test=random``
-     - planned
+     - in place
    * - R4
      - Ready is high after 4n and the logic enters reset at 4n+1, but the
        registered ready cannot fall before 4n+2, where the fabric counts a
@@ -152,7 +152,7 @@ the repository now (in place) or not yet (planned).
        divider restart start two fold cycles later, equally at all five
        dividers.
      - ``+test=reset``, ``+test=align``
-     - planned
+     - in place
    * - R5
      - A dropped frame had no response, and its error went with a later
        frame's response, so an in-order fabric took the next frame's results
@@ -161,4 +161,4 @@ the repository now (in place) or not yet (planned).
      - Every dropped frame gets its own in-order response pair with the
        framing error set, using the room that it reserved.
      - ``+test=framing``
-     - planned
+     - in place
