@@ -290,6 +290,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+hold_turn_loops_apart
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize

@@ -23,7 +23,7 @@ write_verilog $results/9_final.v
 write_verilog -include_pwr_gnd $results/9_final_pg.v
 
 # Extract and write parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_final.spef
 puts "final parasitics in $results/9_final.spef"

@@ -21,3 +21,22 @@ report_worst_slack -min
 unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_free_limits.rpt
 puts "$tag limits with scan controls free: [llength [split [string trim [exec cat $reports/${tag}_free_limits.rpt]] "\n"]] report lines"
+
+# Report the turn loop of each bank
+# The loop starts and ends at one macro's clock pin: read data through the
+# merge back to the same macro's write data.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_mode]
+file delete -force $reports/${tag}_turn_loop.rpt
+foreach macro [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
+  set name [get_full_name $macro]
+  set paths [find_timing_paths -through [get_pins $name/rd_out*] -to [get_pins $name/wd_in*] -path_delay max]
+  if {![llength $paths]} {
+    error "no timed path from $name read data to its write data"
+  }
+  set path [lindex $paths 0]
+  puts [format "%s turn loop %s slack %.1f ps, arrival %.1f ps" $tag $name \
+    [get_property $path slack] [get_property $path arrival]]
+  report_checks -through [get_pins $name/rd_out*] -to [get_pins $name/wd_in*] -path_delay max \
+    -format full_clock_expanded >> $reports/${tag}_turn_loop.rpt
+}

@@ -16,6 +16,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+hold_turn_loops_apart
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
@@ -43,9 +44,9 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex 
 # Repair timing on extracted parasitics
 # Hold at the fast corner moves by up to 20 ps from the global routes to the
 # extracted wires, most on port paths, so it is mended once more here.
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-  -route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
+use_extraction_rules $platform/rcx_patterns.rules
+repair_extracted_timing 0 $hold_margin \
+  [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
 report_clocks_slack route_extracted
 
 # Count what the router and the antenna rules still find

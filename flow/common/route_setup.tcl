@@ -3,6 +3,7 @@
 set_thread_count $::env(FLOW_THREADS)
 source $::env(FLOW_CONFIG)
 source $::env(FLOW_ROUTE_SETTINGS)
+source $::env(FLOW_TOOL_HOOKS)
 set platform $::env(PLATFORM_DIR)
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
@@ -254,4 +255,19 @@ proc report_clocks_tree {tag} {
     }
   }
   close $stream
+}
+
+# Keep hold buffers off the turn loops
+# Hold repair pads the merged word right at a bank's write-data pins, which
+# puts the buffers on the read-merge-write loop itself. Holding those nets
+# moves the padding onto the register legs ahead of the merge.
+proc hold_turn_loops_apart {} {
+  set count 0
+  foreach macro [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
+    foreach pin [get_pins [get_full_name $macro]/wd_in*] {
+      set_dont_touch [get_nets -of_objects $pin]
+      incr count
+    }
+  }
+  puts "turn loops: $count write-data nets held"
 }

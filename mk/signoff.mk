@@ -1,0 +1,50 @@
+# Sign-off runs
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff_runs
+CHANNEL_PLACED_DEF ?= $(BUILD)/flow/mfe_channel/6_place.def
+TOP_PLACED_DEF ?= $(BUILD)/flow/mfe_top/6_place.def
+
+.PHONY: bench-ci bench-top bench-channel early-channel early-top layout signoff-channel signoff-top signoff
+
+# Run the bench with coverage and mutants at both levels, side by side
+bench-ci:
+	$(MAKE) --no-print-directory -j 2 bench-top bench-channel
+
+bench-top:
+	$(SIGNOFF) run signoff/mfe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_top
+
+bench-channel:
+	$(SIGNOFF) run signoff/mfe_channel.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_channel
+
+# Hold constraints and taps to the limits before routing
+early-channel: $(CHANNEL_PLACED_DEF)
+	$(SIGNOFF) run signoff/mfe_channel.toml --early $(CHANNEL_PLACED_DEF) --out $(SIGNOFF_OUT)/early_channel
+
+early-top: $(TOP_PLACED_DEF)
+	$(SIGNOFF) run signoff/mfe_top.toml --early $(TOP_PLACED_DEF) --out $(SIGNOFF_OUT)/early_top
+
+# Build every level to GDS and its hand-off views, in dependency order
+layout:
+	$(MAKE) --no-print-directory synth-channel
+	$(MAKE) --no-print-directory views-channel
+	$(MAKE) --no-print-directory views-routed-channel gds-channel
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory final-top gds-top
+	$(MAKE) --no-print-directory handoff
+
+# Run every check, one level at a time
+signoff-channel:
+	$(SIGNOFF) run signoff/mfe_channel.toml -j 8 --record --out $(SIGNOFF_OUT)/channel
+
+signoff-top:
+	$(SIGNOFF) run signoff/mfe_top.toml -j 8 --record --out $(SIGNOFF_OUT)/top
+
+# Rebuild everything, then judge both levels and run the project's own checks
+signoff: layout
+	@status=0; \
+	for target in signoff-channel signoff-top checks check-flat checks-bad check-flat-bad; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
