@@ -9,11 +9,16 @@ steps=(
   "synth-channel"
   "place-ci-channel"
   "check-place-channel"
+  "check-floorplan"
+  "check-place-bad"
   "equiv-channel"
   "early-channel"
+  "views-routed-channel"
   "synth-top"
+  "place-top"
   "early-top"
-  "check-floorplan"
+  "checks"
+  "checks-bad"
 )
 
 passed=0

@@ -1,0 +1,5 @@
+# Continuous integration
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
