@@ -9,8 +9,8 @@ CHECKS_TIMEOUT ?= 900
 CHECKS_CELLS := $(CHECKS_BUILD)/cells.v
 CHECKS_CASES := tests/cases
 CHECKS_SDC := $(sort $(wildcard constraints/*.sdc))
-CHECKS_CHANNEL_LIB := $(CHECKS_FLOW)/mfe_channel/views/mfe_channel_slow.lib
-CHECKS_CHANNEL_LEF := $(CHECKS_FLOW)/mfe_channel/views/mfe_channel.lef
+CHECKS_CHANNEL_LIB := $(CHECKS_FLOW)/mfe_channel/handoff/mfe_channel_slow.lib
+CHECKS_CHANNEL_LEF := $(CHECKS_FLOW)/mfe_channel/handoff/mfe_channel.lef
 CHECKS := check-dividers check-exceptions check-scan check-xprop check-targets
 STA ?= sta
 

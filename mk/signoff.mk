@@ -34,11 +34,12 @@ layout:
 	$(MAKE) --no-print-directory handoff
 
 # Run every check, one level at a time
+# Whole runs write to build/signoff/NAME, where the top's levels check reads the channel's verdict.
 signoff-channel:
-	$(SIGNOFF) run signoff/mfe_channel.toml -j 8 --record --out $(SIGNOFF_OUT)/channel
+	$(SIGNOFF) run signoff/mfe_channel.toml -j 8 --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/mfe_top.toml -j 8 --record --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/mfe_top.toml -j 8 --record
 
 # Rebuild everything, then judge both levels and run the project's own checks
 signoff: layout

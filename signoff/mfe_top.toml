@@ -48,3 +48,10 @@ name = "mfe_channel"
 lef = "build/flow/mfe_channel/handoff/mfe_channel.lef"
 gds = "build/flow/mfe_channel/handoff/mfe_channel.gds"
 lib = { slow = "build/flow/mfe_channel/handoff/mfe_channel_slow.lib", typical = "build/flow/mfe_channel/handoff/mfe_channel_typical.lib", fast = "build/flow/mfe_channel/handoff/mfe_channel_fast.lib" }
+
+# Scan inserted by the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains by place after global placement"
