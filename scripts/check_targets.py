@@ -158,18 +158,31 @@ for level in ("mfe_channel", "mfe_top"):
           f"{slvt} of {len(logic)} cells ({share:.1f}%, at most {arguments.slvt_limit:.0f}%)")
 
     # Measure the channel's utilization over its core
+    # The 56% sizes the floorplan, so it is judged on the placed stage. Fill and decap
+    # cells never count, and a later stage's figure is printed for the record.
     if level == "mfe_channel":
-        if not rows:
-            fail(f"{path} has no rows")
-        core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
-        core_area = (core[2] - core[0]) * (core[3] - core[1])
-        cell_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in instances)
-        utilization = 100.0 * cell_area / core_area
-        low = arguments.utilization - arguments.utilization_tolerance
-        high = arguments.utilization + arguments.utilization_tolerance
-        judge("mfe_channel utilization", low <= utilization <= high,
-              f"{cell_area:.1f} um2 of cells and macros over a core of {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um "
-              f"= {utilization:.1f}% ({low:.0f} to {high:.0f}%)")
+        placed = path if arguments.channel_def else os.path.join(arguments.flow, level, "6_place.def")
+        for stage_path in dict.fromkeys([placed, path]):
+            if stage_path != path:
+                _, stage_instances, stage_rows, _, _ = read_def(stage_path)
+            else:
+                stage_instances, stage_rows = instances, rows
+            if not stage_rows:
+                fail(f"{stage_path} has no rows")
+            core = (min(r[0] for r in stage_rows), min(r[1] for r in stage_rows),
+                    max(r[2] for r in stage_rows), max(r[3] for r in stage_rows))
+            core_area = (core[2] - core[0]) * (core[3] - core[1])
+            cell_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in stage_instances
+                            if not re.match(r"^(FILLER|DECAP)", master))
+            utilization = 100.0 * cell_area / core_area
+            detail = (f"stage {os.path.basename(stage_path)}, {cell_area:.1f} um2 of cells, taps and macros over a core "
+                      f"of {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um = {utilization:.1f}%")
+            if stage_path == placed:
+                low = arguments.utilization - arguments.utilization_tolerance
+                high = arguments.utilization + arguments.utilization_tolerance
+                judge("mfe_channel utilization", low <= utilization <= high, f"{detail} ({low:.0f} to {high:.0f}%)")
+            else:
+                print(f"check-targets: note mfe_channel utilization, not judged: {detail}")
 
     # Measure the plain channels between the partitions
     if level == "mfe_top":
