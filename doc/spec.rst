@@ -432,33 +432,39 @@ Areas
 
 The channel's width is set by its banks. Four banks of 16.72 um and two
 merge-logic channels of 14 um of rows inside 1 um halos give
-4 x 16.72 + 2 x (14 + 2 x 1.0) = 98.9 um. The height then follows from the
-area at 56%, counting the banks (4 x 16.72 x 42.00 = 2,809 um\ :sup:`2`):
+4 x 16.72 + 2 x (14 + 2 x 1.0) = 98.9 um. Rows cut to 13.9 um get no taps, so
+the width is rounded up to 1,854 sites (100.116 um), which leaves 16.6 um
+merge channels. The height then follows from the area at 56%, counting the
+banks (4 x 16.72 x 42.00 = 2,809 um\ :sup:`2`):
 
-  core height = (placed cell area + 2,809 um\ :sup:`2`) / 0.56 / 98.9 um
+  core height = (placed cell area + 2,809 um\ :sup:`2`) / 0.56 / 100.116 um
 
-With the plan's estimate of 21,000 cells at about 0.15 um\ :sup:`2` a cell
-(between a two-input gate at 0.087 um\ :sup:`2` and a flop at
-0.29 um\ :sup:`2`), the core is about 99 x 107 um. The first synthesis gives
-the cell area, and the height is set from it in the channel's layout
-settings, so the final size is pending.
+The placed cell area is the synthesized area, plus 0.073 um\ :sup:`2` a flop
+for the scan swap, plus 6% for taps, the scan enable tree and repair. With the
+synthesized 1,737 um\ :sup:`2` and 1,974 flops it is 1,994 um\ :sup:`2`,
+which gives 318 rows.
+
+The banks sit 12 nm below the north core edge, at a multiple of the M4 pitch,
+because their pins must lie on the M4 tracks. In the top each channel's
+origin is a multiple of 0.144 um, the common pitch of M3 and M5, so that the
+channel's pins land on the top's tracks.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Item
-     - Derivation (on the estimate)
+   * - Outline
+     - Size
    * - channel core
-     - (3,150 + 2,809) / 0.56 = 10,640 um\ :sup:`2`, 98.9 um wide, about
-       107 um high
-   * - top width
-     - 4 channels of about 101 um (die) and 3 plain channels of at most
-       10 um, about 435 um
-   * - top height
-     - the channel height and a strip of about 50 um (the 46.8 um store
-       macros with halos), about 160 um, so 2.7:1, and closer to 3:1 as
-       the channel gets lower
+     - 100.116 x 85.860 um, 55.8% with cells, taps and banks
+   * - channel die
+     - 102.276 x 90.180 um
+   * - top die
+     - 427.680 x 145.800 um (2.93:1)
+   * - top plain channels
+     - 5.436 um between the channels
+   * - top strip
+     - 51.3 um high, holding the store macros (46.8 um) with their halos
 
 The strip is sized by the row of channels and by the schedule store macros,
 not by its cells, so its utilization stays low. That room goes to the wide
@@ -747,8 +753,10 @@ described in :doc:`protocol_models`.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. Until it is, the ports, the step schedule and the
-rules in *Martinique-MFE interface* are the reference, and a change to them
-goes through the same review as the plan. At the freeze the outlines of both
-levels join the specification's limits, and coverage joins the continuous
-integration checks.
+The RTL is frozen at commit 0d222fc. Its last change came from the channel
+bench, which found that the channel executed a bundle offered as its reset
+ends. From the freeze on, an RTL change needs a reason from a sign-off report,
+a review finding or a failing test, and coverage runs in the continuous
+integration checks. The outlines of both levels (channel die 102.276 x
+90.180 um, top die 427.680 x 145.800 um) are given under *Areas* above, ready
+to join the specification's limits.

@@ -1,0 +1,140 @@
+Runs
+====
+
+Every run below was made at the slow corner (SS, 0.63 V, 100 C) for setup and
+at the fast corner for hold, with 5% OCV and the specification's uncertainty.
+Slacks are the worst over all clocks of the functional mode; a sign-off run's
+hold is the worst over both modes and all corners. The records beside this
+table give the cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 16 10 6 10 8 6 18
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - S1
+     - 0d222fc
+     - both
+     - synthesis
+     - -16.5 / +41.5 ps (ideal)
+     - -70.7 / 0 ps
+     - n/a
+     - n/a
+     - n/a
+     - 12,645 / 18,876 cells
+   * - P1
+     - be8c252
+     - channel
+     - detailed placement
+     - +3.1 ps (ideal clocks)
+     - 0
+     - -8.8 ps (ports)
+     - 0 (trial)
+     - n/a
+     - core 100.1 x 85.9 um
+   * - P2
+     - be8c252
+     - top
+     - detailed placement
+     - +143.1 ps (ideal clocks)
+     - 0
+     - -4.3 ps (ports)
+     - 6 tracks (trial)
+     - n/a
+     - die 427.5 x 145.8 um
+   * - R1
+     - 35185d8 (earlier floorplan)
+     - channel
+     - detailed routing, stopped (DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - core 100.1 x 85.9 um
+   * - R2
+     - 35185d8
+     - channel
+     - GDS
+     - +36.1 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - core 100.1 x 85.9 um
+   * - R3
+     - 35185d8
+     - top
+     - GDS
+     - +60.9 ps
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - die 427.7 x 145.8 um
+   * - C1
+     - 35185d8
+     - channel
+     - whole sign-off, FAIL (netlist name clash, mutants)
+     - +35.2 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0
+     - die 9,223 um2
+   * - C2
+     - 41aee3c
+     - channel
+     - whole sign-off, **PASS**
+     - +38.0 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - die 9,223 um2, 55.9% placed
+   * - T1
+     - 41aee3c
+     - top
+     - whole sign-off, FAIL (VSS drop 1.53%)
+     - +40.4 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - die 62,356 um2
+   * - F1
+     - 41aee3c
+     - both, flat
+     - flat timing, FAIL (clk_scan skew 111.4 ps)
+     - +38.7 ps
+     - 0
+     - +5.9 ps
+     - n/a
+     - n/a
+     - n/a
+
+Sign-off C2 of the channel, its verdict and the checks that carry the
+figures above:
+
+::
+
+   PASS  slack        36 of 36 items passed, 83 s
+   PASS  clocks       13 of 13 items passed, 311 s
+   PASS  drc          3 of 3 items passed, 359 s
+   PASS  ir           2 of 2 items passed, 386 s
+   PASS  mutants      2 of 2 items passed, 389 s
+   figures: bench_ops_per_step=32 bench_read_latency_steps=3 synth_cells=12645
+     power_mw=32.422 setup_slack_ns=0.037963 hold_slack_ns=0.010726
+   SIGNOFF PASS mfe_channel: 27 passed; not applicable: frozen, antenna,
+     rebuilt, levels, goals, faults, record
+
+``runs/signoff.csv`` holds the figures that the recording runs wrote.
