@@ -91,11 +91,13 @@ for {set g 0} {$g < 4} {incr g} {
 # Power grid
 # M7 straps run over the channels and meet their M6 supply pins. The vias
 # between M6 and M7 take a cut pitch of 0.078 um to keep the V6 spacing.
+# The M7 pitch of 5.4 um matches the channels' M6 straps: at 10.8 um the
+# ground of a channel's middle dropped 1.5% against the top's 1%.
 set pdn_pin_layers {M7}
 set pdn_straps {
   M5 0.12 5.4 0.3
   M6 0.288 5.4 0.513
-  M7 0.544 10.8 2.0
+  M7 0.544 5.4 1.0
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}}
 set pdn_macro_grids {
