@@ -155,8 +155,10 @@ phases and all state are arbitrary until that reset.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views of both levels from a clean checkout.
-They are build products and are not kept in the repository.
+``make layout`` builds both levels from a clean checkout, and
+``make handoff`` collects their views into ``build/handoff/LEVEL/``, with the
+pin-order file of each level. They are build products and are not kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
@@ -172,13 +174,14 @@ They are build products and are not kept in the repository.
      - abstract with the south-edge pins
      - abstract with the south-edge pins and M6 supply straps
    * - Liberty
-     - timing view, slow and fast corners
-     - timing view, slow and fast corners
+     - timing view, slow, typical and fast corners
+     - timing view, slow, typical and fast corners
    * - netlist
      - routed netlist, channels as instances
      - routed netlist
    * - SPEF
-     - extracted parasitics of the top
+     - extracted parasitics of the top (ASAP7 has one set of RC rules, so one
+       file serves every corner)
      - extracted parasitics of the partition
    * - SDC
      - func and shift modes
