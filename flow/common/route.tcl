@@ -5,6 +5,27 @@ load_stage 7_cts
 read_timing {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Delay the inputs that the settings name
+if {[info exists input_delay_ports]} {
+  set delayed 0
+  foreach port [get_ports $input_delay_ports] {
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    set name [string map {[ _ ] _} [get_name $port]]
+    set net [get_full_name [get_nets -of_objects $port]]
+    for {set stage 1} {$stage <= $input_delay_stages} {incr stage} {
+      set buffer [insert_buffer -net $net -buffer_cell $input_delay_buffer \
+        -buffer_name ${name}_delay_${stage}_buffer -net_name ${name}_delay_$stage]
+      set net [get_full_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
+    }
+    incr delayed
+  }
+  detailed_placement
+  check_placement
+  puts "input delay: $delayed ports, $input_delay_stages buffers each"
+}
+
 # Route globally
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

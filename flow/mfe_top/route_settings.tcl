@@ -45,3 +45,13 @@ set antenna_margin 10
 
 # Fill
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# Request inputs in shift
+# In shift every divider mux passes the fold root, so the request capture
+# registers on the clk_half tree clock about 50 ps after the ports' mean
+# reference, and their hold from the ports was 11 ps short at sign-off.
+# Two buffers in front of each request input add the delay, and the 750 ps
+# input budget on clk_half leaves room for it.
+set input_delay_ports {fab_req_*}
+set input_delay_buffer BUFx2_ASAP7_75t_R
+set input_delay_stages 2
