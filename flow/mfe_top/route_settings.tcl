@@ -51,7 +51,8 @@ set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # registers on the clk_half tree clock about 50 ps after the ports' mean
 # reference, and their hold from the ports was 11 ps short at sign-off.
 # Two buffers in front of each request input add the delay, and the 750 ps
-# input budget on clk_half leaves room for it.
-set input_delay_ports {fab_req_*}
+# input budget on clk_half leaves room for it. The scan inputs of the top's
+# own chains start on such registers too, and were 1.6 ps short.
+set input_delay_ports {fab_req_* scan_in*}
 set input_delay_buffer BUFx2_ASAP7_75t_R
 set input_delay_stages 2
