@@ -111,6 +111,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - die 62,356 um2
+   * - T2
+     - 5b7ed0d
+     - top
+     - whole sign-off, **PASS**
+     - +36.4 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0
+     - die 62,356 um2, IR 0.75%
    * - F1
      - 41aee3c
      - both, flat
@@ -121,6 +131,11 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+
+F2 is the flat check on the layout of commit 5b7ed0d: every functional
+target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
+shift misses with a clk_scan skew of 122.1 ps and hold of -21.3 ps (slow) and
+-27.9 ps (fast). It stands in the pending list.
 
 Sign-off C2 of the channel, its verdict and the checks that carry the
 figures above:
@@ -136,5 +151,17 @@ figures above:
      power_mw=32.422 setup_slack_ns=0.037963 hold_slack_ns=0.010726
    SIGNOFF PASS mfe_channel: 27 passed; not applicable: frozen, antenna,
      rebuilt, levels, goals, faults, record
+
+Sign-off T2 of the top:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       (the channel's run C2 on the same GDS and RTL)
+   figures: bench_ops_per_step=32 bench_read_latency_steps=3 synth_cells=18876
+     power_mw=154.13 setup_slack_ns=0.036376 hold_slack_ns=0.004441
+   SIGNOFF PASS mfe_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
 
 ``runs/signoff.csv`` holds the figures that the recording runs wrote.

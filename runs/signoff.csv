@@ -15,15 +15,15 @@ mfe_channel,timed_endpoints,9032
 mfe_channel,wire_length_um,143031
 mfe_top,bench_ops_per_step,32
 mfe_top,bench_read_latency_steps,3
-mfe_top,cell_area_um2,7233.33
+mfe_top,cell_area_um2,6884.03
 mfe_top,core_area_um2,21369.6
 mfe_top,die_area_um2,62355.7
 mfe_top,excepted_endpoints,0
 mfe_top,exceptions,4
-mfe_top,hold_slack_ns,0.009548
+mfe_top,hold_slack_ns,0.004441
 mfe_top,period_ns,0.8333
-mfe_top,power_mw,154.711
-mfe_top,setup_slack_ns,0.040385
+mfe_top,power_mw,154.133
+mfe_top,setup_slack_ns,0.036376
 mfe_top,synth_cells,18876
 mfe_top,timed_endpoints,46274
-mfe_top,wire_length_um,413718
+mfe_top,wire_length_um,402742
