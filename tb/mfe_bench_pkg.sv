@@ -553,7 +553,7 @@ package mfe_bench_pkg;
 
     endfunction
 
-    // Stimulus helpers
+    // Stimulus functions
     function request_beat_t random_beat();
       request_beat_t beat;
       beat.last = rng.chance(50);
