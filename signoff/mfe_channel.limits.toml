@@ -36,3 +36,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at 56% utilization (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 9300

@@ -65,3 +65,8 @@ min = 32
 [[goal]]
 figure = "bench_read_latency_steps"
 max = 3
+
+# Outline of four channels in a row behind the south strip (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 62700
