@@ -37,7 +37,8 @@
       "+test=align",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

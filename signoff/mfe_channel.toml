@@ -80,7 +80,9 @@ plusargs = [
   "+test=stress +seed=4",
   "+test=mixed +seed=5 +scan=0",
   # Offers a valid bundle at restart + 8, which the channel must ignore, and at restart + 12
-  "+test=first +seed=6"
+  "+test=first +seed=6",
+  # Reset and align on an idle channel and at each fold edge of one bundle's flight
+  "+test=sweep +seed=7"
 ]
 
 # Reserved descriptor bits

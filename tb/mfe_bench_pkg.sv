@@ -458,8 +458,10 @@ package mfe_bench_pkg;
 
       // First access after reset
       if (window_active && !rst_held && k >= ready_target) begin
-        if (check_first_access && prior_valid && last_request_edge != k)
-          fail($sformatf("first beat offered at the end of reset was not taken at edge %0d", k));
+        if (check_first_access && last_request_edge != k)
+          fail($sformatf("no first beat taken at edge %0d, the first edge after the window from %0d", k, window_trigger));
+        else if (check_first_access)
+          $display("[%s] first beat taken at edge %0d, 16 edges after the last restarting sample", test_name, k);
         check_first_access = 1'b0;
         window_active = 1'b0;
         settled = 1'b1;

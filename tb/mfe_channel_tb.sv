@@ -118,6 +118,8 @@ module mfe_channel_tb;
   int        force_valid_until = -1;
   int        valid_percent = 85;
   bit        offer_last_in_reset = 1'b0;
+  bit        check_first = 1'b0;
+  bit        booted = 1'b0;
   bundle_t   offered [$];
   event      tick;
 
@@ -142,6 +144,8 @@ module mfe_channel_tb;
   bit        reset_q = 1'b1;
   bit        rst_stage2_last = 1'b0;
   int        phase = 0;
+  int        last_restart = -1;
+  bit        first_due = 1'b0;
 
   // Bank contents with known bytes
   bit [63:0] memory [4][256];
@@ -355,8 +359,8 @@ module mfe_channel_tb;
 
   // Advance the reset pipeline model to edge t
   function automatic void model_reset(int t);
-    bit rst_stage2 = rst_pin_h[t-1];
-    bit align_stage2 = align_pin_h[t-1];
+    bit rst_stage2 = rst_pin_h[(t > 0) ? t - 1 : 0];
+    bit align_stage2 = align_pin_h[(t > 0) ? t - 1 : 0];
     bit out_of_phase;
     bit trigger;
 
@@ -365,6 +369,8 @@ module mfe_channel_tb;
       phase = 0;
       synced = 1'b1;
       restart_h[t] = 1'b1;
+      last_restart = t;
+      first_due = 1'b1;
     end else begin
       phase = (phase + 1) % 4;
     end
@@ -439,6 +445,16 @@ module mfe_channel_tb;
           r = results(f);
           launched = 1'b1;
           steps_executed++;
+
+          // Report the first bundle that executes after a restart
+          if (first_due && f.launch > last_restart) begin
+            first_due = 1'b0;
+            if (check_first)
+              $display("[%s] first bundle executed: launched at restart + %0d", test_name, f.launch - last_restart);
+            if (check_first && f.launch - last_restart != 12)
+              fail($sformatf("first bundle executed was launched at restart + %0d, expected restart + 12",
+                             f.launch - last_restart));
+          end
         end
       end else begin
         keep.push_back(f);
@@ -465,6 +481,11 @@ module mfe_channel_tb;
   function automatic void check_outputs(int t);
     result_t r;
     if (!synced || dont_care_h[t])
+      return;
+
+    // Accept an unknown read_valid only while leaving an unknown start, because a four-state phase
+    // counter keeps logic_reset from loading until the first restart.
+    if (!booted && read_valid === 1'bx && !expect_valid_h[t])
       return;
     if (read_valid !== expect_valid_h[t]) begin
       fail($sformatf("read_valid %b, expected %b (phase %0d, logic_reset %b, warn %b)", read_valid,
@@ -519,7 +540,7 @@ module mfe_channel_tb;
   // Once per fold cycle
   always @(negedge clk_fold) begin
     if (running) begin
-      int t = edge_count;
+      automatic int t = edge_count;
       if (t >= MAX_EDGES - 8) begin
         $display("BENCH FAIL [%s] edge limit reached", test_name);
         $error("edge limit");
@@ -569,8 +590,34 @@ module mfe_channel_tb;
     force_valid_until = edge_count + 24;
   endtask
 
+  // Reset and align sampled at the same edge
+  task automatic pulse_both();
+    $display("[%s] reset and align at edge %0d (phase %0d)", test_name, edge_count + 1, next_phase());
+    rst_drive = 1'b0;
+    align_drive = 1'b1;
+    cycle();
+    rst_drive = 1'b1;
+    align_drive = 1'b0;
+    force_valid_until = edge_count + 21;
+  endtask
+
+  // One valid bundle on an idle channel, with reset or align sampled at its launch edge + offset
+  task automatic bundle_case(int offset, bit use_align);
+    valid_percent = 0;
+    traffic(3);
+    wait_next_phase(0);
+    offered.push_back(random_bundle(1'b1));
+    $display("[%s] bundle launched at edge %0d, trigger at + %0d", test_name, edge_count + 1, offset);
+    run(offset);
+    if (use_align)
+      pulse_align();
+    else
+      pulse_reset(1);
+    traffic(8);
+  endtask
+
   // Leave a short scan shift, then reset
-  task automatic boot(bit scan);
+  task automatic boot(bit scan, bit minimum);
     if (scan) begin
       scan_en = 1'b1;
       scan_mode = 1'b1;
@@ -582,13 +629,31 @@ module mfe_channel_tb;
       scan_in = 4'h0;
       half_ns = period_ns / 2.0;
     end
-    rst_drive = 1'b0;
-    rst_n = 1'b0;
-    running = 1'b1;
-    run(8);
-    rst_drive = 1'b1;
+    if (minimum) begin
+      // Run from the start state with rst_n high, then sample it low at one edge with an align
+      foreach (rst_pin_h[i])
+        rst_pin_h[i] = 1'b1;
+      rst_stage2_last = 1'b1;
+      rst_drive = 1'b1;
+      rst_n = 1'b1;
+      running = 1'b1;
+      run(5);
+      $display("[%s] minimum reset with an align at edge %0d from the start state", test_name, edge_count + 1);
+      rst_drive = 1'b0;
+      align_drive = 1'b1;
+      cycle();
+      rst_drive = 1'b1;
+      align_drive = 1'b0;
+    end else begin
+      rst_drive = 1'b0;
+      rst_n = 1'b0;
+      running = 1'b1;
+      run(8);
+      rst_drive = 1'b1;
+    end
     while (!synced || reset_q)
       cycle();
+    booted = 1'b1;
     $display("[%s] out of reset at edge %0d", test_name, edge_count);
   endtask
 
@@ -673,6 +738,7 @@ module mfe_channel_tb;
   // Bundles at restart + 8 (ignored) and restart + 12 (executed)
   task automatic test_first();
     offer_last_in_reset = 1'b1;
+    check_first = 1'b1;
     for (int p = 0; p < 4; p++) begin
       traffic(3);
       wait_next_phase(p);
@@ -696,6 +762,117 @@ module mfe_channel_tb;
       run(range(1, 14));
       if (chance(30))
         traffic(range(4, 7));
+    end
+  endtask
+
+  // Reset and align on an idle channel and at every fold edge of a bundle's flight
+  task automatic test_sweep();
+    offer_last_in_reset = 1'b1;
+    check_first = 1'b1;
+
+    $display("[%s] minimum reset on an idle channel at each phase, first bundle at restart + 12", test_name);
+    for (int p = 0; p < 4; p++) begin
+      valid_percent = 0;
+      traffic(3);
+      wait_next_phase(p);
+      pulse_reset(1);
+      traffic(8);
+    end
+
+    $display("[%s] align on an idle channel at each phase", test_name);
+    for (int p = 0; p < 4; p++) begin
+      valid_percent = 0;
+      traffic(3);
+      wait_next_phase(p);
+      pulse_align();
+      traffic(8);
+    end
+
+    $display("[%s] minimum reset at each fold edge of one bundle's flight", test_name);
+    for (int offset = 0; offset < 8; offset++)
+      bundle_case(offset, 1'b0);
+
+    $display("[%s] align at each fold edge of one bundle's flight", test_name);
+    for (int offset = 0; offset < 8; offset++)
+      bundle_case(offset, 1'b1);
+
+    $display("[%s] minimum reset and align at each phase in full traffic", test_name);
+    for (int p = 0; p < 4; p++) begin
+      valid_percent = 100;
+      traffic(3);
+      wait_next_phase(p);
+      pulse_reset(1);
+      traffic(7);
+      wait_next_phase(p);
+      pulse_align();
+      traffic(7);
+    end
+    valid_percent = 85;
+  endtask
+
+  // Reset and align together at their minimum lengths, in both orders
+  task automatic test_together();
+    check_first = 1'b1;
+    offer_last_in_reset = 1'b1;
+
+    $display("[%s] reset and align at the same edge at each phase in full traffic", test_name);
+    valid_percent = 100;
+    for (int p = 0; p < 4; p++) begin
+      traffic(range(2, 4));
+      wait_next_phase(p);
+      pulse_both();
+      traffic(8);
+    end
+    valid_percent = 85;
+
+    $display("[%s] minimum reset during the recovery from an out-of-phase align", test_name);
+    for (int d = 1; d <= 9; d += 2) begin
+      traffic(3);
+      wait_next_phase(1 + d % 3);
+      pulse_align();
+      run(d - 1);
+      pulse_reset(1);
+      traffic(8);
+    end
+
+    $display("[%s] out-of-phase align during the recovery from a minimum reset", test_name);
+    for (int d = 1; d <= 9; d += 2) begin
+      traffic(3);
+      wait_next_phase(d % 4);
+      pulse_reset(1);
+      run(d - 1);
+      if (next_phase() == 0)
+        cycle();
+      pulse_align();
+      traffic(8);
+    end
+
+    $display("[%s] in-phase align during the recovery from a minimum reset", test_name);
+    for (int p = 0; p < 4; p++) begin
+      traffic(3);
+      wait_next_phase(p);
+      pulse_reset(1);
+      wait_next_phase(0);
+      run(4 * (p % 2));
+      wait_next_phase(0);
+      pulse_align();
+      traffic(8);
+    end
+
+    $display("[%s] aligns in and out of phase while a longer reset is low", test_name);
+    for (int p = 0; p < 4; p++) begin
+      traffic(3);
+      wait_next_phase(0);
+      $display("[%s] reset low from edge %0d for 6 edges, align at + %0d", test_name, edge_count + 1, p + 1);
+      rst_drive = 1'b0;
+      run(p + 1);
+      align_drive = 1'b1;
+      cycle();
+      align_drive = 1'b0;
+      run(4 - p);
+      rst_drive = 1'b1;
+      force_valid_until = edge_count + 21;
+      traffic(8);
     end
   endtask
 
@@ -743,7 +920,7 @@ module mfe_channel_tb;
     foreach (known[bank, word])
       known[bank][word] = '0;
 
-    boot(scan);
+    boot(scan, test_name == "together");
     $display("[%s] filling %0d words of every bank", test_name, POOL);
     fill();
 
@@ -754,6 +931,8 @@ module mfe_channel_tb;
       "mixed":   test_mixed();
       "first":   test_first();
       "stress":  test_stress();
+      "sweep":   test_sweep();
+      "together": test_together();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -211,6 +211,8 @@ module mfe_tb;
       "align":        test_align();
       "config":       test_config();
       "random":       test_random();
+      "crossing":     test_crossing();
+      "start":        test_start();
       default:        bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

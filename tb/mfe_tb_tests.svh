@@ -26,6 +26,96 @@
     end
   endtask
 
+  // Wait for the end of the window that is open
+  task automatic wait_recovery(int limit = 400);
+    int start = bench.edge_count;
+    if (!bench.window_active)
+      bench.fail("no reset window is open");
+    while (bench.window_active) begin
+      cycle();
+      if (bench.edge_count - start > limit) begin
+        bench.fail("reset window did not close");
+        return;
+      end
+    end
+  endtask
+
+  // Wait until the bench has sampled the given edge
+  task automatic wait_edge(int target);
+    while (bench.edge_count < target)
+      cycle();
+  endtask
+
+  // Pulse reset or align on an idle link, then hold a frame that must be taken at the first edge
+  task automatic idle_trigger(int offset, bit use_align);
+    int trigger;
+    drain();
+    trigger = bench.next_phase0_edge(bench.edge_count + 2) + offset;
+    if (use_align)
+      bench.align_at[trigger] = 1'b1;
+    else
+      bench.schedule_reset(trigger, 1);
+
+    // Offer the frame only after the flush, so that it cannot slip in before ready falls
+    wait_edge(trigger + 4);
+    bench.offer_random_ops(offset % 4, 16'hffff, 31, 50);
+    if (use_align && offset % 4 == 0) begin
+      wait_frames(1, 12);
+    end else begin
+      bench.check_first_access = 1'b1;
+      wait_recovery();
+    end
+    drain();
+  endtask
+
+  // Trigger at fold edge first + offset of one frame, where first takes its first beat
+  task automatic crossing_case(int offset, bit use_align, int kind);
+    request_beat_t first_beat;
+    request_beat_t second_beat;
+    int ctx = offset % 4;
+    int first;
+    int trigger;
+
+    drain();
+    first = bench.next_phase0_edge(bench.edge_count + 2);
+    trigger = first + offset;
+    if (kind == 1) begin
+      bench.layout_diverse(ctx, 255);
+      bench.offer_config(ctx);
+    end else begin
+      bench.random_frame(ctx, 16'hffff, 31, 70, first_beat, second_beat);
+      bench.offer_frame(first_beat, second_beat);
+    end
+    if (kind == 2)
+      bench.rsp_ready_percent = 0;
+    if (use_align)
+      bench.align_at[trigger] = 1'b1;
+    else
+      bench.schedule_reset(trigger, 1);
+
+    wait_edge(trigger);
+    if (bench.pending_edge != first)
+      bench.fail($sformatf("first beat taken at %0d, expected at %0d", bench.pending_edge, first));
+    wait_edge(trigger + 4);
+    bench.rsp_ready_percent = 100;
+
+    // Read back the fields of an operation frame, or use the context of a config frame
+    if (kind == 1) begin
+      bench.offer_random_ops(ctx, 16'hffff, 31, 50);
+    end else begin
+      first_beat.write = '0;
+      second_beat.write = '0;
+      bench.offer_frame(first_beat, second_beat);
+    end
+    if (use_align && offset % 4 == 0) begin
+      wait_frames(1, 12);
+    end else begin
+      bench.check_first_access = 1'b1;
+      wait_recovery();
+    end
+    drain();
+  endtask
+
   // Configure the word layout and the given contexts, then fill words
   task automatic standard_setup(int contexts, bit diverse, int words, bit keep_tables = 1'b0);
     bench.layout_words(31);
@@ -369,9 +459,15 @@
       bench.schedule_reset(trigger, 1);
       bench.check_first_access = 1'b1;
       bench.offer_random_ops(p, 16'hffff, 31, 50);
-      wait_window();
+      wait_edge(trigger + 4);
+      bench.offer_random_ops(p, 16'hffff, 31, 50);
+      wait_recovery();
       drain();
     end
+
+    $display("[%s] minimum pulse on an idle link at each phase, first beat at R+16", bench.test_name);
+    for (int p = 0; p < 4; p++)
+      idle_trigger(p, 1'b0);
 
     $display("[%s] minimum pulse in every fold cycle of a step in flight", bench.test_name);
     for (int j = 0; j < 16; j++)
@@ -430,7 +526,10 @@
   task automatic test_align();
     int trigger;
 
-    boot(0, 3);
+    // Leave the start state through a minimum pulse with an align at the same edge
+    $display("[%s] minimum reset with an align at the same edge from the start state", bench.test_name);
+    bench.align_at[3] = 1'b1;
+    boot(2, 1);
     standard_setup(4, 1'b1, 32);
 
     $display("[%s] in-phase align during traffic", bench.test_name);
@@ -443,9 +542,9 @@
     end
     drain();
 
-    $display("[%s] out-of-phase align during traffic", bench.test_name);
+    $display("[%s] out-of-phase align during traffic, 1 to 15 edges after a phase-0 edge", bench.test_name);
     for (int p = 1; p < 4; p++)
-      for (int step = 0; step < 3; step++) begin
+      for (int step = 0; step < 4; step++) begin
         for (int i = 0; i < 10; i++)
           bench.offer_random_ops(bench.rng.range(0, 3), bench.random_ticks(), 31, 60);
         wait_frames(4);
@@ -456,11 +555,18 @@
       end
 
     $display("[%s] out-of-phase align while idle", bench.test_name);
-    bench.align_at[bench.next_phase0_edge(bench.edge_count + 2) + 2] = 1'b1;
+    trigger = bench.next_phase0_edge(bench.edge_count + 2) + 2;
+    bench.align_at[trigger] = 1'b1;
     bench.check_first_access = 1'b1;
     bench.offer_random_ops(0, 16'hffff, 31, 50);
-    wait_window();
+    wait_edge(trigger + 4);
+    bench.offer_random_ops(0, 16'hffff, 31, 50);
+    wait_recovery();
     drain();
+
+    $display("[%s] align on an idle link at each phase, first beat at E+16 or at once in phase", bench.test_name);
+    for (int p = 0; p < 4; p++)
+      idle_trigger(p, 1'b1);
 
     $display("[%s] reset and align together", bench.test_name);
     for (int p = 0; p < 4; p++) begin
@@ -486,6 +592,49 @@
     bench.check_first_access = 1'b1;
     wait_window();
     drain();
+
+    $display("[%s] reset during the recovery from an out-of-phase align", bench.test_name);
+    for (int d = 1; d <= 9; d += 4) begin
+      for (int i = 0; i < 6; i++)
+        bench.offer_random_ops(bench.rng.range(0, 3), bench.random_ticks(), 31, 60);
+      wait_frames(2);
+      trigger = bench.next_phase0_edge(bench.edge_count + 2) + 3;
+      bench.align_at[trigger] = 1'b1;
+      bench.schedule_reset(trigger + d, 1);
+      wait_edge(trigger + d + 4);
+      bench.offer_random_ops(0, 16'hffff, 31, 50);
+      bench.check_first_access = 1'b1;
+      wait_recovery();
+      drain();
+    end
+
+    $display("[%s] second out-of-phase align during the recovery from the first", bench.test_name);
+    for (int i = 0; i < 6; i++)
+      bench.offer_random_ops(bench.rng.range(0, 3), bench.random_ticks(), 31, 60);
+    wait_frames(2);
+    trigger = bench.next_phase0_edge(bench.edge_count + 2) + 2;
+    bench.align_at[trigger] = 1'b1;
+    bench.align_at[trigger + 7] = 1'b1;
+    wait_edge(trigger + 11);
+    bench.offer_random_ops(1, 16'hffff, 31, 50);
+    bench.check_first_access = 1'b1;
+    wait_recovery();
+    drain();
+
+    $display("[%s] aligns in and out of phase while a longer reset is low", bench.test_name);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 6; i++)
+        bench.offer_random_ops(bench.rng.range(0, 3), bench.random_ticks(), 31, 60);
+      wait_frames(2);
+      trigger = bench.next_phase0_edge(bench.edge_count + 2);
+      bench.schedule_reset(trigger, 6);
+      bench.align_at[trigger + 1 + p] = 1'b1;
+      wait_edge(trigger + 10);
+      bench.offer_random_ops(2, 16'hffff, 31, 50);
+      bench.check_first_access = 1'b1;
+      wait_recovery();
+      drain();
+    end
     for (int i = 0; i < 16; i++)
       bench.read_words(31, 2 * i);
     drain();
@@ -588,5 +737,43 @@
     bench.rsp_ready_percent = 100;
     for (int i = 0; i < 16; i++)
       bench.read_words(31, 2 * i);
+    drain();
+  endtask
+
+  // Reset and align at every fold edge of one frame's crossings between the clocks
+  task automatic test_crossing();
+    boot(6, 1);
+    standard_setup(4, 1'b1, 32);
+
+    $display("[%s] minimum reset at each of the 16 fold edges from an operation frame's first beat", bench.test_name);
+    for (int j = 0; j < 16; j++)
+      crossing_case(j, 1'b0, 0);
+
+    $display("[%s] align at each of the 16 fold edges from an operation frame's first beat", bench.test_name);
+    for (int j = 0; j < 16; j++)
+      crossing_case(j, 1'b1, 0);
+
+    $display("[%s] minimum reset and out-of-phase align in the first 8 fold edges of a config frame", bench.test_name);
+    for (int j = 0; j < 8; j++) begin
+      crossing_case(j, 1'b0, 1);
+      if (j % 4 != 0)
+        crossing_case(j, 1'b1, 1);
+    end
+
+    $display("[%s] minimum reset and out-of-phase align while the response is held", bench.test_name);
+    for (int j = 10; j < 18; j++)
+      crossing_case(j, j % 2 == 1, 2);
+  endtask
+
+  // Minimum reset with an align at the first edge after power-up
+  task automatic test_start();
+    $display("[%s] minimum reset with an align at the first edge from the start state", bench.test_name);
+    bench.align_at[2] = 1'b1;
+    boot(1, 1);
+    standard_setup(4, 1'b1, 32);
+
+    $display("[%s] traffic after the first reset", bench.test_name);
+    for (int i = 0; i < 24; i++)
+      bench.offer_random_ops(bench.rng.range(0, 3), bench.random_ticks(), 31, 50);
     drain();
   endtask
