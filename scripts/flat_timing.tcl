@@ -93,6 +93,15 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   give_up "the constraints stop: $message"
 }
 
+# Free the scan enable in shift
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, which would leave the gated registers without a clock. With the
+# enable free every register is clocked, and the data paths of capture are
+# timed beside the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Widen the bank macros' derate to 10%, as the channel's own constraints do, because
 # the top's constraints name only the schedule store macro.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
@@ -147,6 +156,11 @@ set setup_tns [format %.1f [sta::total_negative_slack -max]]
 set hold_wns [format %.1f [sta::worst_slack -min]]
 set hold_tns [format %.1f [sta::total_negative_slack -min]]
 puts "flat $tag: setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps"
+
+# Keep the worst setup and hold paths in the log
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+report_checks -path_delay min
 judge "setup WNS (ps)" $setup_wns [dict get $limits setup_wns] >=
 judge "setup TNS (ps)" $setup_tns 0 >=
 judge "hold WNS (ps)" $hold_wns [dict get $limits hold_wns] >=
@@ -160,26 +174,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# Tell whether a clock pin is fed by a clock gate through buffers and inverters
-proc behind_clock_gate {pin} {
-  for {set step 0} {$step < 32} {incr step} {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      return 0
-    }
-    set instance [[lindex $drivers 0] instance]
-    set reference [get_property $instance ref_name]
-    if {[string match ICG* $reference]} {
-      return 1
-    }
-    if {![regexp {^(BUF|INV|HB)} $reference]} {
-      return 0
-    }
-    set pin [lindex [get_pins -of_objects $instance -filter "direction == input"] 0]
-  }
-  return 0
-}
-
 # Collect the clock arrival of every register
 # Each register counts at the midpoint of its early and late arrival, which undoes the
 # symmetric derates. The divider registers, which have a tap of their own at the root,
@@ -187,7 +181,6 @@ proc behind_clock_gate {pin} {
 set arrivals {}
 set clock_of {}
 set counts {}
-set gated 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set instance [$pin instance]
   if {[string match fakeram* [get_property $instance ref_name]]} {
@@ -205,12 +198,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
   set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
   if {$late eq "NULL" || $early eq "NULL"} {
-    # In shift the clock gates have their test enable held at 1, and the timer passes no
-    # rising edge through such a gate, so their registers are counted apart.
-    if {$mode eq "shift" && [behind_clock_gate $pin]} {
-      incr gated
-      continue
-    }
     give_up "no clock arrival at [get_full_name $pin]"
   }
   set name [get_name $clocks]
@@ -220,9 +207,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 dict for {name count} $counts {
   puts "flat $tag: $name reaches $count registers"
-}
-if {$gated} {
-  puts "flat $tag: $gated registers behind held clock gates left out"
 }
 
 # Name the part of the design that holds a register

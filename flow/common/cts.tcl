@@ -61,6 +61,20 @@ set divider_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [ge
 set_dont_touch $divider_buffer
 puts "cts divider flops on their own tap: $divider_pins"
 
+# Delay the clock pins of the hardened blocks
+# A block's timing view gives its latest register, a divided one, as its
+# clock tree path, and the tree builder balances the top against that. Most
+# of the block's registers sit well before it.
+foreach pin [get_pins -quiet $block_clock_pins] {
+  set name [string map {/ _} [get_full_name $pin]]
+  for {set stage 1} {$stage <= $block_clock_buffers} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins $pin \
+      -buffer_name ${name}_delay_${stage}_buffer -net_name ${name}_delay_$stage]
+    set_dont_touch $buffer
+  }
+  puts "cts $block_clock_buffers buffers ahead of [get_full_name $pin]"
+}
+
 # Measure the mean register arrival of a clock at the slow corner
 proc mean_arrival {clock} {
   set ::clock_tree_built 1
@@ -125,6 +139,100 @@ foreach buffer $chain {
   set_dont_touch $buffer
 }
 
+# Order each scan chain by clock leaf
+# The chains were stitched by place before the tree stood. Flops that share
+# a leaf net now follow one another, so that most shift paths start and end
+# on one leaf and keep their hold without padding.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [scan_successor [[$inst findITerm Y] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+# Remove a buffer that drives nothing, and the buffers behind it
+proc remove_idle_buffer {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && ([$net getBTermCount] > 0 || [llength [$net getITerms]] > 1)} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  set removed 1
+  foreach iterm [$input getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      incr removed [remove_idle_buffer $driver]
+    }
+  }
+  return $removed
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set inst [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  if {$inst eq ""} {
+    error "scan_in\[$chain\] reaches no scan flop"
+  }
+  set first_net [[$inst findITerm SI] getNet]
+  set groups [dict create]
+  set length 0
+  while {$inst ne ""} {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    incr length
+    set inst [scan_successor [[$inst findITerm QN] getNet]]
+  }
+
+  # Connect the chain again in its new order
+  set drivers {}
+  set previous $first_net
+  foreach inst [concat {*}[dict values $groups]] {
+    set pin [$inst findITerm SI]
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getName]
+      }
+    }
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  set pin [$out_buffer findITerm A]
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+  $pin disconnect
+  $pin connect $previous
+  lassign [$inst getLocation] x y
+  $out_buffer setLocation $x $y
+
+  # Remove the buffers that fed the old order alone
+  set removed 0
+  foreach name [lsort -unique $drivers] {
+    set driver [$block findInst $name]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      incr removed [remove_idle_buffer $driver]
+    }
+  }
+  puts "cts chain $chain: $length flops in [dict size $groups] leaf groups, $removed idle buffers removed"
+}
+
 # Delay the scan path out of each divider flop
 # The divider flops are clocked well ahead of the fold registers, so the
 # next flop of their scan chain needs this much delay for hold in both modes.
@@ -147,6 +255,52 @@ foreach pattern $divider_flops {
   }
 }
 
+# Read the late arrival of a pin at the slow corner
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin}
+  if {![regexp {\(clk_fold \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clk_fold arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Feed the scan side of each clock mux through a copy of the divider delay
+# The scan input takes the divider flops' tap through buffers that match the
+# flop's clock-to-output, so that in shift the divided trees lag the fold
+# tree by scan_balance instead of the functional clock_balance.
+set divider_net [[$block findInst [get_name $divider_buffer]] findITerm Y]
+set divider_net [$divider_net getNet]
+foreach mux $clock_muxes {
+  set mux_inst [$block findInst $mux]
+  set pin [$mux_inst findITerm B1]
+  $pin disconnect
+  set name [string map {. _} $mux]_scan
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_match_buffer] ${name}_match_buffer]
+  set net [odb::dbNet_create $block ${name}_match]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $divider_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$mux_inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells ${name}_match_buffer]
+  set stages 1
+  while {1} {
+    estimate_parasitics -placement
+    set target [expr {[late_arrival [get_pins $mux/A1]] - $clock_balance + $scan_balance}]
+    set arrival [late_arrival [get_pins $mux/B1]]
+    puts [format "cts %s scan input at %.1f ps behind %d buffers, target %.1f ps" $mux $arrival $stages $target]
+    if {$arrival >= $target - $scan_match_step / 2 || $stages >= $chain_limit} {
+      break
+    }
+    incr stages
+    set buffer [insert_buffer -buffer_cell $scan_match_buffer -load_pins [get_pins $mux/B1] \
+      -buffer_name ${name}_match_${stages}_buffer -net_name ${name}_match_$stages]
+    set_dont_touch $buffer
+  }
+}
+
 # Find the net at the head of a chain of buffers
 proc tree_root {net} {
   while {1} {
@@ -164,46 +318,10 @@ proc tree_root {net} {
   }
 }
 
-# Read the late arrival of a pin at the slow corner
-proc late_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin}
-  if {![regexp {\(clk_fold \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    return ""
-  }
-  return $late
-}
-
-# Feed the scan side of each clock mux from the fold tree
-# The scan input takes the tree net that arrives with the divider flop's
-# output, so in shift mode the divided trees start when they do in func
-# mode and stay balanced against the fold registers.
-foreach mux $clock_muxes {
-  set target [late_arrival [get_pins $mux/A1]]
-  set best $port_net
-  set best_offset 1e12
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|fold_delay)} [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {[[tree_root $net] getName] ne [$port_net getName]} {
-      continue
-    }
-    set arrival [late_arrival [get_pins [$inst getName]/Y]]
-    if {$arrival ne "" && abs($arrival - $target) < $best_offset} {
-      set best $net
-      set best_offset [expr {abs($arrival - $target)}]
-    }
-  }
-  set pin [[$block findInst $mux] findITerm B1]
-  $pin disconnect
-  $pin connect $best
-  puts [format "cts %s scan input on %s, %.1f ps from the divider's output" $mux [$best getName] $best_offset]
-}
-
 # Hang each SRAM on a buffer of its own beside its clock pin
-# The buffer takes the net that drives the nearest ungated register leaf, so
-# that the SRAM is clocked with the registers around it.
+# The buffer takes a net above the nearest ungated register leaf, high
+# enough that the macro is clocked sram_clock_advance ahead of the registers
+# around it, which pays its hold time on the write side.
 foreach entry $srams {
   lassign $entry inst root_name
   set pin [$inst findITerm $sram_clock_pin]
@@ -248,8 +366,29 @@ foreach entry $srams {
   set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
   $buffer setLocation [expr {int($pin_x + $side * [ord::microns_to_dbu 2.0])}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
+
+  # Move the buffer up the tree until the macro leads its registers
+  set leaf [get_pins [$best getName]/Y]
+  set clock [get_pins [$inst getName]/$sram_clock_pin]
+  while {1} {
+    estimate_parasitics -placement
+    set lead [expr {[late_arrival $leaf] - [late_arrival $clock]}]
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$lead >= $sram_clock_advance - $sram_advance_step / 2 || $driver eq ""
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+  }
   set_dont_touch [get_cells ${name}_buffer]
-  puts "sram [$inst getName] on $name from [$parent getName]"
+  puts [format "sram %s on %s from %s, %.1f ps ahead of its registers" [$inst getName] $name [$parent getName] $lead]
 }
 global_connect
 
@@ -280,18 +419,22 @@ detailed_placement
 # Read the constraints again with the tree built
 estimate_parasitics -placement
 read_timing
+hold_turn_loops_apart
 report_clocks_tree cts_tree
 report_clocks_slack cts_before_repair
 
 # Repair limits, setup and hold
+# The turn loops are held first, because setup repair mends hold as well.
 # scan_en is freed for the repair of limits, so that the scan enable tree
 # keeps its slew after the tree and hold buffers are added.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-hold_turn_loops_apart
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Keep the tree before hold repair
+save_stage 7_cts_tree
+repair_hold
 
 # Legalize
 detailed_placement

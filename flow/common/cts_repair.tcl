@@ -10,7 +10,7 @@ read_timing {func shift}
 estimate_parasitics -placement
 report_clocks_slack cts_shift_before_repair
 hold_turn_loops_apart
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement
 

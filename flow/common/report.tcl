@@ -35,8 +35,16 @@ foreach macro [get_cells -quiet -filter "ref_name == fakeram_256x64" *] {
     error "no timed path from $name read data to its write data"
   }
   set path [lindex $paths 0]
-  puts [format "%s turn loop %s slack %.1f ps, arrival %.1f ps" $tag $name \
-    [get_property $path slack] [get_property $path arrival]]
+  set buffered 0
+  foreach pin [get_pins $name/wd_in*] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[regexp {^(BUF|HB)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr buffered
+      }
+    }
+  }
+  puts [format "%s turn loop %s slack %.1f ps, arrival %.1f ps, %d of %d write-data pins behind buffers" $tag $name \
+    [get_property $path slack] [get_property $path arrival] $buffered [llength [get_pins $name/wd_in*]]]
   report_checks -through [get_pins $name/rd_out*] -to [get_pins $name/wd_in*] -path_delay max \
     -format full_clock_expanded >> $reports/${tag}_turn_loop.rpt
 }

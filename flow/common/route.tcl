@@ -5,27 +5,6 @@ load_stage 7_cts
 read_timing {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Delay the inputs that the settings name
-if {[info exists input_delay_ports]} {
-  set delayed 0
-  foreach port [get_ports $input_delay_ports] {
-    if {[get_property $port direction] ne "input"} {
-      continue
-    }
-    set name [string map {[ _ ] _} [get_name $port]]
-    set net [get_full_name [get_nets -of_objects $port]]
-    for {set stage 1} {$stage <= $input_delay_stages} {incr stage} {
-      set buffer [insert_buffer -net $net -buffer_cell $input_delay_buffer \
-        -buffer_name ${name}_delay_${stage}_buffer -net_name ${name}_delay_$stage]
-      set net [get_full_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
-    }
-    incr delayed
-  }
-  detailed_placement
-  check_placement
-  puts "input delay: $delayed ports, $input_delay_stages buffers each"
-}
-
 # Route globally
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -38,7 +17,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 hold_turn_loops_apart
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -66,8 +45,10 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex 
 # Hold at the fast corner moves by up to 20 ps from the global routes to the
 # extracted wires, most on port paths, so it is mended once more here.
 use_extraction_rules $platform/rcx_patterns.rules
+unset_dont_use $hold_cells
 repair_extracted_timing 0 $hold_margin \
   [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
+set_dont_use $dont_use_cells
 report_clocks_slack route_extracted
 
 # Count what the router and the antenna rules still find

@@ -271,3 +271,13 @@ proc hold_turn_loops_apart {} {
   }
   puts "turn loops: $count write-data nets held"
 }
+
+# Repair hold with the delay cells freed
+# The delay cells stay barred elsewhere, because they are slow. In hold
+# repair one of them does the work of two or three small buffers.
+proc repair_hold {} {
+  global hold_cells hold_margin hold_buffer_percent dont_use_cells
+  unset_dont_use $hold_cells
+  repair_missed_hold $hold_margin $hold_buffer_percent
+  set_dont_use $dont_use_cells
+}

@@ -14,19 +14,35 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
+# Channel clock pins
+# The channel's timing view gives 275 ps at the slow corner, the arrival of
+# its clk_half registers, as its clock tree path, while its clk_fold
+# registers, four in five, sit at 203 ps. Two buffers ahead of each channel's
+# pin bring those registers to the top's own.
+set block_clock_pins {u_channel_*/clk_fold}
+set block_clock_buffers 2
+
+# SRAM clock pins
+# Each macro is clocked this far ahead of its registers, which pays most of
+# its 50 ps hold. The setup of its address inputs bounds the advance.
+set sram_clock_advance 25
+set sram_advance_step 24
+
 # Clock balance
 # The divider flops take their own tap off the port. The fold tree here is
 # already late, because it waits for the channels' own insertion, so the
 # divided clocks get buffers behind their muxes until they reach their
-# registers about clock_balance after clk_fold. That also brings clk_step
-# nearer to the channels' clk_half, which captures the step bundle.
+# registers with clk_fold. In shift the divided trees stay where they are.
 set clock_port clk_fold
 set divider_flops {u_clock_divider.half_q* u_clock_divider.step_q*}
 set divider_flop_master SDFHx4_ASAP7_75t_SL
 set clock_muxes {u_clock_divider.u_half_mux.u_cell u_clock_divider.u_step_mux.u_cell}
 set divided_clocks {clk_half clk_step}
-set clock_balance 25
+set clock_balance 0
 set clock_balance_step 24
+set scan_balance 0
+set scan_match_buffer BUFx2_ASAP7_75t_R
+set scan_match_step 24
 set divider_scan_buffer BUFx2_ASAP7_75t_R
 set divider_scan_buffers 18
 set chain_buffer BUFx4_ASAP7_75t_L
@@ -34,10 +50,13 @@ set chain_limit 16
 
 # Repair
 set setup_margin 10
-set hold_margin 10
+# Sign-off's hold slack on the routed top of run T2 lay within 3.1 ps of
+# the flow's own on 99% of the endpoints under 30 ps.
+set hold_margin 4
 set slew_margin 15
 set cap_margin 10
-set hold_buffer_percent 60
+set hold_buffer_percent 20
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_top_layer M7
@@ -45,14 +64,3 @@ set antenna_margin 10
 
 # Fill
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
-
-# Request inputs in shift
-# In shift every divider mux passes the fold root, so the request capture
-# registers on the clk_half tree clock about 50 ps after the ports' mean
-# reference, and their hold from the ports was 11 ps short at sign-off.
-# Two buffers in front of each request input add the delay, and the 750 ps
-# input budget on clk_half leaves room for it. The scan inputs of the top's
-# own chains start on such registers too, and were 1.6 ps short.
-set input_delay_ports {fab_req_* scan_in*}
-set input_delay_buffer BUFx2_ASAP7_75t_R
-set input_delay_stages 2
