@@ -547,8 +547,10 @@ so it has no skew.
    * - the same before the 5% data-path derate
      - about 494
 
-Hold buffers for the 50 ps macro hold go on the write-data register leg, never
-on the read-data leg of the loop.
+The write-data nets of the loop carry no hold buffer. The macro's 50 ps hold
+(55 ps with the derate of its typical-only view) is paid instead by clocking
+the macro ahead of its bank registers, as derived under *Clock offsets*, and
+any rest goes on the register legs ahead of the merge.
 
 Crossings
 ---------
@@ -623,6 +625,58 @@ channel clock pins.
 The skew of at most 100 ps also holds between clk_fold and a divided clock at
 the two ends of every crossing, so the top balances its dispatch and capture
 registers against the insertion that the channel's timing view reports.
+
+Clock offsets
+-------------
+
+Each hold check between two registers needs a data path at least as long as
+the capture register's clock lag behind the launch register, plus 8 ps of hold
+uncertainty, the capture flop's hold time and the 5% derate on the parts of
+the two clock paths that they do not share. Two trees that share only the port
+cost about 13 ps of derate each at the fast corner, where the insertion is
+about 250 ps. A register that drives the next one directly gives 20 to 30 ps of
+clock-to-output, so an offset between two trees goes straight into hold
+padding on one side of a crossing and into setup on the other.
+
+The offsets follow the direction in which each level's crossings run and the
+setup slack of that direction at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Level and clocks
+     - Offset
+     - Reason
+   * - channel, clk_half behind clk_fold
+     - 45 ps
+     - The step inputs are budgeted on clk_half and captured by clk_fold, so
+       the lag is hold margin on every step input. Nearly all register
+       crossings run from clk_fold to clk_half and take the lag as setup.
+   * - top, clk_half and clk_step against clk_fold
+     - 0 ps
+     - The crossings run from clk_fold to the divided clocks and from
+       clk_half to clk_step, each with over 100 ps of setup. clk_step launches
+       the bundle into the channels, whose hold the channel's timing view
+       fixes, so clk_step is not moved earlier. An aligned top also keeps
+       every register of both levels inside the 100 ps skew of shift mode.
+   * - shift, both levels
+     - as in func
+     - Each clock mux takes its scan input through buffers that match the
+       divider flop's clock-to-output, so the divided trees start in shift
+       when they do in func, and the ports keep their shift hold.
+   * - SRAM clock pins ahead of their registers
+     - 30 ps (channel), 25 ps (top)
+     - The macros need 55 ps of hold against register legs of about 30 ps at
+       the fast corner. The address setup into the macros, 34 ps in the
+       channel and 41 ps in the top before routing, bounds the advance.
+
+The divider flops take their own tap at the port, about 60 ps in, because a
+divided clock passes its divider flop and mux behind the fold root. The fold
+tree of the channel then waits behind two buffers. At the top, whose fold
+tree already waits for the channels' own insertion, the divided clocks get
+buffers behind their muxes instead. The tree builder places each offset to
+within one buffer stage (about 24 ps at the slow corner).
 
 Static IR drop
 --------------

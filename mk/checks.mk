@@ -226,4 +226,4 @@ check-targets-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(checks_targets_run) --channel-def $(CHECKS_CASES)/check_targets/bad_channel.def \
 	  --top-def $(CHECKS_CASES)/check_targets/bad_top.def > $(CHECKS_BUILD)/targets_bad.log 2>&1; \
-	  $(call checks_expect_failure,check-targets,$(CHECKS_BUILD)/targets_bad.log,FAIL. 6 targets missed)
+	  $(call checks_expect_failure,check-targets,$(CHECKS_BUILD)/targets_bad.log,FAIL. 7 targets missed)

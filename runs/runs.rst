@@ -131,6 +131,82 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - F2
+     - 5b7ed0d
+     - both, flat
+     - flat timing, FAIL (shift skew 122.1 ps, hold -27.9 ps)
+     - +38.7 ps
+     - 0
+     - -27.9 ps
+     - n/a
+     - n/a
+     - n/a
+   * - L1
+     - before 8397802
+     - channel
+     - GDS, hold classes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 1,867 hold buffers
+   * - L2
+     - before 8397802
+     - both
+     - GDS, hold classes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 427 / 4,081 hold buffers
+   * - L3
+     - before 8397802
+     - both
+     - GDS, sign-off slack
+     - +41.3 / +112.9 ps
+     - 0
+     - +1.1 / +2.0 ps
+     - 0
+     - 0
+     - 525 / 2,413 hold buffers
+   * - F3
+     - before 8397802
+     - both, flat
+     - flat timing, FAIL (port hold -6.9 ps)
+     - +42.6 ps
+     - 0
+     - -6.9 ps
+     - n/a
+     - n/a
+     - n/a
+   * - L4
+     - 8397802
+     - both
+     - GDS, sign-off slack
+     - +41.3 / +98.3 ps
+     - 0
+     - +1.1 / +1.7 ps
+     - 0
+     - 0
+     - 525 / 2,545 hold buffers
+   * - F4
+     - 8397802
+     - both, flat
+     - flat timing, PASS in both modes
+     - +42.6 ps
+     - 0
+     - +1.1 ps
+     - n/a
+     - n/a
+     - n/a
+
+Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
+records *Hold repair at its causes*, *Shift balance and flat timing* and
+*Turn loops free of hold buffers*); where two figures stand, the first is the
+channel's and the second the top's. F3 and F4 are the flat checks of L3 and
+L4, with every register counted in shift.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while

@@ -17,9 +17,11 @@ parser.add_argument("--slvt-limit", type=float, default=35.0)
 parser.add_argument("--utilization", type=float, default=56.0)
 parser.add_argument("--utilization-tolerance", type=float, default=2.0)
 parser.add_argument("--gap-limit", type=float, default=10.0)
+parser.add_argument("--hold-share", type=float, default=10.0, help="most hold buffers, percent of placed cells")
 arguments = parser.parse_args()
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HOLD = re.compile(r"^(hold\d+|divider_scan_delay_buffer\d*)$")
 TOP_LAYER = {"mfe_channel": 6, "mfe_top": 7}
 failures = []
 
@@ -156,6 +158,14 @@ for level in ("mfe_channel", "mfe_top"):
     share = 100.0 * slvt / len(logic) if logic else 100.0
     judge(f"{level} SLVT share", bool(logic) and share <= arguments.slvt_limit,
           f"{slvt} of {len(logic)} cells ({share:.1f}%, at most {arguments.slvt_limit:.0f}%)")
+
+    # Count the hold buffers among the placed standard cells
+    # They are the repair's cells and the fixed delay behind the divider flops.
+    hold = sum(1 for name, master, _ in instances
+               if HOLD.match(name) and "_ASAP7_" in master and not PHYSICAL.match(master))
+    share = 100.0 * hold / len(logic) if logic else 100.0
+    judge(f"{level} hold buffers", bool(logic) and share <= arguments.hold_share,
+          f"{hold} of {len(logic)} placed standard cells ({share:.1f}%, at most {arguments.hold_share:.0f}%)")
 
     # Measure the channel's utilization over its core
     # The 56% sizes the floorplan, so it is judged on the placed stage. Fill and decap
