@@ -64,9 +64,11 @@ the repository.
      - The dividers count through reset and restart at phase 0 on release
        and on align. The logic stays in reset 8 fold cycles after the restart.
        An out-of-phase align resets the logic and keeps the memories.
-     - ``+test=reset``, ``+test=align``, ``make check-dividers`` on the
-       netlists
-     - in place
+     - ``+test=reset``, ``+test=align``, ``+test=crossing``,
+       ``+test=start``, the channel bench's ``sweep``, ``together`` and
+       ``first``, ``make check-dividers`` on the netlists
+     - in place, with two listed misses (``make misses``): ``start`` from the
+       all-ones state and the channel's ``together``
    * - L2
      - Framing by phase alone let one stray beat shift every later step. A
        second beat held over a reset was taken as a first beat.
@@ -105,8 +107,10 @@ the repository.
        out the 5% data-path derate.
      - minor
      - 240 ps derated access, 518 ps left, about 494 ps before the derate.
-       Hold buffers go on the write-data leg, never on the read-data leg.
-     - run record *Turn loops after routing*
+       Each bank macro is clocked ahead of its registers, and no hold buffer
+       stands on the loop's write-data nets.
+     - ``make reports-channel`` (turn loop lines), run record *Turn loops
+       free of hold buffers*
      - in place
    * - B4
      - The channel's inbound delays referenced a clk_step that clocks nothing
@@ -151,7 +155,7 @@ the repository.
      - An earlier stage (``warn``) clears ready. The logic reset and the
        divider restart start two fold cycles later, equally at all five
        dividers.
-     - ``+test=reset``, ``+test=align``
+     - ``+test=reset``, ``+test=align``, ``+test=crossing``
      - in place
    * - R5
      - A dropped frame had no response, and its error went with a later

@@ -791,6 +791,44 @@ netlists, in the simulator and in Verilator.
        operation frames on that context.
    * - ``+test=random``
      - Constrained-random frames, descriptors, gaps and backpressure.
+   * - ``+test=crossing``
+     - One frame in flight, with a reset or an out-of-phase align of minimum
+       length at each of the 16 fold edges that carry it from the link
+       through the store, the bundle and the results to both response beats.
+       Checks that no beat is taken in reset and that the next first beat is
+       taken at exactly R+16 or E+16.
+   * - ``+test=start``
+     - Reset and align together at the first fold edge, from the start state.
+
+The channel has a bench of its own (``tb/mfe_channel_tb.sv``), whose runs
+``traffic``, ``reset``, ``align``, ``stress``, ``mixed``, ``first`` and
+``sweep`` feed coverage and mutants at the channel level. ``sweep`` puts a
+reset or an align of minimum length at each fold edge of one bundle's flight
+and on an idle channel at each phase, and ``first`` and ``sweep`` check that a
+bundle offered as the channel's reset ends is ignored and the next one is
+executed.
+
+Two cases fail against the frozen RTL and stay as listed misses, outside the
+sign-off lists. ``make misses`` runs both and fails while they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What fails
+   * - channel ``+test=together +seed=8 +scan=0``
+     - ``rst_n`` and an out-of-phase align sampled at the same edge L. The
+       reset and align stage restarts the dividers on the align although
+       ``rst_n`` is low, so phase 0 is loaded at L+4 and again at L+5, and
+       ``logic_reset`` rises at L+6 where the interface gives L+4 or L+5.
+       ``read_valid`` then stays 1 after L+5 and L+6. Nothing shows at the
+       top's ports, where ready and valid are already low at L+3.
+   * - top ``+test=start`` from the all-ones state
+     - From all ones the restart stages are already set, so phase 0 is
+       loaded at L to L+3, and ``fab_req_ready`` and ``fab_rsp_valid`` fall
+       at L+5 where the interface gives L+3 or L+4. From zeros, from random
+       states and with the reset at the second edge or later the counts hold.
 
 The project's own checks cover what sign-off does not measure: a scan shift
 simulation through every chain that also checks that no SRAM is enabled
