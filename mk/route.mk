@@ -77,7 +77,7 @@ $(FLOW_BUILD)/mfe_channel/mfe_channel.gds: $(FLOW_BUILD)/mfe_channel/9_final.odb
 $(FLOW_BUILD)/mfe_top/mfe_top.gds: $(FLOW_BUILD)/mfe_top/9_final.odb flow/common/gds.py $(CHANNEL_HANDOFF)/mfe_channel.gds
 	$(call stream_gds,mfe_top,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(CHANNEL_HANDOFF)/mfe_channel.lef,$(CHANNEL_HANDOFF)/mfe_channel.gds)
 
-# Channel hand-off: abstract, netlist, timing views one corner a session, GDS and DEF
+# Channel hand-off: abstract, timing views one corner a session, GDS, netlist and DEF
 $(HANDOFF_VIEWS) $(CHANNEL_HANDOFF)/mfe_channel.gds $(CHANNEL_HANDOFF)/mfe_channel.v $(CHANNEL_HANDOFF)/mfe_channel.def &: \
     $(FLOW_BUILD)/mfe_channel/9_final.odb $(FLOW_BUILD)/mfe_channel/mfe_channel.gds flow/common/abstract.tcl
 	@echo "== mfe_channel hand-off views"
@@ -88,6 +88,7 @@ $(HANDOFF_VIEWS) $(CHANNEL_HANDOFF)/mfe_channel.gds $(CHANNEL_HANDOFF)/mfe_chann
 	  grep '^saved' $(CHANNEL_HANDOFF)/$$corner.log; \
 	done
 	cp $(FLOW_BUILD)/mfe_channel/mfe_channel.gds $(CHANNEL_HANDOFF)/mfe_channel.gds
+	cp $(FLOW_BUILD)/mfe_channel/9_final.v $(CHANNEL_HANDOFF)/mfe_channel.v
 	cp $(FLOW_BUILD)/mfe_channel/9_final.def $(CHANNEL_HANDOFF)/mfe_channel.def
 
 .PHONY: cts-channel route-channel final-channel reports-channel gds-channel views-routed-channel picture-channel
