@@ -233,6 +233,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "cts chain $chain: $length flops in [dict size $groups] leaf groups, $removed idle buffers removed"
 }
 
+# Delay the clock gates that the settings name
+# Their registers launch into a divided clock's registers with little logic
+# between, and a little lag on their branch pays that hold.
+foreach gate [get_cells -quiet $delayed_clock_gates] {
+  set pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set name [string map {. _ \\ {} [ _ ] _} [get_full_name $gate]]_clock
+  for {set stage 1} {$stage <= $delayed_clock_gate_buffers} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins $pin \
+      -buffer_name ${name}_delay_${stage}_buffer -net_name ${name}_delay_$stage]
+    set_dont_touch $buffer
+  }
+  puts "cts $delayed_clock_gate_buffers buffers ahead of [get_full_name $gate]"
+}
+
 # Delay the scan path out of each divider flop
 # The divider flops are clocked well ahead of the fold registers, so the
 # next flop of their scan chain needs this much delay for hold in both modes.

@@ -17,6 +17,10 @@ set clock_cluster_diameter 20
 set block_clock_pins {}
 set block_clock_buffers 0
 
+# Delayed clock gates
+set delayed_clock_gates {}
+set delayed_clock_gate_buffers 0
+
 # SRAM clock pins
 # Each macro is clocked this far ahead of its registers, which pays most of
 # its 50 ps hold. The setup of its address inputs bounds the advance.

@@ -22,6 +22,10 @@ set clock_cluster_diameter 20
 set block_clock_pins {u_channel_*/clk_fold}
 set block_clock_buffers 2
 
+# Delayed clock gates
+set delayed_clock_gates {u_fabric_port.g_entry*.g_channel*.u_result_gate.u_cell}
+set delayed_clock_gate_buffers 1
+
 # SRAM clock pins
 # Each macro is clocked this far ahead of its registers, which pays most of
 # its 50 ps hold. The setup of its address inputs bounds the advance.
