@@ -44,7 +44,8 @@ signoff-top:
 # Rebuild everything, then judge both levels and run the project's own checks
 signoff: layout
 	@status=0; \
-	for target in signoff-channel signoff-top checks check-flat checks-bad check-flat-bad; do \
+	for target in signoff-channel signoff-top checks check-flat handoff-check pin-tables-check \
+	    checks-bad check-flat-bad handoff-check-bad pin-tables-check-bad; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

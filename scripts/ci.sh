@@ -19,6 +19,8 @@ steps=(
   "early-top"
   "checks"
   "checks-bad"
+  "pin-tables-check"
+  "pin-tables-check-bad"
 )
 
 passed=0
