@@ -14,3 +14,4 @@ words and executes 32 memory port operations in every 300 MHz emulation step.
    integration
    design_review
    protocol_models
+   release_notes

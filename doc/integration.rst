@@ -9,8 +9,8 @@ copy has its own clock pin, reset, align and fabric link. The ports, rules and
 outcomes are given in *Martinique-MFE interface*, and the design and its
 budgets in *Martinique-MFE specification*.
 
-The design is not signed off yet. The README gives the current sign-off
-status, and every open item is listed in ``signoff/pending``.
+The README gives the sign-off status and the figures of the run that made
+the views, and every open item stands in ``signoff/pending``.
 
 Instantiation
 =============
@@ -79,8 +79,45 @@ level and mode in ``constraints/``.
 
 The insertion delay from the ``clk_fold`` pin to any flop is at most 600 ps
 for clk_fold and 700 ps for the divided clocks. Balance the chip's tree to the
-pin, and use the insertion that the block's timing views report when you
-balance the fabric router's registers against the block.
+pin. The figures below were measured on the final layout by the flat check of
+run F6, which links the top with its four channels and their parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Registers
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - clk_fold, all levels
+     - 413 to 461 ps
+     - 232 to 264 ps
+     - 600 ps
+   * - clk_half and clk_step, all levels
+     - 431 to 495 ps
+     - 239 to 272 ps
+     - 700 ps
+   * - skew within one clock (worst)
+     - 56.9 ps (clk_half)
+     - 31.8 ps (clk_fold)
+     - 100 ps
+   * - skew at the ends of a crossing (worst)
+     - 71.4 ps
+     - 29.2 ps
+     - 100 ps
+   * - clk_scan in shift, all registers
+     - 47.1 ps
+     - 31.8 ps
+     - 100 ps of skew
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the pin. The block's timing views carry that arrival in their arcs,
+so the fabric router's registers are balanced against the views rather than
+against the pin. The channel's view gives its latest register (a clk_half
+register) as its clock tree path, 70 ps after the bulk of its clk_fold
+registers, and the top waits two buffers ahead of each channel's pin to meet
+them.
 
 Reset and align
 ===============
@@ -93,6 +130,14 @@ delay. Sequence them as follows:
 #. Release ``rst_n``. If R is the first edge that samples it high, the
    dividers restart at phase 0 at R+4, the logic leaves reset at R+13, and the
    first request beat can be taken at R+16.
+
+The minimum length of ``rst_n`` is one fold cycle and that of ``align`` one
+fold cycle, because both are sampled at every clk_fold edge and carried
+through a pipeline that clears every clock, pipeline and handshake. A reset
+and an align sampled at the same edge are one of two listed misses of the
+channel (*Martinique-MFE specification*, section *Verification plan*): the
+channel's logic leaves reset one fold edge later than the interface gives,
+which the top's ports do not show.
 
 An align pulse lasts one fold cycle. Send the same pulse to both engines and
 to the divider of each fabric router, so that all of them stay on one phase.
@@ -120,6 +165,9 @@ of channel g (bits 8+4g to 8+4g+3) sit in the middle of that channel's lane
 group, between lanes 4g+1 and 4g+2, close to the ends of its chains. Wire the router's pins in
 the same order, so that the link needs no crossing wires.
 
+The pin order of both levels, generated from the pin-order files, is in the
+tables at the end of these notes.
+
 Both links run at 600 MHz on the block's clk_half, with 750 ps of input and
 output delay on the router's side and a ``BUFx2_ASAP7_75t_R`` driver and a
 4 fF load assumed at each pin. The request link takes a first beat only at
@@ -136,6 +184,22 @@ rises, so use ``fab_phase`` to check its own divide-by-2, or to set it, after
 every reset and align. ``fab_phase`` is correct again from the first phase-2
 edge after a restart (R+6 or E+6), well before the link opens at R+16 or
 E+16.
+
+Power
+=====
+
+``mfe_top`` has one supply pair, VDD and VSS, brought out as M7 straps 0.544 um
+wide at a 5.4 um pitch across the whole block. Each strap is a pin shape:
+connect the chip's M8 and M9 grid to all of them, with vias at every
+crossing. The M7 straps reach down to the channels' M6 straps and to the M5
+straps over the schedule store, so the block has no supply pin of its own
+below M7.
+
+The static drop limit of 3% of each rail is shared out: 2% inside a channel
+and 1% in the top, measured by sign-off with the supply held ideal at the M7
+pin shapes. The chip's grid above M7 must stay within what is left. Run E3
+measured 0.74% (5.2 mV) in the top and 0.49% (3.5 mV) in the channel, at a power
+of 150.8 mW for the whole block in the workload run.
 
 Scan
 ====
@@ -155,10 +219,9 @@ phases and all state are arbitrary until that reset.
 Hand-off views
 ==============
 
-``make layout`` builds both levels from a clean checkout, and
-``make handoff`` collects their views into ``build/handoff/LEVEL/``, with the
-pin-order file of each level. They are build products and are not kept in
-the repository.
+``make layout`` builds both levels from a clean checkout, and ``make handoff``
+writes their views into ``build/handoff/LEVEL/``. They are build products and
+are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -171,30 +234,60 @@ the repository.
      - merged layout with the four channels
      - layout of the partition
    * - LEF
-     - abstract with the south-edge pins
-     - abstract with the south-edge pins and M6 supply straps
+     - abstract with the south-edge pins and the M7 supply straps
+     - abstract with the south-edge pins and the M6 supply straps
    * - Liberty
-     - timing view, slow, typical and fast corners
-     - timing view, slow, typical and fast corners
+     - timing view at the slow, typical and fast corners, each written in a
+       session of its own, without a driver on any input
+     - the same
    * - netlist
-     - routed netlist, channels as instances
-     - routed netlist
+     - routed netlist without fill and tap cells, channels as instances
+     - routed netlist without fill and tap cells
    * - SPEF
-     - extracted parasitics of the top (ASAP7 has one set of RC rules, so one
-       file serves every corner)
-     - extracted parasitics of the partition
+     - parasitics extracted from the routed layout with the kit's via
+       resistances, as sign-off extracts them (ASAP7 has one set of RC rules,
+       so one file serves every corner)
+     - the same
    * - SDC
-     - func and shift modes
-     - func and shift modes
+     - ``mfe_top.func.sdc`` and ``mfe_top.shift.sdc``, in ps and fF, with
+       every port budget resolved to its reference register, so that they
+       read without any other file
+     - ``mfe_channel.func.sdc`` and ``mfe_channel.shift.sdc``, the same
+   * - pin order
+     - ``pin_order.txt`` and the table below
+     - the same
+
+``make handoff-check`` reads each level's netlist, SPEF and SDC into the
+static timer with nothing but the kit's Liberty and the macros' views, in a
+session for each mode and corner, and requires no warning about an unmatched
+object and setup and hold within 1 ps of the sign-off run's figures. The
+constraints pick one reference register for every corner, where sign-off
+picks one a corner, so port paths can differ by up to 1 ps.
+
+The kit's clock gate cells carry an arc condition on their enables, and the
+timer then passes no clock through a gate whose test enable is held at 1, as
+shift holds it. The hand-off check and the constraint writer read copies of
+the kit's sequential Liberty without that condition, as sign-off does. If you
+time shift in the same timer, do the same, or every gated register goes
+untimed.
 
 Both SRAM macros have a typical timing view only, which the block derates by
 10%. Timing figures that rest on them, the Liberty views included, are
 estimates.
 
-Not signed off
-==============
+Views against flat timing
+-------------------------
 
-The design is not signed off. Until one run of the full sign-off passes at
-both levels with the project's own checks, the hand-off views are working
-views, and their figures are those of the best routed database. The README
-gives the status and the figures against the targets.
+@VIEWS_VS_FLAT@
+
+What is open
+============
+
+@OPEN@
+
+Pin order
+=========
+
+.. include:: generated/pin_order_mfe_top.rst
+
+.. include:: generated/pin_order_mfe_channel.rst

@@ -116,3 +116,22 @@ reference and on the capture clock costs about 26 ps at the fast corner.
 The 491 buffers in front of the schedule store's write data stay because the
 store's address setup (41 ps before routing) bounds its clock advance at
 25 ps. Of the channel's 525, 386 sit on step inputs, one each.
+
+A netlist of its own
+--------------------
+
+The clean-checkout run E1 (commit b5f3a54) synthesized the top afresh
+against the channel's current placed view (18,874 cells, against the 18,876
+of the netlist behind L4), and its routed top carried 4,050 hold buffers,
+11.6% of 34,804 placed cells, while both levels gave SIGNOFF PASS. The
+difference lay on the response path: 989 buffers between the 4,224 result
+registers, clocked through the 16 result clock gates, and the clk_half
+response registers, and 384 at the response outputs. 835 of them came from
+the repair on extracted wires, after detailed routing had moved the gated
+branches by up to 16 ps against global routing.
+
+One buffer now stands ahead of each result gate, so that the result
+registers lag the response registers that they feed through a single mux.
+The crossing from the channels' clk_half into these registers takes the lag
+as skew (64.6 ps in E1's flat check at the slow corner). On E1's placement
+the top then needs 2,466 hold buffers, 7.3% of 33,601 placed cells (run L5).

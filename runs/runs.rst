@@ -201,12 +201,76 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - E1
+     - b5f3a54
+     - both, clean checkout
+     - make signoff: SIGNOFF PASS at both levels, check-targets FAIL (top hold buffers 11.6%)
+     - +41.3 / +81.3 ps
+     - 0
+     - +1.1 / +2.5 ps
+     - 0
+     - 0
+     - 533 / 4,050 hold buffers
+   * - L5
+     - 7904128
+     - top
+     - GDS on E1's placement, result gates delayed
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 2,466 hold buffers
+   * - E2
+     - 7904128
+     - both, clean checkout
+     - make signoff: SIGNOFF PASS at both levels, every project check passes
+     - +41.3 / +126.3 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - 533 / 2,466 hold buffers
+   * - F5
+     - 7904128
+     - both, flat
+     - flat timing in E2, PASS in both modes
+     - +42.6 ps
+     - 0
+     - +1.4 ps
+     - n/a
+     - n/a
+     - n/a
+   * - E3
+     - 251dad0
+     - both, clean checkout
+     - @E3_STAGE@
+     - +41.3 / +126.3 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - 533 / 2,466 hold buffers
+   * - F6
+     - 251dad0
+     - both, flat
+     - flat timing in E3, @F6@
+     - +42.6 ps
+     - 0
+     - +1.4 ps
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
 *Turn loops free of hold buffers*); where two figures stand, the first is the
 channel's and the second the top's. F3 and F4 are the flat checks of L3 and
-L4, with every register counted in shift.
+L4, with every register counted in shift. E1 to E3 are ``make signoff`` from a
+clean checkout with an empty build folder; E1 found the top's hold buffers
+at 11.6% on a freshly synthesized netlist, and L5 and E2 show the fix
+(run record *Hold repair at its causes*, section *A netlist of its own*).
+E2 and E3 build the same layout; E3 adds the hand-off checks.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
