@@ -209,7 +209,9 @@ top's own chains, and bits 8+4g to 8+4g+3 pass through the top to the four
 chains of channel g. Every flop is on a chain, and the SRAMs are not enabled
 while ``scan_en`` is 1. The top's own chains hold 1,234 flops each and each
 channel's chains 493 or 494. The scan flop of the kit has only an inverted
-output, so the data inverts at every flop of a chain. In the RTL the scan
+output, so the data inverts at every flop of a chain. After the clock tree
+each chain is ordered by clock leaf, so take the order of the flops from the
+routed netlist in the hand-off, not from a placed one. In the RTL the scan
 outputs are tied low, so the chains exist only in the stitched netlist.
 
 To leave shift, set ``scan_en`` and ``scan_mode`` to 0, run clk_fold at
@@ -283,7 +285,23 @@ Views against flat timing
 What is open
 ============
 
-@OPEN@
+The design is signed off at both levels (README, run E3). These points remain
+for the chip team:
+
+- Two bench cases fail against the frozen RTL and are listed misses: ``rst_n``
+  and an out-of-phase align sampled at the same edge, inside a channel, and
+  reset with align at the very first edge from the all-ones state. Neither
+  shows at the top's ports, but keep ``rst_n`` and ``align`` apart by one
+  fold cycle and let the first reset come after the first edge.
+- Both SRAM macros have typical timing views only, so every figure through
+  them is an estimate with a 10% derate.
+- Hold slack at the fast corner is 1 to 6 ps at sign-off, with a 5% derate
+  and 8 ps of hold uncertainty. Keep at least those in the chip's timing of
+  the block.
+- The views were written from the router's extraction, which reads about 8%
+  more wire capacitance than sign-off's. Clock-to-output arcs of the views
+  are up to 14 ps slower at the slow corner than the sign-off extraction
+  would give, which errs on the side of setup.
 
 Pin order
 =========
