@@ -17,7 +17,8 @@ README_PICTURE := doc/images/mfe_top.png
 .PHONY: handoff handoff-channel handoff-top picture
 
 # Files of each level's hand-off folder
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typical.lib _fast.lib .v .spef .func.sdc .shift.sdc) \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typical.lib _fast.lib .v .spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc)) \
   $(HANDOFF)/$(1)/pin_order.txt $(HANDOFF)/$(1)/pin_order.rst
 
 handoff: handoff-channel handoff-top
@@ -98,16 +99,6 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef &: $(HANDOFF_WORK)/$(1).sources
 	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)_netlist.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)_netlist.log; rm -f $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef; exit 1; }
 
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_WORK)/$(1).sources $(HANDOFF)/$(1)/$(1).spef constraints/$(1).%.sdc \
-    scripts/handoff_sdc.tcl $(HANDOFF_SEQ_LIBS) $(filter $(HANDOFF)/%,$(subst %corner,slow,$(handoff_macro_libs_$(1))))
-	@echo "handoff: $(1) $$* constraints"
-	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* \
-	  HANDOFF_DEF=$(handoff_def_$(1)) HANDOFF_MACRO_LEFS="$(handoff_macro_lefs_$(1))" \
-	  HANDOFF_SEQ_LIBS=$(HANDOFF_WORK)/liberty HANDOFF_MACRO_LIBS="$(handoff_macro_libs_$(1))" \
-	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_CONSTRAINTS=constraints/$(1).$$*.sdc HANDOFF_SDC=$$@ \
-	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$$*_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
-
 $(HANDOFF)/$(1)/pin_order.txt: flow/$(1)/pin_order.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -118,6 +109,25 @@ $(HANDOFF)/$(1)/pin_order.rst: doc/generated/pin_order_$(1).rst
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Constraints of a level in one mode and corner: $(call handoff_sdc,LEVEL,MODE,CORNER)
+# Each corner takes a session of its own, because the port budgets pick the register nearest
+# the mean arrival at each corner, as sign-off does.
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).sources $(HANDOFF)/$(1)/$(1).spef constraints/$(1).$(2).sdc \
+    scripts/handoff_sdc.tcl $(HANDOFF_SEQ_LIBS) $(filter $(HANDOFF)/%,$(subst %corner,$(3),$(handoff_macro_libs_$(1))))
+	@echo "handoff: $(1) $(2) constraints at $(3)"
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_DEF=$(handoff_def_$(1)) HANDOFF_MACRO_LEFS="$(handoff_macro_lefs_$(1))" \
+	  HANDOFF_SEQ_LIBS=$(HANDOFF_WORK)/liberty HANDOFF_MACRO_LIBS="$(handoff_macro_libs_$(1))" \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_CONSTRAINTS=constraints/$(1).$(2).sdc HANDOFF_SDC=$$@ \
+	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3)_sdc.log; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
 
 # Draw the small picture of the top for the README from its merged GDS
 # The GDS holds the channels' cells and wires, which the top's database shows as boxes.
@@ -159,7 +169,7 @@ define handoff_check_level
 handoff-check-$(1): $(call handoff_files,$(1)) $(HANDOFF_SEQ_LIBS) $(HANDOFF_CHECK)/slack_$(1)/report.json
 	@echo "== handoff-check $(1)"
 	@$(foreach mode,$(HANDOFF_MODES),echo "handoff-check: timing $(1) in $(mode)"; \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(mode),$(corner),$(HANDOFF)/$(1)/$(1).$(mode).sdc,$(HANDOFF_CHECK)/$(1)_$(mode)_$(corner).log) & ) wait;)
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(mode),$(corner),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc,$(HANDOFF_CHECK)/$(1)_$(mode)_$(corner).log) & ) wait;)
 	@$(call handoff_judge,$(1),$(call handoff_check_logs,$(1)))
 endef
 
@@ -231,7 +241,7 @@ handoff-compare: $(call handoff_files,mfe_channel) $(call handoff_files,mfe_top)
 	@echo "== handoff-compare"
 	@mkdir -p $(HANDOFF_COMPARE)
 	@$(foreach mode,$(HANDOFF_MODES),echo "handoff-compare: timing mfe_top in $(mode)"; \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,mfe_top,$(mode),$(corner),$(HANDOFF)/mfe_top/mfe_top.$(mode).sdc,$(HANDOFF_COMPARE)/views_$(mode)_$(corner).log) & ) wait; \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,mfe_top,$(mode),$(corner),$(HANDOFF)/mfe_top/mfe_top.$(mode).$(corner).sdc,$(HANDOFF_COMPARE)/views_$(mode)_$(corner).log) & ) wait; \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,mfe_top,$(mode),$(corner),constraints/mfe_top.$(mode).sdc,$(HANDOFF_COMPARE)/flat_$(mode)_$(corner).log,$(handoff_flat)) & ) wait;)
 	@echo "handoff-compare: make check-flat on the same layout"
 	@$(MAKE) --no-print-directory check-flat FLAT_BUILD=$(HANDOFF_COMPARE)/check_flat FLAT_THREADS=$(HANDOFF_THREADS) \

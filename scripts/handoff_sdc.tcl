@@ -1,9 +1,9 @@
-# Stand-alone constraints of one mode
+# Stand-alone constraints of one mode and corner
 
 set platform $::env(PLATFORM_DIR)
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
-set corners {slow typical fast}
+set corners [list $::env(HANDOFF_CORNER)]
 set_thread_count $::env(HANDOFF_THREADS)
 
 # Read technology, cells and macros
@@ -18,7 +18,7 @@ foreach lef $::env(HANDOFF_MACRO_LEFS) {
 }
 read_def $::env(HANDOFF_DEF)
 
-# Read the timing views of every corner
+# Read the timing views of the corner
 # The registers behind a clock gate count into the mean arrival only if the gate passes the
 # clock, so the sequential cells come from run-time copies whose gate arcs have no condition.
 define_corners {*}$corners
@@ -42,7 +42,7 @@ foreach corner $corners {
 
 # Read the parasitics before the constraints
 # The port budgets take the clock arrival at the registers when the constraints are read,
-# and the reference register is chosen nearest the mean at every corner together.
+# and the reference register is chosen nearest the mean at this corner.
 foreach corner $corners {
   read_spef -corner $corner $::env(HANDOFF_SPEF)
 }
@@ -50,7 +50,7 @@ foreach corner $corners {
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_CONSTRAINTS)
-puts "handoff: $level $mode constraints read, [llength [all_clocks]] clocks"
+puts "handoff: $level $mode constraints read at $::env(HANDOFF_CORNER), [llength [all_clocks]] clocks"
 
 # Write them with every reference resolved
 # The units go on top, so that a timer whose libraries use others warns. Each corner holds
