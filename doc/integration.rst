@@ -280,13 +280,85 @@ estimates.
 Views against flat timing
 -------------------------
 
-@VIEWS_VS_FLAT@
+``make handoff-compare`` times the top with the channel's Liberty views, as
+sign-off does, and against flat timing of the same layout, in which each
+channel is read as its netlist and parasitics. The table gives the worst
+slack in ps on E3's layout (run H1), over the top's own paths and those that
+cross a channel's edge. A figure marked "est." passes a memory with a
+typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, flat
+     - Difference
+     - Hold, views
+     - Hold, flat
+     - Difference
+   * - func
+     - slow
+     - 126.3
+     - 126.4 (est.)
+     - -0.2
+     - 9.3
+     - 9.3
+     - +0.0
+   * - func
+     - typical
+     - 248.7
+     - 233.6
+     - +15.1
+     - 8.1
+     - 8.1
+     - +0.0
+   * - func
+     - fast
+     - 301.4
+     - 284.5
+     - +16.8
+     - 6.4
+     - 3.6
+     - +2.7
+   * - shift
+     - slow
+     - 6140.0
+     - 6139.7
+     - +0.3
+     - 10.0
+     - 10.0
+     - +0.0
+   * - shift
+     - typical
+     - 6312.2
+     - 6316.5
+     - -4.3
+     - 8.3
+     - 8.3
+     - +0.0
+   * - shift
+     - fast
+     - 6411.5
+     - 6415.8
+     - -4.4
+     - 6.3
+     - 2.5
+     - +3.9
+
+At the slow corner the views match flat timing within 0.3 ps. At the typical
+and fast corners the views read setup up to 17 ps better, and at the fast
+corner hold up to 3.9 ps better, than the flat netlist. Leave at least 4 ps of
+hold margin beyond the views' figures where you time the block by its views.
 
 What is open
 ============
 
-The design is signed off at both levels (README, run E3). These points remain
-for the chip team:
+Sign-off's whole runs pass at both levels (README, run E3), but release 1.0
+does not pass the release bars: at a release the channel's control mutants
+count only the top's bench, which catches 13 of 20. These points remain for
+the chip team:
 
 - Two bench cases fail against the frozen RTL and are listed misses: ``rst_n``
   and an out-of-phase align sampled at the same edge, inside a channel, and

@@ -2,8 +2,10 @@
 Martinique-MFE release notes, 1.0
 =================================
 
-Release 1.0 of the memory folding engine is built from commit @COMMIT@ by one
-``make signoff`` from a clean checkout (run E3). It contains the block
+Release 1.0 of the memory folding engine is built from commit cbc6e63. Its
+layout comes from one ``make signoff`` from a clean checkout (run E3, commit
+251dad0, whose layout scripts are those of cbc6e63), and its hand-off views
+from ``make handoff`` at cbc6e63 on that build (run H1). It contains the block
 ``mfe_top`` with four placed copies of the hardened partition
 ``mfe_channel`` and 18 SRAMs, closed at 1.2 GHz at the slow corner of ASAP7
 (SS, 0.63 V, 100 C).
@@ -31,14 +33,17 @@ Verdicts
    * - sign-off, ``mfe_top``
      - SIGNOFF PASS (29 checks)
    * - release bars, ``mfe_channel``
-     - @RELEASE_CHANNEL@
+     - SIGNOFF FAIL: mutants, 13 of 20 control mutants caught (65%, at
+       least 70%); the other 28 checks pass
    * - release bars, ``mfe_top``
-     - @RELEASE_TOP@
+     - SIGNOFF FAIL: levels, because the channel's release verdict fails; the
+       other 29 checks pass, mutants among them
    * - project checks
      - every check passes: divider phases, exceptions, scan shift through all
        24 chains, four-state reset, layout targets, flat timing in both modes
        and corners, the hand-off files alone in the timer and the pin-order
-       tables; each rejects its bad input
+       tables; each rejects its bad input (the hand-off check after commit
+       cbc6e63, run H1)
 
 Figures
 =======
@@ -86,6 +91,17 @@ All from run E3 and its flat check F6.
 What was not checked, and what stays open
 =========================================
 
+- **The release bars are not met.** At a release the channel's mutants count
+  only the top's bench, which catches 13 of the 20 control mutants drawn.
+  The survivors make no difference at the top's pins in functional mode: the
+  write enable of a slot stuck at 1 (twice, a read then writes back the word
+  it read), a pair-1 slot valid stuck at 1 (its extra read reaches no
+  result), the pair-0 forward stuck at 0 (the memory already holds the word),
+  a hold counter bit inverted below its compare, and two clears by the
+  channel's ``logic_reset`` that the top's own reset already makes. The
+  channel's own bench catches two of them, and it counts outside a release
+  (75% there). Catching the rest needs checks inside the channel that the
+  top's bench, which also runs on the netlists, cannot make.
 - Both SRAM macros have a typical timing view only. Sign-off derates them
   by 10% and marks every path through them as an estimate.
 - The channel's timing view gives its latest register as its clock tree

@@ -11,7 +11,7 @@ Run      Commit    Duration mfe_channel    mfe_top        Project checks
 ======== ========= ======== ============== ============== ==================
 E1       b5f3a54   42 min   SIGNOFF PASS   SIGNOFF PASS   check-targets FAIL
 E2       7904128   43 min   SIGNOFF PASS   SIGNOFF PASS   all PASS
-E3       251dad0   @E3_MIN@ min   SIGNOFF PASS   SIGNOFF PASS   @E3_CHECKS@
+E3       251dad0   54 min   SIGNOFF PASS   SIGNOFF PASS   handoff-check FAIL
 ======== ========= ======== ============== ============== ==================
 
 E1 ran without the sibling folder that holds the locked limits, so its
@@ -24,13 +24,36 @@ Verdicts of E3:
 
 ::
 
-@E3_VERDICTS@
+   SIGNOFF PASS mfe_channel: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF PASS mfe_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
 
 Project checks of E3:
 
 ::
 
-@E3_OWN@
+   checks: check-dividers:PASS
+   checks: check-exceptions:PASS
+   checks: check-scan:PASS
+   checks: check-xprop:PASS
+   checks: check-targets:PASS
+   check-flat: PASS
+   handoff-check: mfe_channel:PASS
+   handoff-check: mfe_top:FAIL
+   pin-tables-check: PASS
+   checks-bad: every check rejected its bad input
+   check-flat-bad: PASS
+   handoff-check-bad: PASS, the check rejected the bad input
+   pin-tables-check-bad: PASS, the check rejected the bad input
+
+The top's hand-off check failed on shift setup alone, 1.2 to 3.7 ps off
+sign-off's against a tolerance of 1 ps, because the hand-off constraints took
+one port reference register for all three corners and sign-off takes one a
+corner. Commit cbc6e63 writes the hand-off constraints one mode and corner a
+file. Run H1 repeated ``make handoff handoff-check handoff-check-bad`` at that
+commit on E3's build, with E3's sign-off slack reports, and passed at both
+levels: every figure within 1 ps of sign-off's and no unmatched object.
 
 Flat timing of E3 (run F6), slow and fast corner:
 

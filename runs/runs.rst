@@ -244,7 +244,7 @@ table give the cause and the fix of each run that decided something.
    * - E3
      - 251dad0
      - both, clean checkout
-     - @E3_STAGE@
+     - make signoff: SIGNOFF PASS at both levels, every project check passes but handoff-check (top shift setup 3.7 ps off)
      - +41.3 / +126.3 ps
      - 0
      - +1.1 / +6.3 ps
@@ -254,10 +254,30 @@ table give the cause and the fix of each run that decided something.
    * - F6
      - 251dad0
      - both, flat
-     - flat timing in E3, @F6@
+     - flat timing in E3, PASS in both modes
      - +42.6 ps
      - 0
      - +1.4 ps
+     - n/a
+     - n/a
+     - n/a
+   * - H1
+     - cbc6e63
+     - both, E3's build
+     - make handoff handoff-check: PASS at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI3
+     - ba9dd7a
+     - both, clean checkout
+     - make ci: 16 steps passed in 547 s
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -270,7 +290,10 @@ L4, with every register counted in shift. E1 to E3 are ``make signoff`` from a
 clean checkout with an empty build folder; E1 found the top's hold buffers
 at 11.6% on a freshly synthesized netlist, and L5 and E2 show the fix
 (run record *Hold repair at its causes*, section *A netlist of its own*).
-E2 and E3 build the same layout; E3 adds the hand-off checks.
+E2 and E3 build the same layout; E3 adds the hand-off checks, and H1 repeats
+them after the fix of the hand-off constraints (run record *make signoff from
+a clean checkout*). CI3 ran beside E3's last checks, so its time is a little
+long.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
