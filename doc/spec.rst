@@ -665,6 +665,21 @@ setup slack of that direction at the slow corner.
      - Each clock mux takes its scan input through buffers that match the
        divider flop's clock-to-output, so the divided trees start in shift
        when they do in func, and the ports keep their shift hold.
+   * - channel clock pins at the top
+     - two buffers, about 48 ps
+     - The channel's timing view gives its latest register, a clk_half
+       register at 275 ps, as its clock tree path, and the top's tree
+       balances against that. The channel's clk_fold registers, four in
+       five, sit at 203 ps, and the buffers bring them to the top's
+       registers, so that the mean arrival behind the port budgets is the
+       same whether the channels are timed by their views or flat.
+   * - the top's result registers behind their clock gates
+     - one buffer, about 24 ps
+     - The 4,224 result registers launch into the clk_half response
+       registers through a single mux, and detailed routing moves the gated
+       branches by up to 16 ps. The crossing from the channels' clk_half
+       into them takes the lag as skew (71.4 ps worst at the slow corner,
+       within 100 ps).
    * - SRAM clock pins ahead of their registers
      - 30 ps (channel), 25 ps (top)
      - The macros need 55 ps of hold against register legs of about 30 ps at
