@@ -678,7 +678,7 @@ setup slack of that direction at the slow corner.
      - The 4,224 result registers launch into the clk_half response
        registers through a single mux, and detailed routing moves the gated
        branches by up to 16 ps. The crossing from the channels' clk_half
-       into them takes the lag as skew (71.4 ps worst at the slow corner,
+       into them takes the lag as skew (67.4 ps at the slow corner in run F6,
        within 100 ps).
    * - SRAM clock pins ahead of their registers
      - 30 ps (channel), 25 ps (top)
