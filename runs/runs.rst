@@ -281,6 +281,16 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - CI4
+     - c8e4f5c
+     - both, clean checkout
+     - make ci: 16 steps passed in 460 s on an idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
