@@ -36,24 +36,32 @@ bench:
 	signoff run signoff/mfe_top.toml --only lock,design,bench --out $(BUILD)/signoff_bench_top -j $(THREADS)
 	signoff run signoff/mfe_channel.toml --only lock,design,bench --out $(BUILD)/signoff_bench_channel -j $(THREADS)
 
-# Run the listed misses, each a case where the frozen RTL departs from the
-# interface description; this target fails until the RTL is mended
-CHANNEL_SIM_FILES := $(SIM_DIR)/channel_files.f
-$(CHANNEL_SIM_FILES): designs/mfe_channel.json
-	@mkdir -p $(SIM_DIR)
-	python3 -c 'import json; d = json.load(open("designs/mfe_channel.json")); \
-	  print("\n".join(["rtl/macros/fakeram_256x64.sv"] + d["files"] + ["tb/mfe_channel_tb.sv"]))' > $@
+# Run the two cases that the frozen RTL missed, on the copy with every ECO patch applied
+# (mk/eco.mk); the simulator starts the top's case from all ones
+ECO_SIM_FILES := $(SIM_DIR)/eco_files.f
+ECO_CHANNEL_SIM_FILES := $(SIM_DIR)/eco_channel_files.f
+eco_file_list = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  print("\n".join(sys.argv[2:] + d["files"] + ["+incdir+" + i for i in b["inc"]] + b["files"]))'
 
-misses: $(SIM_FILES) $(CHANNEL_SIM_FILES)
+$(ECO_SIM_FILES): designs/mfe_top_eco1.json
+	@mkdir -p $(SIM_DIR)
+	$(eco_file_list) $< build/eco/rtl/macros/fakeram7_64x256.sv build/eco/rtl/macros/fakeram_256x64.sv > $@
+
+$(ECO_CHANNEL_SIM_FILES): designs/mfe_channel_eco1.json
+	@mkdir -p $(SIM_DIR)
+	$(eco_file_list) $< build/eco/rtl/macros/fakeram_256x64.sv > $@
+
+misses: eco-rtl $(ECO_SIM_FILES) $(ECO_CHANNEL_SIM_FILES)
 	@status=0; \
-	$(MAKE) --no-print-directory miss-run MISS_NAME=together SIM_FILES=$(CHANNEL_SIM_FILES) SIM_TOP=mfe_channel_tb \
+	$(MAKE) --no-print-directory miss-run MISS_NAME=together SIM_FILES=$(ECO_CHANNEL_SIM_FILES) SIM_TOP=mfe_channel_tb \
 	  MISS_TEXT="channel rst_n and an out-of-phase align at one edge" MISS_ARGS="+test=together +seed=8 +scan=0" || status=1; \
-	$(MAKE) --no-print-directory miss-run MISS_NAME=start SIM_OPTIONS="$(call SIM_ALL_ONES,mfe_top)" \
-	  MISS_TEXT="top reset and align at the first edge from all ones" MISS_ARGS="+test=start" || status=1; \
+	$(MAKE) --no-print-directory miss-run MISS_NAME=power_up SIM_FILES=$(ECO_SIM_FILES) SIM_OPTIONS="$(call SIM_ALL_ONES,mfe_top)" \
+	  MISS_TEXT="top reset and align at the first edge from all ones" MISS_ARGS="+test=reset +power_up" || status=1; \
 	exit $$status
 
 .PHONY: miss-run
 miss-run:
 	@echo "miss: $(MISS_TEXT)"
-	@if $(SIM_RUN) $(MISS_ARGS) > $(SIM_DIR)/miss_$(MISS_NAME).log 2>&1 && grep -qx 'BENCH PASS' $(SIM_DIR)/miss_$(MISS_NAME).log; \
+	@if $(SIM_RUN) $(MISS_ARGS) > $(SIM_DIR)/miss_$(MISS_NAME).log 2>&1 && grep -qx 'BENCH PASS' $(SIM_DIR)/miss_$(MISS_NAME).log \
+	  && ! grep -q 'BENCH FAIL' $(SIM_DIR)/miss_$(MISS_NAME).log; \
 	  then echo "  pass"; else echo "  FAIL, see $(SIM_DIR)/miss_$(MISS_NAME).log"; exit 1; fi

@@ -47,6 +47,7 @@ package mfe_bench_pkg;
     bit         phase_expected_known;
     bit         phase_expected;
     bit         restart_at [int];
+    bit         phase_open_at [int];
     bit         rst_low_at [int];
     bit         align_at [int];
     bit         driven_rst_n;
@@ -71,6 +72,8 @@ package mfe_bench_pkg;
     request_beat_t  pending_beat;
     int             pending_edge;
     bit             junk_when_idle;
+    bit             stray_while_unknown;
+    request_beat_t  stray_beat;
     int             last_request_edge;
 
     // Response link
@@ -128,6 +131,8 @@ package mfe_bench_pkg;
       link_pending = 1'b0;
       pending_edge = 0;
       junk_when_idle = 1'b0;
+      stray_while_unknown = 1'b0;
+      stray_beat = '0;
       last_request_edge = -1;
       rsp_beat = 0;
       rsp_ready_percent = 100;
@@ -183,6 +188,8 @@ package mfe_bench_pkg;
     function int phase_after(int current, int at_edge);
       if (restart_at.exists(at_edge))
         return 0;
+      if (phase_open_at.exists(at_edge))
+        return -1;
       if (current < 0)
         return -1;
       return (current + 1) % 4;
@@ -217,6 +224,7 @@ package mfe_bench_pkg;
       settled = 1'b0;
       phase_expected_known = 1'b0;
       restart_at.delete();
+      phase_open_at.delete();
       tx_queue.delete();
     endfunction
 
@@ -392,6 +400,7 @@ package mfe_bench_pkg;
       half_edge = previous >= 0 && (phase == 0 || phase == 2) && (previous == 1 || previous == 3);
 
       // Leave fab_phase open from a restart to the next phase-2 edge
+      phase_open_at.delete(k);
       if (restart_at.exists(k)) begin
         restart_at.delete(k);
         phase_expected_known = 1'b0;
@@ -416,27 +425,41 @@ package mfe_bench_pkg;
         last_write_edge = (phase % 2 == 1) ? k : k + 1;
 
       // Reset and align seen by the stage-1 registers
+      // Release 1.1 drops a restart whose align or release is followed by a low rst_n sample, and
+      // release 1.0.1 keeps it. Both leave reset as counted from the later reset, so the phase is
+      // left open up to the next restart.
       if (!sampled_rst_n) begin
         open_window(k);
         rst_held = 1'b1;
+        if (restart_at.exists(k + 3)) begin
+          restart_at.delete(k + 3);
+          phase_open_at[k + 3] = 1'b1;
+        end
       end else if (rst_held) begin
         rst_held = 1'b0;
         restart_at[k + 4] = 1'b1;
         if (k + 16 > ready_target)
           ready_target = k + 16;
       end
-      if (sampled_align) begin
-        if (phase != 0) begin
-          open_window(k);
+      if (sampled_align && phase != 0) begin
+        open_window(k);
+        if (sampled_rst_n)
           restart_at[k + 4] = 1'b1;
-          if (k + 16 > ready_target)
-            ready_target = k + 16;
-        end
+        else
+          phase_open_at[k + 4] = 1'b1;
+        if (k + 16 > ready_target)
+          ready_target = k + 16;
       end
 
       // Count down waits at phase-0 edges
       if (half_edge && phase == 0 && tx_queue.size() > 0 && tx_queue[0].wait_steps > 0)
         tx_queue[0].wait_steps = tx_queue[0].wait_steps - 1;
+
+      // No beat may reach logic in reset, whether or not the bench knows this edge's phase
+      if (window_active && k > window_trigger + 4 && (rst_held || k + 2 <= ready_target) && prior_valid &&
+          prior.req_ready === 1'b1)
+        fail($sformatf("request beat offered with fab_req_ready 1 at edge %0d, where the logic is in reset (window from %0d)",
+                       k, window_trigger));
 
       // Transfers at this edge
       if (half_edge) begin
@@ -478,7 +501,10 @@ package mfe_bench_pkg;
         fail($sformatf("fab_phase %b after an edge of phase %0d", now.phase, phase));
 
       // Quiet link while the logic is in reset
-      if (window_active && phase >= 0 && k >= window_trigger + 4 && (rst_held || k + 2 < ready_target)) begin
+      // Edge 1 of the bench may have no rising edge before it, so a window that opens there is
+      // checked only once the phase is known.
+      if (window_active && (phase >= 0 || window_trigger > 1) && k >= window_trigger + 4 &&
+          (rst_held || k + 2 < ready_target)) begin
         // Accept unknown values only while leaving an unknown start, because a four-state phase
         // counter is unknown until its first restart.
         if (now.req_ready === 1'b1 || (settled && now.req_ready !== 1'b0))
@@ -546,6 +572,9 @@ package mfe_bench_pkg;
       end
       if (prior_valid) begin
         prior_beat = tx_queue[0].beat;
+      end else if (stray_while_unknown && phase < 0 && !sampled_scan) begin
+        prior_valid = 1'b1;
+        prior_beat = stray_beat;
       end else if (junk_when_idle) begin
         prior_beat = random_beat();
       end

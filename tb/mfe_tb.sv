@@ -173,6 +173,23 @@ module mfe_tb;
 
   `include "mfe_tb_tests.svh"
 
+  // Leave the start state through reset and an align at the first edge, with a beat held on the link
+  // The beat is offered until the phase is known, so a fab_req_ready left high past L+4 lets logic
+  // in reset take it.
+  task automatic power_up_case();
+    $display("[%s] minimum reset with an align at the first edge, a beat held from the start state",
+             bench.test_name);
+    bench.stray_beat = bench.random_beat();
+    bench.stray_while_unknown = 1'b1;
+    bench.layout_words(31);
+    bench.offer_config(31);
+    bench.check_first_access = 1'b1;
+    bench.align_at[2] = 1'b1;
+    boot(1, 1);
+    bench.stray_while_unknown = 1'b0;
+    drain();
+  endtask
+
   initial begin
     string test_name;
     int seed;
@@ -199,6 +216,9 @@ module mfe_tb;
     void'($value$plusargs("seed=%d", seed));
     bench = new(test_name, seed);
     $display("[%s] seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+
+    if ($test$plusargs("power_up"))
+      power_up_case();
 
     case (test_name)
       "workload":     test_workload();
