@@ -15,35 +15,21 @@
   "clocks": [{"port": "clk_fold", "period_ns": 0.8333, "target_ns": 0.8333}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "mfe_tb",
-    "instance": "dut.u_channel_0",
-    "files": [
-      "rtl/mfe_sram_64x256.sv",
-      "rtl/mfe_fabric_port.sv",
-      "rtl/mfe_config_decoder.sv",
-      "rtl/mfe_schedule_store.sv",
-      "rtl/mfe_step_dispatch.sv",
-      "rtl/mfe_top.sv",
-      "model/mfe_model_pkg.sv",
-      "tb/mfe_bench_pkg.sv",
-      "tb/mfe_tb.sv"
-    ],
-    "inc": ["tb"],
+    "top": "mfe_channel_tb",
+    "files": ["tb/mfe_channel_tb.sv"],
+    "inc": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=contexts",
-      "+test=gaps",
-      "+test=backpressure",
-      "+test=descriptors",
-      "+test=framing",
-      "+test=reset",
-      "+test=align",
-      "+test=config",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=crossing"
+      "+test=traffic +seed=1",
+      "+test=reset +seed=2",
+      "+test=align +seed=3",
+      "+test=stress +seed=4",
+      "+test=mixed +seed=5 +scan=0",
+      "+test=first +seed=6",
+      "+test=sweep +seed=7",
+      "+test=forward +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

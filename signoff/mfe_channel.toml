@@ -63,28 +63,6 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
-# The schedule store SRAM of the top, needed by the bench that runs the channel in place
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
-# The channel's own bench, driving the step bundles and checking the results at every fold edge
-[[extra_bench]]
-top = "mfe_channel_tb"
-files = ["tb/mfe_channel_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=traffic +seed=1",
-  "+test=reset +seed=2",
-  "+test=align +seed=3",
-  "+test=stress +seed=4",
-  "+test=mixed +seed=5 +scan=0",
-  # Offers a valid bundle at restart + 8, which the channel must ignore, and at restart + 12
-  "+test=first +seed=6",
-  # Reset and align on an idle channel and at each fold edge of one bundle's flight
-  "+test=sweep +seed=7"
-]
-
 # Reserved descriptor bits
 [[allow]]
 what = "unread_input"

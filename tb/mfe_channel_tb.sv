@@ -3,7 +3,7 @@
 
 module mfe_channel_tb;
 
-  localparam int MAX_EDGES = 6000;
+  localparam int MAX_EDGES = 8000;
   localparam int POOL = 6;
 
   // Channel ports
@@ -123,6 +123,14 @@ module mfe_channel_tb;
   bundle_t   offered [$];
   event      tick;
 
+  // Workload tables and figures
+  bit [31:0] table_desc [4][8];
+  bit        counting = 1'b0;
+  int        count_start_edge = -1;
+  int        count_last_edge = -1;
+  int        counted_ops = 0;
+  int        max_latency_edges = 0;
+
   // Model of the reset pipeline, per edge
   bit        synced = 1'b0;
   int        phase_h [MAX_EDGES];
@@ -135,6 +143,8 @@ module mfe_channel_tb;
   bit        launch_h [MAX_EDGES];
   bit        expect_valid_h [MAX_EDGES];
   bit        dont_care_h [MAX_EDGES];
+  bit        result_h [MAX_EDGES];
+  int        result_launch_h [MAX_EDGES];
   result_t   expect_h [MAX_EDGES];
   bit        restart_due [MAX_EDGES];
   int        release_at = -1;
@@ -250,6 +260,85 @@ module mfe_channel_tb;
       b.be[k] = 4'hf;
       b.write[k] = 1'b1;
       b.desc[k] = descriptor(base, 4 * (k % 2), 4, range(0, 3), range(0, 15), bank, 1'b1, 9'(next_random()));
+    end
+    return b;
+  endfunction
+
+  // Two ops on every bank, all executing
+  // Writes use read-first or write-first only, so every op of the step reports an updated bit.
+  function automatic void workload_tables();
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 8; k++) begin
+        int width = range(1, 4);
+        table_desc[c][k] = descriptor(range(0, 255), range(0, 8 - width), width, range(0, 1), range(0, 15),
+                                      (k + c) % 4, 1'b1, 9'(next_random()));
+      end
+  endfunction
+
+  function automatic bundle_t workload_bundle();
+    bundle_t b;
+    int c = range(0, 3);
+    b.valid = 1'b1;
+    b.ticks = 16'hffff;
+    for (int k = 0; k < 8; k++) begin
+      int word = chance(90) ? range(0, 31) : range(0, 255);
+      b.desc[k] = table_desc[c][k];
+      b.addr[k] = 8'(word - int'(table_desc[c][k][7:0]));
+      b.wdata[k] = 32'(next_random());
+      b.be[k] = chance(50) ? 4'hf : 4'(next_random());
+      b.write[k] = chance(50);
+    end
+    return b;
+  endfunction
+
+  // Both halves of one word in every bank
+  function automatic bundle_t word_bundle(int word);
+    bundle_t b = workload_bundle();
+    for (int k = 0; k < 8; k++) begin
+      int base = range(0, 255);
+      b.addr[k] = 8'(word - base);
+      b.be[k] = 4'hf;
+      b.write[k] = 1'b1;
+      b.desc[k] = descriptor(base, 4 * (k / 4), 4, range(0, 1), range(0, 15), k % 4, 1'b1, 9'(next_random()));
+    end
+    return b;
+  endfunction
+
+  // Op k on bank k % 4, pair k / 4, at the given words
+  // A fill writes both halves of one word per bank.
+  function automatic bundle_t pair_bundle(int words [4][2], bit fill);
+    bundle_t b;
+    b.valid = 1'b1;
+    b.ticks = 16'hffff;
+    for (int k = 0; k < 8; k++) begin
+      int bank = k % 4;
+      int base = range(0, 255);
+      int width = fill ? 4 : range(1, 4);
+      int offset = fill ? 4 * (k / 4) : range(0, 8 - width);
+      b.addr[k] = 8'(words[bank][k / 4] - base);
+      b.wdata[k] = 32'(next_random());
+      b.be[k] = (fill || chance(50)) ? 4'hf : 4'(next_random());
+      b.write[k] = fill || chance(50);
+      b.desc[k] = descriptor(base, offset, width, fill ? range(0, 1) : range(0, 3), range(0, 15), bank, 1'b1,
+                             9'(next_random()));
+    end
+    return b;
+  endfunction
+
+  // One op per bank, bank b at op (shift + 2b) mod 8
+  // The ops between them never execute, so each op is the first of its bank and its word is
+  // compared with the last pair 1 of the bank.
+  function automatic bundle_t spread_bundle(int words [4], int shift);
+    bundle_t b = pair_bundle('{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}}, 1'b0);
+    for (int k = 0; k < 8; k++)
+      b.desc[k] = descriptor(b.desc[k][7:0], 0, 4, 0, 0, range(4, 7), chance(50), 9'(next_random()));
+    for (int bank = 0; bank < 4; bank++) begin
+      int k = (shift + 2 * bank) % 8;
+      int base = range(0, 255);
+      int width = range(1, 4);
+      b.addr[k] = 8'(words[bank] - base);
+      b.desc[k] = descriptor(base, range(0, 8 - width), width, range(0, 3), range(0, 15), bank, 1'b1,
+                             9'(next_random()));
     end
     return b;
   endfunction
@@ -419,6 +508,7 @@ module mfe_channel_tb;
     flight keep [$];
     bit half_edge = synced && phase % 2 == 0 && (phase_h[t-1] < 0 || phase_h[t-1] % 2 == 1);
     bit launched = 1'b0;
+    int launch_edge = -1;
     result_t r;
 
     // Capture the bundle launched at the previous phase-0 edge
@@ -444,6 +534,7 @@ module mfe_channel_tb;
         if (!warn_h[t-2] && !reset_h[t-1] && !crossed) begin
           r = results(f);
           launched = 1'b1;
+          launch_edge = f.launch;
           steps_executed++;
 
           // Report the first bundle that executes after a restart
@@ -467,9 +558,12 @@ module mfe_channel_tb;
       expect_valid_h[t] = expect_valid_h[t-1];
       expect_h[t] = expect_h[t-1];
       dont_care_h[t] = dont_care_h[t-1];
+      result_h[t] = 1'b0;
     end else begin
       expect_valid_h[t] = launched && !reset_h[t-1];
       expect_h[t] = r;
+      result_h[t] = launched && !reset_h[t-1];
+      result_launch_h[t] = launch_edge;
       // A restart that makes a clk_half edge of its own may launch the step it cut short or not
       dont_care_h[t] = restart_h[t] && !reset_h[t-1];
     end
@@ -492,8 +586,16 @@ module mfe_channel_tb;
                      expect_valid_h[t], phase_h[t], reset_h[t], warn_h[t]));
       return;
     end
-    if (!expect_valid_h[t])
+
+    // Hold every result output at 0 between results
+    // The RTL clears them outside the result window, so a stale or spurious value shows here
+    // even though the top only looks at them while read_valid is 1.
+    if (!expect_valid_h[t]) begin
+      if (booted && (read_updated !== '0 || read_conflict !== 1'b0 || read_data !== '0))
+        fail($sformatf("outputs not 0 while read_valid is 0: updated %b, conflict %b, data %h", read_updated,
+                       read_conflict, read_data));
       return;
+    end
     checked_valid++;
     r = expect_h[t];
     if (read_conflict !== r.conflict)
@@ -504,6 +606,18 @@ module mfe_channel_tb;
       if (((read_data[32*k +: 32] ^ r.data[k]) & r.mask[k]) != '0)
         fail($sformatf("read_data op %0d %h, expected %h (mask %h)", k, read_data[32*k +: 32], r.data[k],
                        r.mask[k]));
+
+    // Count the operations of each result once, at its launch
+    if (counting && result_h[t]) begin
+      if (count_start_edge < 0) begin
+        count_start_edge = t;
+      end else begin
+        counted_ops += $countones(read_updated);
+        count_last_edge = t;
+      end
+      if (t - result_launch_h[t] > max_latency_edges)
+        max_latency_edges = t - result_launch_h[t];
+    end
   endfunction
 
   // Launch the top's stage-1 and bundle registers for edge t
@@ -514,7 +628,11 @@ module mfe_channel_tb;
     align_pin_h[t] = align_drive;
     if ((synced && phase == 0) || (!synced && t % 4 == 0)) begin
       bundle_t b;
-      if (synced && offered.size() > 0)
+      bit take = synced && offered.size() > 0;
+
+      // Decide before popping, because Verilator evaluates the condition again after pop_front and
+      // would replace the last queued bundle with a random one
+      if (take)
         b = offered.pop_front();
       else
         b = random_bundle(t <= force_valid_until);
@@ -602,7 +720,7 @@ module mfe_channel_tb;
   endtask
 
   // One valid bundle on an idle channel, with reset or align sampled at its launch edge + offset
-  task automatic bundle_case(int offset, bit use_align);
+  task automatic bundle_case(int offset, bit use_align, int low_edges = 1);
     valid_percent = 0;
     traffic(3);
     wait_next_phase(0);
@@ -612,7 +730,7 @@ module mfe_channel_tb;
     if (use_align)
       pulse_align();
     else
-      pulse_reset(1);
+      pulse_reset(low_edges);
     traffic(8);
   endtask
 
@@ -669,6 +787,73 @@ module mfe_channel_tb;
   // Run whole steps of background traffic
   task automatic traffic(int steps);
     run(4 * steps);
+  endtask
+
+  // Sustained full rate with every bank busy
+  task automatic test_workload();
+    int steps;
+    workload_tables();
+    $display("[%s] filling words 0 to 63 of every bank", test_name);
+    for (int word = 0; word < 64; word++)
+      offered.push_back(word_bundle(word));
+    while (offered.size() > 0)
+      cycle();
+
+    for (int i = 0; i < 256; i++)
+      offered.push_back(workload_bundle());
+    run(24);
+    counting = 1'b1;
+    $display("[%s] measuring from edge %0d", test_name, edge_count);
+    while (offered.size() > 0)
+      cycle();
+    run(6);
+    counting = 1'b0;
+    traffic(4);
+
+    // Report throughput and latency
+    steps = (count_last_edge - count_start_edge) / 4;
+    if (steps <= 0) begin
+      fail("no throughput window");
+      return;
+    end
+    $display("[%s] %0d operations over %0d steps, results %0d edges after launch", test_name, counted_ops, steps,
+             max_latency_edges);
+    $display("FIGURE ops_per_step %0d", counted_ops / steps);
+    $display("FIGURE read_latency_steps %0d", (max_latency_edges + 3) / 4);
+    if (counted_ops / steps < 8)
+      fail($sformatf("throughput %0d operations per step", counted_ops / steps));
+    if (max_latency_edges > 6)
+      fail($sformatf("results launched %0d edges after the bundle", max_latency_edges));
+  endtask
+
+  // Pair 0 on the word of the last pair 1 or on a word one bit away
+  // Every word is filled first, so a merge base taken from the wrong word shows in the results.
+  // Each bank's first op takes every op index and every flipped address bit five times.
+  task automatic test_forward();
+    for (int c = 0; c < 360; c++) begin
+      int shift = c % 8;
+      int bit_index = (c / 8) % 9;
+      int fill_last [4][2];
+      int fill_next [4][2];
+      int previous [4][2];
+      int next [4];
+      if (c % 72 == 0)
+        $display("[%s] pass %0d over every op index and address bit", test_name, c / 72 + 1);
+      for (int bank = 0; bank < 4; bank++) begin
+        int last = range(0, 255);
+        next[bank] = (bit_index == 8) ? last : last ^ (1 << bit_index);
+        fill_last[bank] = '{last, last};
+        fill_next[bank] = '{next[bank], next[bank]};
+        previous[bank] = '{chance(20) ? last : range(0, 255), last};
+      end
+      offered.push_back(pair_bundle(fill_last, 1'b1));
+      offered.push_back(pair_bundle(fill_next, 1'b1));
+      offered.push_back(pair_bundle(previous, 1'b0));
+      offered.push_back(spread_bundle(next, shift));
+    end
+    while (offered.size() > 0)
+      cycle();
+    traffic(3);
   endtask
 
   // Random traffic with idle steps and in-phase aligns
@@ -792,6 +977,12 @@ module mfe_channel_tb;
     for (int offset = 0; offset < 8; offset++)
       bundle_case(offset, 1'b0);
 
+    $display("[%s] reset of two and three edges at each fold edge of one bundle's flight", test_name);
+    for (int offset = 0; offset < 8; offset++) begin
+      bundle_case(offset, 1'b0, 2);
+      bundle_case(offset, 1'b0, 3);
+    end
+
     $display("[%s] align at each fold edge of one bundle's flight", test_name);
     for (int offset = 0; offset < 8; offset++)
       bundle_case(offset, 1'b1);
@@ -890,7 +1081,7 @@ module mfe_channel_tb;
 
   initial begin
     int seed = 1;
-    int scan = 1;
+    int scan = -1;
     rst_n = 1'b0;
     align = 1'b0;
     scan_en = 1'b0;
@@ -904,9 +1095,13 @@ module mfe_channel_tb;
     step_write = '0;
     step_desc = '0;
     if (!$value$plusargs("test=%s", test_name))
-      test_name = "traffic";
+      test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scan=%d", scan));
+
+    // Keep the workload free of scan shift, whose activity would count in its power
+    if (scan < 0)
+      scan = (test_name != "workload");
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
     repeat (4) void'(next_random());
     $display("[%s] seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
@@ -921,10 +1116,14 @@ module mfe_channel_tb;
       known[bank][word] = '0;
 
     boot(scan, test_name == "together");
-    $display("[%s] filling %0d words of every bank", test_name, POOL);
-    fill();
+    if (test_name != "workload") begin
+      $display("[%s] filling %0d words of every bank", test_name, POOL);
+      fill();
+    end
 
     case (test_name)
+      "workload": test_workload();
+      "forward":  test_forward();
       "traffic": test_traffic();
       "reset":   test_reset();
       "align":   test_align();
