@@ -1,6 +1,6 @@
 name,figure,value
-mfe_channel,bench_ops_per_step,32
-mfe_channel,bench_read_latency_steps,3
+mfe_channel,bench_ops_per_step,8
+mfe_channel,bench_read_latency_steps,2
 mfe_channel,cell_area_um2,2057.49
 mfe_channel,core_area_um2,8595.96
 mfe_channel,die_area_um2,9223.25
@@ -8,7 +8,7 @@ mfe_channel,excepted_endpoints,0
 mfe_channel,exceptions,4
 mfe_channel,hold_slack_ns,0.001093
 mfe_channel,period_ns,0.8333
-mfe_channel,power_mw,32.1174
+mfe_channel,power_mw,32.3023
 mfe_channel,setup_slack_ns,0.041333
 mfe_channel,synth_cells,12645
 mfe_channel,timed_endpoints,9032
@@ -22,7 +22,7 @@ mfe_top,excepted_endpoints,0
 mfe_top,exceptions,4
 mfe_top,hold_slack_ns,0.006344
 mfe_top,period_ns,0.8333
-mfe_top,power_mw,150.78
+mfe_top,power_mw,151.519
 mfe_top,setup_slack_ns,0.126268
 mfe_top,synth_cells,18874
 mfe_top,timed_endpoints,46274
