@@ -43,8 +43,13 @@ read_lef -library $lef_dir/fakeram_256x64.lef
 read_lef -library $lef_dir/fakeram7_64x256.lef
 flow_source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Read the RTL
-set sources [lsort [glob rtl/*.sv]]
+# Read the RTL, from the folder that SYNTH_RTL_DIR names if set
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
+  set rtl_dir $::env(SYNTH_RTL_DIR)
+  puts "synth: RTL from $rtl_dir"
+}
+set sources [lsort [glob $rtl_dir/*.sv]]
 if {$level eq "mfe_top"} {
   read_rtl -top mfe_top -blackbox mfe_channel $sources
 } else {
