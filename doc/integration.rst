@@ -133,11 +133,23 @@ delay. Sequence them as follows:
 
 The minimum length of ``rst_n`` is one fold cycle and that of ``align`` one
 fold cycle, because both are sampled at every clk_fold edge and carried
-through a pipeline that clears every clock, pipeline and handshake. A reset
-and an align sampled at the same edge are one of two listed misses of the
-channel (*Martinique-MFE specification*, section *Verification plan*): the
-channel's logic leaves reset one fold edge later than the interface gives,
-which the top's ports do not show.
+through a pipeline that clears every clock, pipeline and handshake. In release
+1.1 a reset decides over an align sampled with ``rst_n`` low, and over an
+align or a release followed by ``rst_n`` sampled low at the next edge.
+Releases 1.0 and 1.0.1 restart the channels' dividers on an align sampled at
+the same edge as a low ``rst_n``, so a channel's logic enters reset later
+than the specification gives, which the top's ports do not show
+(*Martinique-MFE specification*, section *Verification plan*).
+
+At power-up, hold ``rst_n`` low from the start, and hold ``fab_req_valid`` low
+until the block has sampled ``rst_n`` low. Until the block's first clk_half
+edge after that sample (L+3 or L+4 in release 1.1), ``fab_req_ready`` and
+``fab_rsp_valid`` keep the values of the start state. A request beat offered
+before that edge can be taken and is discarded. A response beat taken up to
+that edge comes from the start state, so discard it too. With releases 1.0
+and 1.0.1 that edge can come later (L+5 from all ones), so keep
+``fab_req_valid`` low and ignore ``fab_rsp_valid`` until the first reset has
+ended and the link opens at R+16.
 
 An align pulse lasts one fold cycle. Send the same pulse to both engines and
 to the divider of each fabric router, so that all of them stay on one phase.
@@ -360,11 +372,15 @@ does not pass the release bars: at a release the channel's control mutants
 count only the top's bench, which catches 13 of 20. These points remain for
 the chip team:
 
-- Two bench cases fail against the frozen RTL and are listed misses: ``rst_n``
-  and an out-of-phase align sampled at the same edge, inside a channel, and
-  reset with align at the very first edge from the all-ones state. Neither
-  shows at the top's ports, but keep ``rst_n`` and ``align`` apart by one
-  fold cycle and let the first reset come after the first edge.
+- Two bench cases fail against the frozen RTL and are listed misses of
+  releases 1.0 and 1.0.1: ``rst_n`` and an out-of-phase align sampled at the
+  same edge, inside a channel, and reset with align at the very first edge
+  from the all-ones state. The second shows at the top's ports, where
+  ``fab_req_ready`` and ``fab_rsp_valid`` fall at L+5 instead of L+3 or L+4
+  and a request beat held on the link is taken at L+5 and dropped. Release
+  1.1 fixes both with ECO 1, and both pass on the patched RTL. With 1.0 or
+  1.0.1, keep ``rst_n`` and ``align`` apart by one fold cycle, and follow the
+  power-up sequence under *Reset and align* above.
 - Both SRAM macros have typical timing views only, so every figure through
   them is an estimate with a 10% derate.
 - Hold slack at the fast corner is 1 to 6 ps at sign-off, with a 5% derate

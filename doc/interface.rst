@@ -658,6 +658,19 @@ with the counts above, keeping all memory contents. ``align`` is sampled at
 every edge, and each sample of 1 counts as one align, so drive it for one fold
 cycle. A longer pulse is out of phase at least once.
 
+Power-up
+--------
+
+The block has no power-on reset, and its registers start in any state. Hold
+``rst_n`` low from power-up, and hold ``fab_req_valid`` low until the block
+has sampled ``rst_n`` low (edge L). The edge counts above hold from any start
+state, so ``fab_req_ready`` and ``fab_rsp_valid`` are cleared at the first
+clk_half edge after L+2 (L+3 or L+4). Until that edge both keep the values
+that the start state gave them. A request beat offered before it can therefore
+be taken on a ready left at 1, and it is discarded like every beat taken up to
+the edge at which ready is cleared. For the same reason, discard any response
+beat taken up to that edge.
+
 Combinations
 ------------
 
@@ -667,16 +680,31 @@ Combinations
 
    * - Case
      - Outcome
-   * - align while ``rst_n`` is low
-     - The reset decides. The logic leaves reset as counted from R.
+   * - align sampled at an edge that samples ``rst_n`` low
+     - The align restarts nothing, and the reset decides. The logic leaves
+       reset as counted from R.
+   * - align, or the release of a reset, followed by ``rst_n`` sampled low at
+       the next edge
+     - The first one loses its restart, and the later reset decides. The
+       logic leaves reset as counted from the R of the later reset.
    * - reset or out-of-phase align before the logic has left reset from an
        earlier one
      - The count starts again from the later one.
    * - in-phase align during reset or its tail
      - No effect.
    * - reset at power-up
-     - The same counts hold from any start state. Descriptors and bank
-       contents are undefined until written.
+     - The same counts hold from any start state (see Power-up).
+       Descriptors and bank contents are undefined until written.
+
+Releases 1.0 and 1.0.1 differ from this in two cases, both fixed in release
+1.1. In those releases an align sampled at the same edge as a low ``rst_n``
+also restarts the dividers at L+4, so the logic enters reset as late as L+6
+and a channel can still send results after L+5, which the top's ports do not
+show. In those releases a restart left in the start state
+at power-up can also delay the first clk_half edge past L+4 (to L+5 from all
+ones), so ``fab_req_ready`` and ``fab_rsp_valid`` fall at L+5, and a request
+beat held on the link is taken at that edge by logic already in reset and
+discarded.
 
 Scan
 ====

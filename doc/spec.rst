@@ -221,6 +221,49 @@ synchronous reset of all other logic. It is held for 8 fold cycles after the
 divider restart, so every clk_half register sees at least four edges in reset
 and every clk_step register at least two, from any start state.
 
+The divider restart is the output ``restart`` of the stage. A reset restarts
+the dividers once, at its end, and an out-of-phase align restarts them four
+edges after its stage-1 sample. Release 1.1 (ECO 1) adds two rules to the
+stage, and in both the reset decides:
+
+* An align sampled while ``rst_n`` is low restarts nothing, because the reset
+  decides.
+* A restart whose cause (an out-of-phase align, or the stage-1 edge R of a
+  release) is followed by ``rst_n`` sampled low at the next edge is dropped,
+  and the later reset decides. Restarts left in the pipeline by the start
+  state are dropped in the same way once ``rst_n_third`` is low, so the first
+  clk_half edge after L+2 comes at L+3 or L+4 from any start state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - Loaded at every fold edge with
+   * - ``rst_n_second``, ``align_out_of_phase``
+     - the stage-2 samples, the align only when the phase is not 0
+   * - ``rst_n_third``, ``trigger_third``
+     - ``rst_n_second`` and the trigger, one edge later
+   * - ``trigger_fourth``
+     - ``trigger_third``
+   * - ``restart_third``
+     - ``rst_n_second`` and either the out-of-phase align or a low
+       ``rst_n_third`` (the release)
+   * - ``restart_fourth``
+     - ``restart_third``
+   * - ``hold_count``
+     - 8 when ``restart_fourth`` is 1, otherwise its value minus 1 down to 0
+   * - ``warn``, ``logic_reset``
+     - their next values, at the edges given below
+
+``restart`` is ``restart_fourth`` AND ``rst_n_third``, which drops a restart
+when ``rst_n`` is sampled low at the edge after its cause. A dropped restart
+still loads ``hold_count``, so ``logic_reset`` stays 1 until the trigger of
+the later reset arrives. In releases 1.0 and 1.0.1 the output ``restart`` was
+the register that is now ``restart_fourth``, and ``restart_third`` took the
+align or the release whatever the level of ``rst_n``. The ECO adds no
+register.
+
 The table gives the exact edges. L is the first stage-1 edge that samples
 ``rst_n`` low, R the first stage-1 edge after it that samples ``rst_n`` high,
 and E the stage-1 edge that samples an out-of-phase align.
@@ -245,7 +288,7 @@ and E the stage-1 edge that samples an out-of-phase align.
      - the clk_half edge after ``warn`` rises
      - the clk_half edge after ``warn`` rises
    * - ``logic_reset`` loaded 1
-     - L+4 or L+5 (the first odd-phase edge)
+     - L+4, L+5 or L+6 (the first odd-phase edge from L+4)
      - E+5
    * - dividers load phase 0 (``restart``)
      - R+4
@@ -263,8 +306,12 @@ and E the stage-1 edge that samples an out-of-phase align.
 ``warn`` and ``logic_reset`` change only at edges that load phase 1 or 3.
 Registers on clk_half and clk_step therefore never see them change at their
 own edge, and a zero-delay simulation, in which the divided clocks rise a
-delta after clk_fold, behaves as the layout does. A later trigger starts the
-count again, so the logic leaves reset 9 fold cycles after the last restart. The minimum length of ``rst_n`` is one fold
+delta after clk_fold, behaves as the layout does. ``logic_reset`` rises at L+6
+after a reset of minimum length sampled at an edge that loads phase 0 or 2,
+because its restart edge L+5 loads phase 0 instead of the odd phase. This
+holds for releases 1.0 and 1.0.1 as well, whose specification gave L+4 or L+5.
+A later trigger starts the count again, so the logic leaves reset 9 fold
+cycles after the last restart. The minimum length of ``rst_n`` is one fold
 cycle, low at one rising edge of clk_fold. The stretch above then clears every
 clock, pipeline and handshake. The port view of reset and align, with the
 outcomes of every combination, is in *Martinique-MFE interface*, section
@@ -814,6 +861,10 @@ netlists, in the simulator and in Verilator.
        taken at exactly R+16 or E+16.
    * - ``+test=start``
      - Reset and align together at the first fold edge, from the start state.
+       With ECO 1 this case runs ahead of the reset run instead
+       (``+test=reset +power_up``), from all ones and with a request beat held
+       on the link, and checks that no beat is taken with ``fab_req_ready`` 1
+       after L+4 inside a reset.
 
 The channel has a bench of its own (``tb/mfe_channel_tb.sv``), whose runs
 ``traffic``, ``reset``, ``align``, ``stress``, ``mixed``, ``first`` and
@@ -823,27 +874,39 @@ and on an idle channel at each phase, and ``first`` and ``sweep`` check that a
 bundle offered as the channel's reset ends is ignored and the next one is
 executed.
 
-Two cases fail against the frozen RTL and stay as listed misses, outside the
-sign-off lists. ``make misses`` runs both and fails while they do.
+Two cases fail against the frozen RTL and are the listed misses of releases
+1.0 and 1.0.1. Release 1.1 fixes both with ECO 1 (``eco/01_reset_align.patch``),
+which ``make eco-rtl`` applies to a copy of the RTL in ``build/eco/rtl/``.
+``make misses`` runs both cases on that copy, where they pass. The patched
+benches also run them in sign-off: the channel's case is a run of
+``designs/mfe_channel_eco1.json``, and the top's case runs as ``+power_up``
+ahead of the reset run of ``designs/mfe_top_eco1.json``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 50 26
 
    * - Case
-     - What fails
+     - Frozen RTL
+     - With ECO 1
    * - channel ``+test=together +seed=8 +scan=0``
      - ``rst_n`` and an out-of-phase align sampled at the same edge L. The
-       reset and align stage restarts the dividers on the align although
-       ``rst_n`` is low, so phase 0 is loaded at L+4 and again at L+5, and
-       ``logic_reset`` rises at L+6 where the interface gives L+4 or L+5.
+       stage restarts the dividers on the align although ``rst_n`` is low,
+       so phase 0 is loaded at L+4 and again at L+5, and ``logic_reset``
+       rises at L+6 instead of at the first odd-phase edge from L+4.
        ``read_valid`` then stays 1 after L+5 and L+6. Nothing shows at the
-       top's ports, where ready and valid are already low at L+3.
+       top's ports, where ready and valid are already 0.
+     - The align restarts nothing. Phase 0 is loaded once, at R+4, and
+       ``logic_reset`` rises as for a reset alone.
    * - top ``+test=start`` from the all-ones state
      - From all ones the restart stages are already set, so phase 0 is
        loaded at L to L+3, and ``fab_req_ready`` and ``fab_rsp_valid`` fall
-       at L+5 where the interface gives L+3 or L+4. From zeros, from random
-       states and with the reset at the second edge or later the counts hold.
+       at L+5 where the interface gives L+3 or L+4. A request beat held on
+       the link is taken at L+5 by logic already in reset and dropped. Other
+       start states that hold a restart delay the clk_half edge in the same
+       way.
+     - Restarts left by the start state are dropped from L+3 on, so ready
+       and valid fall at L+3 or L+4.
 
 The project's own checks cover what sign-off does not measure: a scan shift
 simulation through every chain that also checks that no SRAM is enabled
@@ -867,3 +930,10 @@ a review finding or a failing test, and coverage runs in the continuous
 integration checks. The outlines of both levels (channel die 102.276 x
 90.180 um, top die 427.680 x 145.800 um) are given under *Areas* above, ready
 to join the specification's limits.
+
+ECO 1 targets
+=============
+
+ECO 1 adds and removes no more cells than the synthesized cone of its patch,
+moves no cell outside the cones, and meets setup and hold in every mode and
+corner and in the flat check.
