@@ -166,3 +166,51 @@ the repository.
        framing error set, using the room that it reserved.
      - ``+test=framing``
      - in place
+
+ECO 1
+=====
+
+ECO 1 (``eco/01_reset_align.patch``) changes the reset and align stage, so it
+was reviewed on its own, independently of its writing, from the requirements,
+the patch and the *Reset and align* section of *Martinique-MFE interface*
+alone. The patched stage and its divider were simulated from chosen start
+states against a checker of the interface's counts, and bounded model checks
+covered every start state. The same checkers fail at once on the frozen
+stage (a restart at L+3 from all ones, so clk_half first rises at L+5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Reset and align sampled at the same edge, in each of the four phases,
+       from zeros, ones and random states (120 cases); every start state with
+       a power-up reset of one to four edges (1,608 simulated, and a bounded
+       proof to depth 32); a reset one to nine edges after an out-of-phase
+       align or a release (1,485 cases); in-phase aligns (90 cases). No
+       failing case.
+     - none
+     - none needed
+     - channel ``+test=together``, top ``+test=reset +power_up`` (patched
+       benches), ``make misses``
+     - in place
+   * - E2
+     - A reset or out-of-phase align 10 or 11 edges after the previous start
+       lets ``logic_reset`` fall for two or three edges before the new
+       trigger reaches it (``rst_n`` sampled low at edges 1, 22 and 33 from
+       all zeros: 0 after edges 36 to 38, where the interface keeps the logic
+       in reset until edge 47). ``warn`` stays 1 throughout, so ready, valid
+       and writes stay off and no effect at the ports was found. The frozen
+       stage behaves the same, so the fault predates ECO 1.
+     - minor
+     - Not fixed in ECO 1. A term that keeps ``logic_reset`` set while a
+       later trigger is still in the stage's pipeline is the candidate for a
+       later ECO.
+     - no test in the repository; the review's stage-level simulation
+     - open

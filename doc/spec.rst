@@ -866,13 +866,22 @@ netlists, in the simulator and in Verilator.
        on the link, and checks that no beat is taken with ``fab_req_ready`` 1
        after L+4 inside a reset.
 
-The channel has a bench of its own (``tb/mfe_channel_tb.sv``), whose runs
-``traffic``, ``reset``, ``align``, ``stress``, ``mixed``, ``first`` and
-``sweep`` feed coverage and mutants at the channel level. ``sweep`` puts a
-reset or an align of minimum length at each fold edge of one bundle's flight
-and on an idle channel at each phase, and ``first`` and ``sweep`` check that a
-bundle offered as the channel's reset ends is ignored and the next one is
-executed.
+The channel's own testbench (``tb/mfe_channel_tb.sv``) is the design bench
+of the hardened channel, so that the channel is judged on its own pins at a
+release too. It drives the channel's pins as the top's stage-1 and clk_step
+registers do, and models the reset and align pipeline and the banks at every
+fold edge. It checks ``read_valid`` at every edge. While ``read_valid`` is 1
+it compares ``read_data``, ``read_updated`` and ``read_conflict`` with the
+model, and between results it requires all three to be 0. ``workload`` runs 8
+operations a step with every bank busy, prints the operations per step (8)
+and the read latency in steps (2), and gives the channel's activity for
+power. ``traffic``, ``reset``, ``align``, ``stress`` and ``mixed`` cover random
+traffic and triggers at every phase. ``first`` and ``sweep`` check that a
+bundle offered as the channel's reset ends is ignored and that the next one
+executes, and ``sweep`` also puts a reset of one to three edges, or an align,
+at each fold edge of one bundle's flight. ``forward`` puts each bank's first
+operation at every operation index, on the word of the previous step's pair 1
+or on a word one address bit away.
 
 Two cases fail against the frozen RTL and are the listed misses of releases
 1.0 and 1.0.1. Release 1.1 fixes both with ECO 1 (``eco/01_reset_align.patch``),
