@@ -1,6 +1,74 @@
-=================================
-Martinique-MFE release notes, 1.0
-=================================
+============================
+Martinique-MFE release notes
+============================
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit 119315c. It has the layout of release 1.0, built
+again by one ``make signoff`` from a clean checkout with an empty build
+folder (run E4, 51 minutes on 15 cores), and passes the release bars at both
+levels on that build (run E4R).
+
+What changed since 1.0
+----------------------
+
+- The channel's own testbench (``tb/mfe_channel_tb.sv``) is the design bench
+  of ``mfe_channel``, so that the hardened channel is released on its own
+  bench. The top's bench still tests the channel in place.
+- The channel bench has a full-rate workload run (8 operations a step,
+  every bank busy), which gives the channel's power and its figures
+  (8 operations per step, read latency 2 steps), and a forward run. It
+  requires the result outputs to be 0 between results, and a queue pop that
+  replaced the last offered bundle is mended.
+- The top's bench checks that no request beat is taken with
+  ``fab_req_ready`` 1 after L+4 inside a reset.
+- No change to the RTL, the constraints or the layout.
+
+Verdicts of 1.0.1
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - E4, ``mfe_channel`` and ``mfe_top``
+     - SIGNOFF PASS (28 and 29 checks); every project check passes and
+       rejects its bad input
+   * - E4R, ``signoff --release``, ``mfe_channel``
+     - SIGNOFF PASS (29 checks): mutants 30 of 30 drawn, 14 of 20 control,
+       on the channel's own bench; coverage 100% of lines and branches
+   * - E4R, ``signoff --release``, ``mfe_top``
+     - SIGNOFF PASS (30 checks, levels included)
+
+Power in E4 is 32.3 mW for the channel, from its own workload run, and
+151.5 mW for the top, from the top's workload run with each channel copy
+counted by the channel's run (release 1.0: 32.1 mW from the top's workload on
+channel 0, and 150.8 mW). Slack, area and cells are those of release 1.0.
+
+What stays open in 1.0.1
+------------------------
+
+- The control mutants stand exactly at their bar (14 of 20). The six
+  survivors change only the SRAM's pins, reads that no result uses, or a
+  clear that the reset already makes; the input sequences tried are in the
+  run record *Channel bench as the design bench*.
+- The two bench cases that fail against the frozen RTL are unchanged. The
+  top's start case shows at the top's ports: from the all-ones state,
+  ``fab_req_ready`` and ``fab_rsp_valid`` fall at L+5 instead of L+3 or L+4,
+  and a beat held on the link at power-up is taken into logic already in
+  reset and dropped. Hold ``fab_req_valid`` low until ``rst_n`` has been
+  sampled (*Martinique-MFE interface*, section *Reset and align*). ECO 1
+  fixes both cases.
+- A reset or out-of-phase align 10 or 11 edges after the previous start lets
+  ``logic_reset`` fall for two or three edges while ``warn`` stays 1 (review
+  finding E2 of *Martinique-MFE design review*). No effect at the ports was
+  found; it is open in every release.
+
+Release 1.0
+===========
 
 Release 1.0 of the memory folding engine is built from commit cbc6e63. Its
 layout comes from one ``make signoff`` from a clean checkout (run E3, commit
@@ -11,7 +79,7 @@ from ``make handoff`` at cbc6e63 on that build (run H1). It contains the block
 (SS, 0.63 V, 100 C).
 
 Contents
-========
+--------
 
 ``make handoff`` writes every view of both levels into ``build/handoff/``:
 GDS, LEF, Liberty at the slow, typical and fast corners, the routed netlist,
@@ -20,7 +88,7 @@ views are described in *Martinique-MFE integration*, section *Hand-off
 views*, and the ports in *Martinique-MFE interface*.
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +114,7 @@ Verdicts
        cbc6e63, run H1)
 
 Figures
-=======
+-------
 
 All from run E3 and its flat check F6.
 
@@ -89,7 +157,7 @@ All from run E3 and its flat check F6.
      - 93.3% (95%)
 
 What was not checked, and what stays open
-=========================================
+-----------------------------------------
 
 - **The release bars are not met.** At a release the channel's mutants count
   only the top's bench, which catches 13 of the 20 control mutants drawn.

@@ -291,6 +291,26 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - E4
+     - 119315c
+     - both, clean checkout
+     - make signoff: SIGNOFF PASS at both levels, every project check passes, 3,055 s
+     - +41.3 / +126.3 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - 533 / 2,466 hold buffers
+   * - E4R
+     - 119315c
+     - both, E4's build
+     - signoff --release: SIGNOFF PASS at both levels (channel mutants 100%, control 70%)
+     - +41.3 / +126.3 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
