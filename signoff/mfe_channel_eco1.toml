@@ -93,4 +93,19 @@ reason = "the layout swaps every flop for a scan flop and stitches the chains by
 [frozen]
 start = "build/flow/mfe_channel/9_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+# The cone gates that the patch leaves dead, and the restart flop, which keeps its place as restart_fourth
+except = ["_23415_", "_23416_", "_23520_", "_23521_", "_23522_", "_23523_", "_23548_", "_23549_", "_23566_", "_23567_", "u_reset_align.restart*"]
 reason = "ECO 1 replaces only the cones of the registers whose next state the reset and align patch changes"
+
+# ECO 1 targets: no more cells than the patch's synthesized cones need, and none moved
+[[goal]]
+figure = "cells_added"
+max = 19
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -61,4 +61,19 @@ reason = "the layout swaps every flop for a scan flop and stitches the chains by
 [frozen]
 start = "build/flow/mfe_top/9_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+# The cone gates that the patch leaves dead, and the restart flop, which keeps its place as restart_fourth
+except = ["_28726_", "_28728_", "_28807_", "_28810_", "_28811_", "_28812_", "_28818_", "_28826_", "_28827_", "_28828_", "u_reset_align.restart*"]
 reason = "ECO 1 replaces only the cones of the registers whose next state the reset and align patch changes"
+
+# ECO 1 targets: no more cells than the patch's synthesized cones need, and none moved
+[[goal]]
+figure = "cells_added"
+max = 15
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
