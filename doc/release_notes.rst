@@ -2,6 +2,22 @@
 Martinique-MFE release notes
 ============================
 
+Release 1.1 (ECO 1, not yet released)
+=====================================
+
+ECO 1 fixes the two reset and align cases that fail against the frozen RTL
+(``eco/01_reset_align.patch``, *Martinique-MFE specification*, section *Reset
+and align*). It is applied to the routed databases of 1.0.1 by a scripted
+stage (``make eco-channel``, ``make eco-top``), and both levels pass sign-off
+of their ECO configurations on E4's build (runs EC1 and ES1, run record *ECO
+1 on the routed release*): 19 cells added and 11 removed at the channel, 15
+and 11 at the top, each counting the restart flop that keeps its place under
+its new name, no cell moved, setup +39.7 ps and +85.4 ps, hold +1.1 ps and
++6.3 ps. It is not yet a release: ``make signoff`` does not build and judge
+the ECO, the project's own checks and the hand-off views have not been made
+on the ECO's databases, and review finding E2 of *Martinique-MFE design
+review* is open.
+
 Release 1.0.1
 =============
 

@@ -312,6 +312,27 @@ table give the cause and the fix of each run that decided something.
      - 0
      - n/a
 
+   * - EC1
+     - 871e735
+     - both, E4's build
+     - ECO 1 transplanted, placed and routed: 0 DRC, 0 antenna, 210 s
+     - +29.9 / +87.1 ps (router)
+     - 0
+     - +5.9 / +4.2 ps (router)
+     - 0
+     - 0
+     - 18+1 / 14+1 cells added
+   * - ES1
+     - 8936869
+     - both, EC1's layout
+     - sign-off of the ECO configurations: SIGNOFF PASS at both levels
+     - +39.7 / +85.4 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - 0 cells moved
+
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
 *Turn loops free of hold buffers*); where two figures stand, the first is the

@@ -13,6 +13,20 @@ mfe_channel,setup_slack_ns,0.041333
 mfe_channel,synth_cells,12645
 mfe_channel,timed_endpoints,9032
 mfe_channel,wire_length_um,140954
+mfe_channel_eco1,bench_ops_per_step,8
+mfe_channel_eco1,bench_read_latency_steps,2
+mfe_channel_eco1,cell_area_um2,2058.05
+mfe_channel_eco1,core_area_um2,8595.96
+mfe_channel_eco1,die_area_um2,9223.25
+mfe_channel_eco1,excepted_endpoints,0
+mfe_channel_eco1,exceptions,4
+mfe_channel_eco1,hold_slack_ns,0.001093
+mfe_channel_eco1,period_ns,0.8333
+mfe_channel_eco1,power_mw,32.3089
+mfe_channel_eco1,setup_slack_ns,0.039745
+mfe_channel_eco1,synth_cells,12584
+mfe_channel_eco1,timed_endpoints,9032
+mfe_channel_eco1,wire_length_um,141097
 mfe_top,bench_ops_per_step,32
 mfe_top,bench_read_latency_steps,3
 mfe_top,cell_area_um2,5607.09
@@ -27,3 +41,17 @@ mfe_top,setup_slack_ns,0.126268
 mfe_top,synth_cells,18874
 mfe_top,timed_endpoints,46274
 mfe_top,wire_length_um,397949
+mfe_top_eco1,bench_ops_per_step,32
+mfe_top_eco1,bench_read_latency_steps,3
+mfe_top_eco1,cell_area_um2,5607.35
+mfe_top_eco1,core_area_um2,21369.6
+mfe_top_eco1,die_area_um2,62355.7
+mfe_top_eco1,excepted_endpoints,0
+mfe_top_eco1,exceptions,4
+mfe_top_eco1,hold_slack_ns,0.006339
+mfe_top_eco1,period_ns,0.8333
+mfe_top_eco1,power_mw,151.547
+mfe_top_eco1,setup_slack_ns,0.085436
+mfe_top_eco1,synth_cells,18870
+mfe_top_eco1,timed_endpoints,46274
+mfe_top_eco1,wire_length_um,397967
