@@ -206,11 +206,18 @@ stage (a restart at L+3 from all ones, so clk_half first rises at L+5).
        trigger reaches it (``rst_n`` sampled low at edges 1, 22 and 33 from
        all zeros: 0 after edges 36 to 38, where the interface keeps the logic
        in reset until edge 47). ``warn`` stays 1 throughout, so ready, valid
-       and writes stay off and no effect at the ports was found. The frozen
-       stage behaves the same, so the fault predates ECO 1.
+       and writes stay off. A trigger sampled 8 or 9 edges after a start
+       releases ``warn`` too, for two edges, which is where the earlier
+       reset's counts raise ``fab_req_ready``; the later trigger then clears
+       it within its own counts. The frozen stage behaves the same, so the
+       fault predates ECO 1.
      - minor
-     - Not fixed in ECO 1. A term that keeps ``logic_reset`` set while a
-       later trigger is still in the stage's pipeline is the candidate for a
-       later ECO.
-     - no test in the repository; the review's stage-level simulation
+     - Not fixed in ECO 1, because no port shows it. A term that keeps both
+       outputs set while a later trigger is still in the stage's pipeline is
+       the candidate for a later ECO.
+     - top ``+test=reset`` (a second minimum pulse 7 to 20 edges after the
+       first, and an align 10 to 17 edges after a pulse) and channel
+       ``+test=reset`` (a reset or align 8 to 13 edges after a restart),
+       passing on the frozen and the patched RTL, which show the ports within
+       the interface's counts. The internal gap has no test of its own.
      - open

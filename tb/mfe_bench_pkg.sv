@@ -62,6 +62,8 @@ package mfe_bench_pkg;
     bit         window_flushed;
     bit         rst_held;
     int         window_trigger;
+    int         window_opened;
+    int         earlier_target;
     int         ready_target;
     int         windows_seen;
     bit         check_first_access;
@@ -125,6 +127,8 @@ package mfe_bench_pkg;
       window_flushed = 1'b1;
       rst_held = 1'b0;
       window_trigger = 0;
+      window_opened = 0;
+      earlier_target = 0;
       ready_target = 0;
       windows_seen = 0;
       check_first_access = 1'b0;
@@ -197,14 +201,26 @@ package mfe_bench_pkg;
 
     // Reset window
     function void open_window(int k);
+      // A trigger in the last edges of a window starts a new one
+      // Ready may already be rising for the earlier window there, so the later trigger's counts
+      // decide from its own edge on, as they do for a trigger in normal operation.
       if (window_active) begin
-        if (!rst_held && k >= ready_target - 6)
-          fail($sformatf("test places a trigger at %0d too close to the end of the window at %0d", k, ready_target));
+        if (!rst_held && k >= ready_target - 6) begin
+          if (model.verbose)
+            $display("[%s] reset window restarts at edge %0d, phase %0d", test_name, k, phase);
+          earlier_target = ready_target;
+          window_flushed = 1'b0;
+          window_trigger = k;
+          ready_target = k + 16;
+          windows_seen++;
+        end
         return;
       end
       window_active = 1'b1;
       window_flushed = 1'b0;
       window_trigger = k;
+      window_opened = k;
+      earlier_target = 0;
       if (model.verbose)
         $display("[%s] reset window opens at edge %0d, phase %0d", test_name, k, phase);
       ready_target = k + 16;
@@ -246,11 +262,12 @@ package mfe_bench_pkg;
     endfunction
 
     function bit transfers_blocked(int k);
-      return window_active && k > window_trigger + 4 && (rst_held || k < ready_target);
+      return window_active && ((k > window_trigger + 4 && (rst_held || k < ready_target)) ||
+                               (k > window_opened + 4 && k < earlier_target));
     endfunction
 
     function bit ready_checks_suspended(int k);
-      return !settled || (window_active && k > window_trigger);
+      return !settled || (window_active && k > window_opened);
     endfunction
 
     // Request link model
@@ -456,8 +473,8 @@ package mfe_bench_pkg;
         tx_queue[0].wait_steps = tx_queue[0].wait_steps - 1;
 
       // No beat may reach logic in reset, whether or not the bench knows this edge's phase
-      if (window_active && k > window_trigger + 4 && (rst_held || k + 2 <= ready_target) && prior_valid &&
-          prior.req_ready === 1'b1)
+      if (window_active && ((k > window_trigger + 4 && (rst_held || k + 2 <= ready_target)) ||
+          (k > window_opened + 4 && k + 2 <= earlier_target)) && prior_valid && prior.req_ready === 1'b1)
         fail($sformatf("request beat offered with fab_req_ready 1 at edge %0d, where the logic is in reset (window from %0d)",
                        k, window_trigger));
 
@@ -503,8 +520,9 @@ package mfe_bench_pkg;
       // Quiet link while the logic is in reset
       // Edge 1 of the bench may have no rising edge before it, so a window that opens there is
       // checked only once the phase is known.
-      if (window_active && (phase >= 0 || window_trigger > 1) && k >= window_trigger + 4 &&
-          (rst_held || k + 2 < ready_target)) begin
+      if (window_active && (phase >= 0 || window_trigger > 1) &&
+          ((k >= window_trigger + 4 && (rst_held || k + 2 < ready_target)) ||
+           (k >= window_opened + 4 && k + 2 < earlier_target))) begin
         // Accept unknown values only while leaving an unknown start, because a four-state phase
         // counter is unknown until its first restart.
         if (now.req_ready === 1'b1 || (settled && now.req_ready !== 1'b0))

@@ -888,6 +888,26 @@ module mfe_channel_tb;
       pulse_reset(range(1, 3));
       traffic(7);
     end
+
+    // Reset or align again 8 to 13 edges after a restart, around the end of the hold
+    $display("[%s] reset or align 8 to 13 edges after a restart in full traffic", test_name);
+    valid_percent = 100;
+    for (int d = 8; d <= 13; d++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int previous = last_restart;
+        traffic(3);
+        pulse_reset(1);
+        while (last_restart == previous)
+          cycle();
+        while (edge_count + 1 < last_restart + d)
+          cycle();
+        if (kind == 0 || next_phase() == 0)
+          pulse_reset(1);
+        else
+          pulse_align();
+        traffic(8);
+      end
+    valid_percent = 85;
   endtask
 
   // Aligns out of phase and in phase during traffic

@@ -489,16 +489,30 @@
     for (int i = 0; i < 8; i++)
       bench.read_words(31, 2 * i);
 
-    $display("[%s] second pulse during the first one's recovery", bench.test_name);
-    for (int i = 0; i < 6; i++)
-      bench.offer_random_ops(i % 4, 16'hffff, 31, 50);
-    wait_frames(2);
-    trigger = bench.edge_count + 2;
-    bench.schedule_reset(trigger, 1);
-    bench.schedule_reset(trigger + 7, 1);
-    bench.check_first_access = 1'b1;
-    wait_window();
-    drain();
+    $display("[%s] second pulse 7 to 20 edges after the first, up to the end of its recovery", bench.test_name);
+    for (int offset = 7; offset <= 20; offset++) begin
+      for (int i = 0; i < 6; i++)
+        bench.offer_random_ops(i % 4, 16'hffff, 31, 50);
+      wait_frames(2);
+      trigger = bench.edge_count + 2;
+      bench.schedule_reset(trigger, 1);
+      bench.schedule_reset(trigger + offset, 1);
+      bench.check_first_access = 1'b1;
+      wait_window();
+      drain();
+    end
+
+    $display("[%s] align 10 to 17 edges after a minimum pulse", bench.test_name);
+    for (int offset = 10; offset <= 17; offset++) begin
+      for (int i = 0; i < 4; i++)
+        bench.offer_random_ops(i % 4, 16'hffff, 31, 50);
+      wait_frames(2);
+      trigger = bench.edge_count + 2;
+      bench.schedule_reset(trigger, 1);
+      bench.align_at[trigger + offset] = 1'b1;
+      wait_window();
+      drain();
+    end
 
     $display("[%s] scan shift, then a minimum pulse", bench.test_name);
     for (int i = 0; i < 6; i++)
