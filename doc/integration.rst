@@ -233,9 +233,13 @@ phases and all state are arbitrary until that reset.
 Hand-off views
 ==============
 
-``make layout`` builds both levels from a clean checkout, and ``make handoff``
-writes their views into ``build/handoff/LEVEL/``. They are build products and
-are not kept in the repository.
+The views of release 1.1 come from the databases of ECO 1. ``make signoff``
+builds both levels from a clean checkout, applies the ECO, and writes their
+views into ``build/handoff_eco1/LEVEL/`` (``make handoff-eco`` on its own).
+``make handoff`` writes the views of release 1.0.1 into
+``build/handoff/LEVEL/``. They are build products and are not kept in the
+repository. ``make handoff-check-eco`` checks the ECO's views as
+``make handoff-check`` checks the release's.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,7 @@ HANDOFF_LEVELS := mfe_channel mfe_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_BAD_SDC := tests/cases/handoff_check/mfe_channel.func.sdc
+HANDOFF_CONFIG_SUFFIX ?=
 SIGNOFF ?= signoff
 README_PICTURE := doc/images/mfe_top.png
 
@@ -143,10 +144,12 @@ handoff_layout_mfe_channel := $(CHANNEL_HANDOFF)/mfe_channel.def
 handoff_layout_mfe_top := $(FLOW_BUILD)/mfe_top/9_final.def $(HANDOFF)/mfe_channel/mfe_channel_slow.lib
 
 # Run sign-off's slack check alone on the same layout, in a folder of its own
-$(HANDOFF_CHECK)/slack_%/report.json: $(HANDOFF_WORK)/%.sources constraints/%.func.sdc constraints/%.shift.sdc signoff/%.toml
-	@echo "handoff-check: sign-off slack of $*"
+# An ECO's hand-off is judged against its own configuration, such as signoff/mfe_channel_eco1.toml.
+$(HANDOFF_CHECK)/slack_%/report.json: $(HANDOFF_WORK)/%.sources constraints/%.func.sdc constraints/%.shift.sdc \
+    signoff/%$(HANDOFF_CONFIG_SUFFIX).toml
+	@echo "handoff-check: sign-off slack of $*$(HANDOFF_CONFIG_SUFFIX)"
 	@mkdir -p $(HANDOFF_CHECK)
-	@$(SIGNOFF) run signoff/$*.toml --only slack --out $(HANDOFF_CHECK)/slack_$* -j $(HANDOFF_THREADS) \
+	@$(SIGNOFF) run signoff/$*$(HANDOFF_CONFIG_SUFFIX).toml --only slack --out $(HANDOFF_CHECK)/slack_$* -j $(HANDOFF_THREADS) \
 	  > $(HANDOFF_CHECK)/slack_$*.log 2>&1; tail -1 $(HANDOFF_CHECK)/slack_$*.log
 	@if [ ! -f $@ ]; then echo "handoff-check: sign-off wrote no slack report for $*"; exit 1; fi
 

@@ -5,7 +5,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 CHANNEL_PLACED_DEF ?= $(BUILD)/flow/mfe_channel/6_place.def
 TOP_PLACED_DEF ?= $(BUILD)/flow/mfe_top/6_place.def
 
-.PHONY: bench-ci bench-top bench-channel early-channel early-top layout signoff-channel signoff-top signoff
+.PHONY: bench-ci bench-top bench-channel bench-eco early-channel early-top layout signoff-channel signoff-top signoff-base signoff
 
 # Run the bench with coverage and mutants at both levels, side by side
 bench-ci:
@@ -16,6 +16,11 @@ bench-top:
 
 bench-channel:
 	$(SIGNOFF) run signoff/mfe_channel.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_channel
+
+# Run the ECO's sign-off benches, on the patched RTL, at both levels
+bench-eco: eco-rtl
+	$(SIGNOFF) run signoff/mfe_top_$(ECO).toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_top_$(ECO)
+	$(SIGNOFF) run signoff/mfe_channel_$(ECO).toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_channel_$(ECO)
 
 # Hold constraints and taps to the limits before routing
 early-channel: $(CHANNEL_PLACED_DEF)
@@ -41,11 +46,24 @@ signoff-channel:
 signoff-top:
 	$(SIGNOFF) run signoff/mfe_top.toml -j 8 --record
 
-# Rebuild everything, then judge both levels and run the project's own checks
-signoff: layout
+# Release 1.0.1: rebuild everything, then judge both levels and run the project's own checks
+signoff-base: layout
 	@status=0; \
 	for target in signoff-channel signoff-top checks check-flat handoff-check pin-tables-check \
 	    checks-bad check-flat-bad handoff-check-bad pin-tables-check-bad; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.1: rebuild the release, apply the ECO to its routed databases, then judge the
+# ECO's configurations and run the project's own checks on the ECO's databases
+# Hand-off views come from the ECO's databases (build/handoff_eco1).
+signoff: layout
+	$(MAKE) --no-print-directory eco-layout
+	@status=0; \
+	for target in handoff-eco signoff-channel-eco signoff-top-eco checks-eco check-flat-eco handoff-check-eco \
+	    pin-tables-check checks-bad-eco check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
