@@ -6,6 +6,8 @@ mkdir -p build/ci
 
 steps=(
   "bench-ci"
+  "misses"
+  "bench-eco"
   "synth-channel"
   "place-ci-channel"
   "check-place-channel"
