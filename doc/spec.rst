@@ -945,4 +945,35 @@ ECO 1 targets
 
 ECO 1 adds and removes no more cells than the synthesized cone of its patch,
 moves no cell outside the cones, and meets setup and hold in every mode and
-corner and in the flat check.
+corner and in the flat check. The patch changes the next state of six
+registers in each channel and seven in the top (the top adds its step
+divider's ``step_q``), and its synthesized cones give the counts below. The
+sign-off counts the release's ``restart`` flop, which is kept in place under
+the name ``restart_fourth``, as one cell removed and one added, so each
+sign-off bound is one above the cone's count. The ECO's sign-off
+configurations judge these bounds as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Cone, ``mfe_channel``
+     - Cone, ``mfe_top``
+     - Sign-off bound, channel / top
+   * - cells added
+     - 18
+     - 14
+     - at most 19 / 15
+   * - cells removed
+     - 10
+     - 10
+     - at most 11 / 11
+   * - cells moved outside the cones
+     - 0
+     - 0
+     - 0 / 0
+   * - setup and hold, every mode and corner, and flat
+     - met
+     - met
+     - the specification's limits
