@@ -40,6 +40,8 @@ eco-view:
 	@echo "eco-view: $(ECO_VIEW) shows the $(ECO) databases under the level names"
 
 # Hand-off views of both levels from the ECO's databases
+# The hand-off's rules read the layout's files and never name them as targets, so they are
+# safe to run on the view folder.
 handoff-eco: eco-view
 	$(MAKE) --no-print-directory handoff $(eco_handoff_settings)
 
@@ -62,8 +64,14 @@ handoff-check-eco: eco-view
 	$(MAKE) --no-print-directory handoff-check $(eco_handoff_settings)
 
 # Picture of the top for the README, from the ECO's GDS
-picture-eco: eco-view
-	$(MAKE) --no-print-directory picture FLOW_BUILD=$(ECO_VIEW)/flow
+# It reads the ECO's folder directly: the layout's rules must never run on the view folder,
+# whose links would let them write over the ECO's databases.
+picture-eco:
+	@if [ ! -f $(ECO_TOP)/mfe_top.gds ]; then echo "picture-eco: missing $(ECO_TOP)/mfe_top.gds (make eco-layout)"; exit 1; fi
+	@mkdir -p $(dir $(README_PICTURE)) $(ECO_CHECKS)
+	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$(ECO_TOP)/mfe_top.gds -rd out=$(README_PICTURE) \
+	  -rd width=1000 > $(ECO_CHECKS)/readme_picture.log 2>&1 || { tail -20 $(ECO_CHECKS)/readme_picture.log; exit 1; }
+	@grep '^gds-picture' $(ECO_CHECKS)/readme_picture.log
 
 # Each check's bad input, read beside the ECO's databases
 checks-bad-eco: eco-view
