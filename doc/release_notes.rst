@@ -2,21 +2,99 @@
 Martinique-MFE release notes
 ============================
 
-Release 1.1 (ECO 1, not yet released)
-=====================================
+Release 1.1
+===========
 
-ECO 1 fixes the two reset and align cases that fail against the frozen RTL
-(``eco/01_reset_align.patch``, *Martinique-MFE specification*, section *Reset
-and align*). It is applied to the routed databases of 1.0.1 by a scripted
-stage (``make eco-channel``, ``make eco-top``), and both levels pass sign-off
-of their ECO configurations on E4's build (runs EC1 and ES1, run record *ECO
-1 on the routed release*): 19 cells added and 11 removed at the channel, 15
-and 11 at the top, each counting the restart flop that keeps its place under
-its new name, no cell moved, setup +39.7 ps and +85.4 ps, hold +1.1 ps and
-+6.3 ps. It is not yet a release: ``make signoff`` does not build and judge
-the ECO, the project's own checks and the hand-off views have not been made
-on the ECO's databases, and review finding E2 of *Martinique-MFE design
-review* is open.
+Release 1.1 is release 1.0.1 with ECO 1 applied to its routed databases. It
+is built by one ``make signoff`` from a clean checkout with an empty build
+folder (run E6, commit aef5172, 63 minutes on 15 cores), which rebuilds
+1.0.1, applies the ECO to both levels and judges the ECO's configurations
+(``signoff/mfe_channel_eco1.toml``, ``signoff/mfe_top_eco1.toml``). It passes
+the release bars at both levels on that build (run E6R). The run record *Release 1.1
+from a clean checkout* holds the figures and excerpts.
+
+What changed since 1.0.1
+------------------------
+
+- ECO 1 (``eco/01_reset_align.patch``) changes the reset and align stage of
+  the top and of each channel, and adds no register. ``rst_n`` and an
+  out-of-phase align sampled at the same edge now give the reset's counts at
+  the channel's ports, where ``read_valid`` stayed 1 at L+5 and L+6; and from
+  any start state,
+  the all-ones state included, ``fab_req_ready`` and ``fab_rsp_valid`` fall
+  by L+3 or L+4 and no request beat reaches logic in reset. The frozen RTL
+  stays as it is, and the patch is applied to a copy (``make eco-rtl``).
+- The ECO is a scripted stage on the routed databases of 1.0.1
+  (``make eco-layout``): 18 cells added and 10 removed at the channel, 14 and
+  10 at the top, the ``restart`` flop kept in place under its new name, no
+  cell resized or moved, 50 and 32 nets rerouted, and no DRC or antenna
+  violation. The targets are in *Martinique-MFE specification*, section
+  *ECO 1 targets*.
+- The hand-off views come from the ECO's databases
+  (``build/handoff_eco1/``, *Martinique-MFE integration*, section
+  *Hand-off views*). Ports, pin order, outline and abstracts are unchanged.
+- Both former misses run in the ECO configurations' benches; both reset
+  runs also place a second reset or an align at the end of a recovery.
+- Continuous integration runs ``make misses`` and the ECO's benches.
+
+Verdicts of 1.1
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - E6, ``mfe_channel_eco1`` and ``mfe_top_eco1``
+     - SIGNOFF PASS (29 and 30 checks, frozen and goals among them); every
+       project check passes on the ECO's databases and rejects its bad
+       input
+   * - E6R, ``signoff --release``, ``mfe_channel_eco1``
+     - SIGNOFF PASS (30 checks): mutants 30 of 30 drawn, 15 of 20 control;
+       coverage 100% of lines and branches
+   * - E6R, ``signoff --release``, ``mfe_top_eco1``
+     - SIGNOFF PASS (31 checks, levels on the channel's run in E6): mutants
+       28 of 30 drawn, 19 of 20 control
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (E6)
+     - ``mfe_channel``
+     - ``mfe_top``
+   * - setup slack, slow corner (1.0.1)
+     - +39.7 ps (+41.3 ps)
+     - +85.4 ps (+126.3 ps); +41.0 ps flat
+   * - hold slack, every mode and corner
+     - +1.1 ps
+     - +6.3 ps; +1.4 ps flat
+   * - power in the workload run
+     - 32.3 mW
+     - 151.5 mW
+   * - static IR drop
+     - 0.49%
+     - 0.74%
+
+The top's slow-corner setup falls by 40.9 ps on the new path into the step
+divider's register, which keeps 85.4 ps.
+
+What stays open in 1.1
+----------------------
+
+- Review finding E2 of *Martinique-MFE design review*: a reset or an
+  out-of-phase align sampled 8 to 11 edges after a restart lets
+  ``logic_reset``, and at 8 or 9 edges ``warn`` too, fall for two or three
+  edges before the later trigger reaches them. The reset runs of both
+  benches show the ports within the interface's counts there, on the frozen
+  and the patched RTL. It is not fixed.
+- The channel's control mutants stand at or one above their bar: 15 of 20
+  in E6 and E6R, 14 of 20 in E5, where survivor 94 (a hold count bit
+  inverted) was not caught. The other five survivors are those of release
+  1.0.1.
+- The items of 1.0 below that concern the SRAM views, the channel's timing
+  view, the DRC deck and the thin hold slack stand unchanged.
 
 Release 1.0.1
 =============

@@ -332,6 +332,56 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 0 cells moved
+   * - E5
+     - c5de5db
+     - both, clean checkout
+     - make signoff with ECO 1: SIGNOFF PASS for both ECO configurations, every project check passes on the ECO's databases, 3,840 s
+     - +39.7 / +85.4 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - 0 cells moved
+   * - E5R
+     - c5de5db
+     - both, E5's build
+     - signoff --release: SIGNOFF PASS at the channel, SIGNOFF FAIL at the top (its ECO database overwritten during the run by make picture-eco)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI6
+     - aef5172
+     - both, clean checkout
+     - make ci: 18 steps passed in 627 s, beside E6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - E6
+     - aef5172
+     - both, clean checkout
+     - make signoff with ECO 1: SIGNOFF PASS for both ECO configurations, every project check passes on the ECO's databases, 3,779 s
+     - +39.7 / +85.4 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - 0 cells moved
+   * - E6R
+     - aef5172
+     - both, E6's build
+     - signoff --release on both ECO configurations: SIGNOFF PASS at both levels (30 and 31 checks)
+     - +39.7 / +85.4 ps
+     - 0
+     - +1.1 / +6.3 ps
+     - 0
+     - 0
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -345,6 +395,13 @@ E2 and E3 build the same layout; E3 adds the hand-off checks, and H1 repeats
 them after the fix of the hand-off constraints (run record *make signoff from
 a clean checkout*). CI3 ran beside E3's last checks, so its time is a little
 long.
+
+E5 and E6 are ``make signoff`` for release 1.1: from a clean checkout it
+now rebuilds release 1.0.1, applies ECO 1 and judges the ECO's
+configurations and databases. Their ECO stage repeats EC1's figures exactly.
+E5R failed at the top because a picture target, run on E5's build during
+E5R, overwrote the ECO's databases; E6 and E6R are release 1.1 (run record
+*Release 1.1 from a clean checkout*).
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
