@@ -842,8 +842,13 @@ netlists, in the simulator and in Verilator.
    * - ``+test=reset``
      - Reset at its minimum length alone, in mid-traffic, at each fold edge of
        a frame and of a crossing, and from a random start state, with an
-       access in the first cycle that the link allows. Checks the edge
-       counts, ``fab_req_ready`` against ``logic_reset`` and ``fab_phase``.
+       access in the first cycle that the link allows, and a second minimum
+       reset 7 to 20 edges after the first or an align 10 to 17 edges after
+       it, up to and past the end of the first one's recovery. Checks the
+       edge counts, ``fab_req_ready`` against ``logic_reset`` and
+       ``fab_phase``; where a trigger falls in the last six edges of a
+       recovery, ready may rise for the earlier reset and must fall by the
+       later one's counts.
    * - ``+test=align``
      - Aligns in phase and out of phase during traffic, at every phase and
        together with reset. Checks the same edge counts and that an in-phase
@@ -876,7 +881,8 @@ model, and between results it requires all three to be 0. ``workload`` runs 8
 operations a step with every bank busy, prints the operations per step (8)
 and the read latency in steps (2), and gives the channel's activity for
 power. ``traffic``, ``reset``, ``align``, ``stress`` and ``mixed`` cover random
-traffic and triggers at every phase. ``first`` and ``sweep`` check that a
+traffic and triggers at every phase, and ``reset`` also puts a reset or an
+align 8 to 13 edges after a restart, around the end of the hold. ``first`` and ``sweep`` check that a
 bundle offered as the channel's reset ends is ignored and that the next one
 executes, and ``sweep`` also puts a reset of one to three edges, or an align,
 at each fold edge of one bundle's flight. ``forward`` puts each bank's first
