@@ -382,6 +382,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - n/a
+   * - CI7
+     - 8e99227
+     - both, clean checkout
+     - make ci: 18 steps passed in 587 s on an idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
