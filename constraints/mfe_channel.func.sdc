@@ -1,8 +1,20 @@
 # Channel functional timing
 
+# Speed grade
+# The 1.333 GHz grade's layout and sign-off set MFE_GRADE to 1333; without it the
+# constraints are those of the 1.2 GHz grade.
+set grade 1200
+if {[info exists ::env(MFE_GRADE)]} {
+  set grade $::env(MFE_GRADE)
+}
+set grade_values [dict get {
+  1200 {fold_period 833.3 fold_setup 25 half_setup 50 results_out 380 control_in 420 scan_in 530 scan_out 450}
+  1333 {fold_period 750.0 fold_setup 22.5 half_setup 45 results_out 380 control_in 420 scan_in 450 scan_out 450}
+} $grade]
+
 # Fold clock
-create_clock -name clk_fold -period 833.3 [get_ports clk_fold]
-set_clock_uncertainty -setup 25 [get_clocks clk_fold]
+create_clock -name clk_fold -period [dict get $grade_values fold_period] [get_ports clk_fold]
+set_clock_uncertainty -setup [dict get $grade_values fold_setup] [get_clocks clk_fold]
 set_clock_uncertainty -hold 8 [get_clocks clk_fold]
 
 # Half clock
@@ -10,7 +22,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_fold]
 set half_mux [get_cells -hierarchical *u_clock_divider*u_half_mux*u_cell]
 set half_mux_out [get_pins -of_objects $half_mux -filter "direction == output"]
 create_generated_clock -name clk_half -source [get_ports clk_fold] -divide_by 2 $half_mux_out
-set_clock_uncertainty -setup 50 [get_clocks clk_half]
+set_clock_uncertainty -setup [dict get $grade_values half_setup] [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
 # Propagate after the tree
@@ -61,22 +73,22 @@ set_input_delay {*}$half_reference -min 0 $step_inputs
 # The 380 ps cover the top's route and input repeaters up to its capture registers (250 ps),
 # their setup (30 ps) and the arrival difference between the two clk_fold trees (100 ps).
 set result_outputs [get_ports read_*]
-set_output_delay {*}$fold_reference -max 380 $result_outputs
+set_output_delay {*}$fold_reference -max [dict get $grade_values results_out] $result_outputs
 set_output_delay {*}$fold_reference -min 0 $result_outputs
 
 # Reset and align
 # Both come from the top's first-stage registers, which fan out to all four channels (70 ps
 # clock-to-output, 250 ps of route and 100 ps of arrival difference).
 set control_inputs [get_ports {rst_n align}]
-set_input_delay {*}$fold_reference -max 420 $control_inputs
+set_input_delay {*}$fold_reference -max [dict get $grade_values control_in] $control_inputs
 set_input_delay {*}$fold_reference -min 0 $control_inputs
 
 # Scan ports
 # The top wires these straight to its own scan pins (330 ps in, 250 ps out), so its route
 # (100 ps) and the arrival difference between the two clk_fold trees (100 ps) come on top.
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$fold_reference -max 530 $scan_inputs
+set_input_delay {*}$fold_reference -max [dict get $grade_values scan_in] $scan_inputs
 set_input_delay {*}$fold_reference -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$fold_reference -max 450 $scan_outputs
+set_output_delay {*}$fold_reference -max [dict get $grade_values scan_out] $scan_outputs
 set_output_delay {*}$fold_reference -min 0 $scan_outputs

@@ -1,8 +1,20 @@
 # Top functional timing
 
+# Speed grade
+# The 1.333 GHz grade's layout and sign-off set MFE_GRADE to 1333; without it the
+# constraints are those of the 1.2 GHz grade.
+set grade 1200
+if {[info exists ::env(MFE_GRADE)]} {
+  set grade $::env(MFE_GRADE)
+}
+set grade_values [dict get {
+  1200 {fold_period 833.3 fold_setup 25 half_setup 50 step_setup 100 scan_in 330 scan_out 250}
+  1333 {fold_period 750.0 fold_setup 22.5 half_setup 45 step_setup 90 scan_in 330 scan_out 250}
+} $grade]
+
 # Fold clock
-create_clock -name clk_fold -period 833.3 [get_ports clk_fold]
-set_clock_uncertainty -setup 25 [get_clocks clk_fold]
+create_clock -name clk_fold -period [dict get $grade_values fold_period] [get_ports clk_fold]
+set_clock_uncertainty -setup [dict get $grade_values fold_setup] [get_clocks clk_fold]
 set_clock_uncertainty -hold 8 [get_clocks clk_fold]
 
 # Half clock
@@ -10,7 +22,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_fold]
 set half_mux [get_cells -hierarchical *u_clock_divider*u_half_mux*u_cell]
 set half_mux_out [get_pins -of_objects $half_mux -filter "direction == output"]
 create_generated_clock -name clk_half -source [get_ports clk_fold] -divide_by 2 $half_mux_out
-set_clock_uncertainty -setup 50 [get_clocks clk_half]
+set_clock_uncertainty -setup [dict get $grade_values half_setup] [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
 # Step clock
@@ -18,7 +30,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_half]
 set step_mux [get_cells -hierarchical *u_clock_divider*u_step_mux*u_cell]
 set step_mux_out [get_pins -of_objects $step_mux -filter "direction == output"]
 create_generated_clock -name clk_step -source [get_ports clk_fold] -divide_by 4 $step_mux_out
-set_clock_uncertainty -setup 100 [get_clocks clk_step]
+set_clock_uncertainty -setup [dict get $grade_values step_setup] [get_clocks clk_step]
 set_clock_uncertainty -hold 8 [get_clocks clk_step]
 
 # Propagate after the tree
@@ -74,8 +86,8 @@ set_input_delay {*}$fold_reference -min 0 $control_inputs
 # Most scan outputs come straight from a channel's pin, so they keep 250 ps outside and leave
 # the rest of the cycle to the channel and the route across the top.
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$fold_reference -max 330 $scan_inputs
+set_input_delay {*}$fold_reference -max [dict get $grade_values scan_in] $scan_inputs
 set_input_delay {*}$fold_reference -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$fold_reference -max 250 $scan_outputs
+set_output_delay {*}$fold_reference -max [dict get $grade_values scan_out] $scan_outputs
 set_output_delay {*}$fold_reference -min 0 $scan_outputs

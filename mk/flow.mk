@@ -3,13 +3,17 @@
 FLOW_THREADS ?= $(THREADS)
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 FLOW_BUILD ?= $(BUILD)/flow
-CHANNEL_NETLIST ?= $(BUILD)/synth/mfe_channel/synth.v
-TOP_NETLIST ?= $(BUILD)/synth/mfe_top/synth.v
+CHANNEL_NETLIST ?= $(SYNTH_BUILD)/mfe_channel/synth.v
+TOP_NETLIST ?= $(SYNTH_BUILD)/mfe_top/synth.v
 CHANNEL_SDC ?= constraints/mfe_channel.func.sdc
 TOP_SDC ?= constraints/mfe_top.func.sdc
 CHANNEL_VIEWS := $(FLOW_BUILD)/mfe_channel/views
 CHANNEL_HANDOFF ?= $(FLOW_BUILD)/mfe_channel/handoff
 OPENROAD ?= openroad
+# Settings files by name: the 1.333 GHz grade reads its own, which source the release's
+FLOW_CONFIG_NAME ?= config
+level_config = flow/$(1)/$(FLOW_CONFIG_NAME).tcl
+level_configs = flow/$(1)/config.tcl $(if $(filter-out config,$(FLOW_CONFIG_NAME)),flow/$(1)/$(FLOW_CONFIG_NAME).tcl)
 
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
 stage_script = flow/common/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
@@ -23,7 +27,7 @@ endef
 
 # Stage rules of one level: $(call layout_level,LEVEL,NETLIST,SDC,EXTRA_INPUTS)
 define layout_level
-$(1)_env := FLOW_LEVEL=$(1) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
+$(1)_env := FLOW_LEVEL=$(1) FLOW_DIR=flow FLOW_CONFIG=$(call level_config,$(1)) \
   FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$(2) FLOW_SDC=$(3) \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CHANNEL_VIEWS=$(CHANNEL_HANDOFF)
 $(1)_inputs_1_floorplan := $(2) flow/$(1)/pin_order.txt $(4)
@@ -39,7 +43,7 @@ endef
 # previous stage's hash, so a stage reruns only when one of them changes.
 define layout_stage
 $(FLOW_BUILD)/$(1)/$(2).hash: $$($(1)_inputs_$(2)) $(previous_hash_$(1)) FORCE
-	$$(call write_hash,$$@,flow/common/setup.tcl $(call stage_script,$(2)) flow/$(1)/config.tcl $(3) $$($(1)_inputs_$(2)) $(previous_hash_$(1)))
+	$$(call write_hash,$$@,flow/common/setup.tcl $(call stage_script,$(2)) $(call level_configs,$(1)) $(3) $$($(1)_inputs_$(2)) $(previous_hash_$(1)))
 
 $(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def &: $(FLOW_BUILD)/$(1)/$(2).hash | $(previous_odb_$(1))
 	@echo "== $(1) $(2)"
@@ -57,7 +61,7 @@ $(eval $(call layout_level,mfe_top,$(TOP_NETLIST),$(TOP_SDC),$(CHANNEL_HANDOFF)/
 # Placed channel views, for synthesis of the top before the channel is
 # routed; also rebuilt only when their inputs change
 $(CHANNEL_VIEWS)/views.hash: $(FLOW_BUILD)/mfe_channel/6_place.hash FORCE
-	$(call write_hash,$@,flow/common/setup.tcl flow/common/views.tcl flow/mfe_channel/config.tcl $(CHANNEL_SDC) $<)
+	$(call write_hash,$@,flow/common/setup.tcl flow/common/views.tcl $(call level_configs,mfe_channel) $(CHANNEL_SDC) $<)
 
 $(CHANNEL_VIEWS)/mfe_channel.lef $(CHANNEL_VIEWS)/mfe_channel_slow.lib $(CHANNEL_VIEWS)/mfe_channel_typical.lib \
     $(CHANNEL_VIEWS)/mfe_channel_fast.lib &: \

@@ -1,6 +1,8 @@
 # Layout from the clock tree to GDS
 
 ROUTE_THREADS ?= 8
+ROUTE_SETTINGS_NAME ?= route_settings
+route_settings_files = flow/$(1)/route_settings.tcl $(if $(filter-out route_settings,$(ROUTE_SETTINGS_NAME)),flow/$(1)/$(ROUTE_SETTINGS_NAME).tcl)
 KLAYOUT ?= klayout
 CHANNEL_SHIFT_SDC ?= constraints/mfe_channel.shift.sdc
 TOP_SHIFT_SDC ?= constraints/mfe_top.shift.sdc
@@ -18,9 +20,9 @@ endef
 
 # Stage rules of one level: $(call route_level,LEVEL,FUNC_SDC,SHIFT_SDC,EXTRA_INPUTS,EXTRA_ENV)
 define route_level
-$(1)_route_env := $$($(1)_env) FLOW_THREADS=$(ROUTE_THREADS) FLOW_ROUTE_SETTINGS=flow/$(1)/route_settings.tcl \
+$(1)_route_env := $$($(1)_env) FLOW_THREADS=$(ROUTE_THREADS) FLOW_ROUTE_SETTINGS=flow/$(1)/$(ROUTE_SETTINGS_NAME).tcl \
   FLOW_SHIFT_SDC=$(3) $(5)
-$(1)_route_inputs := flow/common/route_setup.tcl flow/$(1)/config.tcl flow/$(1)/route_settings.tcl $(2) $(3) $(4)
+$(1)_route_inputs := flow/common/route_setup.tcl $(call level_configs,$(1)) $(call route_settings_files,$(1)) $(2) $(3) $(4)
 
 $$(eval $$(call route_stage,$(1),7_cts_func,cts,6_place))
 $$(eval $$(call route_stage,$(1),7_cts,cts_repair,7_cts_func))
