@@ -1,10 +1,13 @@
 # Synthesis rules
 
 SYNTH_BUILD ?= $(BUILD)/synth
-SYNTH_SOURCES := $(sort $(wildcard rtl/*.sv))
+# The RTL folder: the 1.333 GHz grade synthesizes the patched copy of release 1.1
+SYNTH_RTL ?= rtl
+SYNTH_SOURCES := $(sort $(wildcard $(SYNTH_RTL)/*.sv))
+synth_rtl_env := $(if $(filter-out rtl,$(SYNTH_RTL)),SYNTH_RTL_DIR=$(SYNTH_RTL))
 
 # Time the top's channel pins by the channel's slow view once the layout has written it
-CHANNEL_LIB ?= $(wildcard $(BUILD)/flow/mfe_channel/views/mfe_channel_slow.lib)
+CHANNEL_LIB ?= $(wildcard $(or $(FLOW_BUILD),$(BUILD)/flow)/mfe_channel/views/mfe_channel_slow.lib)
 synth_channel_lib_mfe_top := $(CHANNEL_LIB)
 synth_channel_lib_mfe_channel :=
 
@@ -18,7 +21,7 @@ $(SYNTH_BUILD)/%/inputs.sha256: FORCE
 $(SYNTH_BUILD)/%/synth.v: $(SYNTH_BUILD)/%/inputs.sha256
 	@echo "== synthesis of $*"
 	@rm -f $@
-	$(SYNTH_TOOL) tools/synth.tcl $* $(SYNTH_BUILD)/$* $(synth_channel_lib_$*) > $(SYNTH_BUILD)/$*/synth.log 2>&1 \
+	$(synth_rtl_env) $(SYNTH_TOOL) tools/synth.tcl $* $(SYNTH_BUILD)/$* $(synth_channel_lib_$*) > $(SYNTH_BUILD)/$*/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_BUILD)/$*/synth.log; exit 1; }
 	@if grep -q 'SDC-002\] constraints/' $(SYNTH_BUILD)/$*/synth.log; then \
 	  grep 'SDC-002\] constraints/' $(SYNTH_BUILD)/$*/synth.log; \
