@@ -48,10 +48,10 @@ handoff-eco: eco-view
 # Whole sign-off runs of the ECO's configurations
 # The top's levels check reads the channel's verdict from build/signoff/mfe_channel_$(ECO).
 signoff-channel-eco:
-	$(SIGNOFF) run signoff/mfe_channel_$(ECO).toml -j 8 --record
+	$(SIGNOFF) run signoff/mfe_channel_$(ECO).toml -j 8 $(SIGNOFF_RECORD)
 
 signoff-top-eco:
-	$(SIGNOFF) run signoff/mfe_top_$(ECO).toml -j 8 --record
+	$(SIGNOFF) run signoff/mfe_top_$(ECO).toml -j 8 $(SIGNOFF_RECORD)
 
 # Project checks on the ECO's databases
 checks-eco: eco-view

@@ -2,6 +2,9 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
+# Whole runs compare their figures with runs/signoff.csv. Renew the record only on
+# purpose, with SIGNOFF_RECORD=--record, and commit the file.
+SIGNOFF_RECORD ?=
 CHANNEL_PLACED_DEF ?= $(BUILD)/flow/mfe_channel/6_place.def
 TOP_PLACED_DEF ?= $(BUILD)/flow/mfe_top/6_place.def
 
@@ -41,10 +44,10 @@ layout:
 # Run every check, one level at a time
 # Whole runs write to build/signoff/NAME, where the top's levels check reads the channel's verdict.
 signoff-channel:
-	$(SIGNOFF) run signoff/mfe_channel.toml -j 8 --record
+	$(SIGNOFF) run signoff/mfe_channel.toml -j 8 $(SIGNOFF_RECORD)
 
 signoff-top:
-	$(SIGNOFF) run signoff/mfe_top.toml -j 8 --record
+	$(SIGNOFF) run signoff/mfe_top.toml -j 8 $(SIGNOFF_RECORD)
 
 # Release 1.0.1: rebuild everything, then judge both levels and run the project's own checks
 signoff-base: layout
