@@ -23,3 +23,58 @@ place-channel-grade: eco-rtl
 
 place-top-grade: eco-rtl
 	$(MAKE) --no-print-directory synth-top place-top $(grade_settings)
+
+# Project checks and hand-off checks of the grade, with the same rules as the release's
+GRADE_CHECKS := $(BUILD)/checks_$(GRADE)
+GRADE_FLAT := $(BUILD)/flat_$(GRADE)
+grade_checks_settings = $(grade_settings) CHECKS_FLOW=$(GRADE_FLOW) CHECKS_SYNTH=$(GRADE_SYNTH) CHECKS_BUILD=$(GRADE_CHECKS) \
+  XPROP_RTL="$$(echo $(ECO_DIR)/rtl/*.sv) rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv"
+grade_flat_settings = $(grade_settings) FLAT_BUILD=$(GRADE_FLAT) FLAT_TOP_FINAL=$(GRADE_FLOW)/mfe_top/9_final \
+  FLAT_CHANNEL_FINAL=$(GRADE_FLOW)/mfe_channel/handoff/mfe_channel FLAT_CHANNEL_LEF=$(GRADE_FLOW)/mfe_channel/handoff/mfe_channel.lef
+grade_handoff_settings = $(grade_settings) HANDOFF_CONFIG_SUFFIX=_$(GRADE)
+
+.PHONY: signoff-channel-grade signoff-top-grade checks-grade check-flat-grade handoff-check-grade handoff-compare-grade \
+  checks-bad-grade check-flat-bad-grade handoff-check-bad-grade reports-grade signoff-grade
+
+# Whole sign-off runs of the grade's configurations
+# The top's levels check reads the channel's verdict from build/signoff/mfe_channel_$(GRADE).
+signoff-channel-grade:
+	$(SIGNOFF) run signoff/mfe_channel_$(GRADE).toml -j 8 $(SIGNOFF_RECORD)
+
+signoff-top-grade:
+	$(SIGNOFF) run signoff/mfe_top_$(GRADE).toml -j 8 $(SIGNOFF_RECORD)
+
+# The flow's routed reports, turn loops included, of both levels
+reports-grade:
+	$(MAKE) --no-print-directory reports-channel reports-top $(grade_settings)
+
+checks-grade:
+	$(MAKE) --no-print-directory checks $(grade_checks_settings)
+
+checks-bad-grade:
+	$(MAKE) --no-print-directory checks-bad $(grade_checks_settings)
+
+check-flat-grade:
+	$(MAKE) --no-print-directory check-flat $(grade_flat_settings)
+
+check-flat-bad-grade:
+	$(MAKE) --no-print-directory check-flat-bad $(grade_flat_settings)
+
+handoff-check-grade:
+	$(MAKE) --no-print-directory handoff-check $(grade_handoff_settings)
+
+handoff-check-bad-grade:
+	$(MAKE) --no-print-directory handoff-check-bad $(grade_handoff_settings)
+
+handoff-compare-grade:
+	$(MAKE) --no-print-directory handoff-compare $(grade_handoff_settings)
+
+# Judge the grade's layout, one sign-off run at a time
+signoff-grade:
+	@status=0; \
+	for target in reports-grade signoff-channel-grade signoff-top-grade checks-grade check-flat-grade handoff-check-grade \
+	    handoff-compare-grade checks-bad-grade check-flat-bad-grade handoff-check-bad-grade; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
