@@ -90,8 +90,10 @@ What stays open in 1.1
   benches show the ports within the interface's counts there, on the frozen
   and the patched RTL. It is not fixed.
 - The channel's control mutants stand at or one above their bar: 15 of 20
-  in E6 and E6R, 14 of 20 in E5, where survivor 94 (a hold count bit
-  inverted) was not caught. The other five survivors are those of release
+  in E6 and E6R, 14 of 20 in E5. Mutant 94 (a hold count bit inverted) is
+  equivalent. Where its proof finishes in time, as in E6, it is replaced by a
+  mutant that the benches catch, and where it does not, as in E5, it counts
+  as a survivor. The other five survivors are those of release
   1.0.1.
 - The items of 1.0 below that concern the SRAM views, the channel's timing
   view, the DRC deck and the thin hold slack stand unchanged.

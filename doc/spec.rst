@@ -303,10 +303,11 @@ and E the stage-1 edge that samples an out-of-phase align.
      - R+16
      - E+16
 
-``warn`` and ``logic_reset`` change only at edges that load phase 1 or 3.
-Registers on clk_half and clk_step therefore never see them change at their
-own edge, and a zero-delay simulation, in which the divided clocks rise a
-delta after clk_fold, behaves as the layout does. ``logic_reset`` rises at L+6
+``warn`` and ``logic_reset`` change only at edges that load phase 1 or 3, so
+registers on clk_half and clk_step never see them change at their own edge.
+This does not carry over to the clk_fold registers that ``logic_reset``
+clears. Their clear lands at the next edge, which loads phase 0 or 2 and
+raises clk_half (see *Crossing order* below). ``logic_reset`` rises at L+6
 after a reset of minimum length sampled at an edge that loads phase 0 or 2,
 because its restart edge L+5 loads phase 0 instead of the odd phase. This
 holds for releases 1.0 and 1.0.1 as well, whose specification gave L+4 or L+5.
@@ -316,6 +317,101 @@ cycle, low at one rising edge of clk_fold. The stretch above then clears every
 clock, pipeline and handshake. The port view of reset and align, with the
 outcomes of every combination, is in *Martinique-MFE interface*, section
 *Reset and align*.
+
+Crossing order
+--------------
+
+In the layout, a register on clk_half or clk_step samples a clk_fold register
+as it was before their common edge. In a zero-delay simulation the divided
+clocks rise a delta after clk_fold, so the same register samples the value
+after the edge. The two agree as long as a clk_fold register never changes at
+an edge where a divided clock that samples it rises. Most clk_fold registers
+that feed a divided clock load only at edges that load an odd phase. Where one
+does change at a divided edge, the change must be harmless in both orders:
+every register that captures it is cleared at that edge, carries data that a
+valid cleared there marks as unused, or sits behind a clock gate that is
+closed there.
+
+The timer lists the start registers of every clk_fold to clk_half and clk_fold
+to clk_step path in the synthesized netlists of release 1.1, with the
+functional constraints. The top is synthesized with the channel as a black
+box, so each level lists its own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Divided clock
+     - Start flops and macros
+     - RTL registers
+     - Start and capture pairs
+   * - ``mfe_channel``
+     - clk_half
+     - 636
+     - 22
+     - 25,526
+   * - ``mfe_top``
+     - clk_half
+     - 4,258
+     - 36
+     - 8,574
+   * - ``mfe_top``
+     - clk_step
+     - 515
+     - 5
+     - 1,028
+
+The testbench watches each listed register in the RTL runs. A register that
+changes at a fold edge where its divided clock rises fails the run, unless an
+exception names it and the exception's condition held before that edge. A bit
+that was unknown before the edge, and edges in scan mode, are not judged. Four
+exceptions cover every change that the benches reach. Each holds at every
+change in every run of both benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 26 30
+
+   * - Exception
+     - Registers
+     - Condition before the edge
+     - Why the change is harmless
+   * - ``result_window_reset`` (channel, clk_half)
+     - ``result_window`` of the read unpack
+     - ``logic_reset``, or the bank binding clear (``result_valid``,
+       ``result_conflict`` and every updated bit 0)
+     - ``logic_reset`` clears it at the first clk_half edge of a reset, where
+       ``read_valid``, ``read_updated`` and ``read_conflict`` are cleared
+       too. It sets again at the first clk_half edge after the reset, where
+       the binding still routes nothing.
+   * - ``binding_reset`` (channel, clk_half)
+     - the pair 0 and pair 1 fields, ``result_valid`` and
+       ``result_conflict`` of the fold sequencer
+     - ``logic_reset``, at this and at the next clk_half edge
+     - The clear lands at the first clk_half edge of a reset. The read
+       unpack's results are cleared there, and ``first_field`` and
+       ``read_data`` only reach the pins under ``read_valid``, which stays 0
+       at the next clk_half edge.
+   * - ``response_pointer_reset`` (top, clk_half)
+     - ``write_pointer`` of the fabric port
+     - ``logic_reset``, at this and at the next clk_half edge
+     - Every response register that compares the pointers is cleared at that
+       edge, and the hold and output beats only reach the pins under
+       ``fab_rsp_valid``, which stays 0.
+   * - ``descriptor_write`` (top, clk_step)
+     - the read data of both schedule store macros
+     - a macro write, with no operation frame
+     - A config frame writes {context, 1} at the edge that loads phase 0, and
+       the read port then shows the old word. That frame launches no bundle,
+       so the bundle registers keep their clock gate closed.
+
+The exceptions are also checked against the list: every register that
+captures an excepted register must be named in its exception, and each one
+named as cleared must have a path from ``logic_reset`` in the same list. A
+clear that the simulation order hides, such as the clear of ``read_valid``,
+is invisible in zero-delay simulation, so only this structural check can find
+it missing.
 
 Modes
 -----
@@ -929,6 +1025,19 @@ during shift, a four-state simulation in which no control output is unknown
 after reset, the divider phases on the netlist after reset and after in-phase
 and out-of-phase aligns, flat timing across the hierarchy, and the floorplan
 and scan targets (``scripts/check_floorplan``).
+
+The crossing order check (see *Crossing order*) has four make targets.
+``make crossing-order`` synthesizes release 1.1, lists the paths and fails
+when the committed binds in ``tb/crossing_order/`` differ from the ones
+written from the list, and ``make crossing-order-update`` writes them again
+after a change of the RTL, the constraints or the exceptions.
+``make crossing-order-sim`` runs every bench entry of both levels of release
+1.1 in the simulator with the binds. ``make crossing-order-bad`` shows three
+rejections: a register missing from the list, the clear of ``read_valid``
+removed from a copy of the RTL, and the channel's reset run without the
+exceptions. The binds are not among the sign-off benches' files, because
+sign-off counts a bind as reaching inside the design and fails its design
+check.
 
 The request link and the response order are model-checked in Murphi before
 the RTL, and ``make model`` runs the models outside the continuous

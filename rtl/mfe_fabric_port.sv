@@ -157,9 +157,6 @@ module mfe_fabric_port (
   end
 
   // Drop ready on warn
-  // warn and logic_reset are clk_fold registers and can change at a clk_half
-  // edge. Zero-delay simulation then applies them one clk_half edge earlier
-  // than the silicon, which only moves the drop of ready and valid.
   always_ff @(posedge clk_half) begin
     if (logic_reset | warn) begin
       fab_req_ready <= 1'b0;
@@ -259,6 +256,9 @@ module mfe_fabric_port (
   assign write_index = write_pointer[1:0];
   assign read_index = read_pointer[1:0];
 
+  // Advance the write pointer
+  // logic_reset clears it at the clk_half edge after logic_reset rises, where every response
+  // register that compares it with the read pointer is cleared as well.
   always_ff @(posedge clk_fold) begin
     if (logic_reset) begin
       write_pointer <= 3'd0;

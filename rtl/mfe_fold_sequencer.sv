@@ -210,8 +210,10 @@ module mfe_fold_sequencer #(
   end
 
   // Hold the binding from 4n+7 to 4n+11
-  // Loading at an odd edge keeps these registers still at every clk_half edge, which the read
-  // unpack samples, and pair 0 of the next step still sees this step's pair 1 at 4n+10.
+  // Loading at an odd edge keeps these registers still at the clk_half edges of a step, which
+  // the read unpack samples, and pair 0 of the next step still sees this step's pair 1 at 4n+10.
+  // The clear on logic_reset lands at the clk_half edge after logic_reset rises, where the
+  // read unpack's own clear hides the order in which the two are sampled.
   always_ff @(posedge clk_fold) begin
     if (logic_reset) begin
       pair0_select <= '0;

@@ -52,8 +52,10 @@ module mfe_read_unpack #(
   endfunction
 
   // Mark the clk_half edge that launches results
-  // The register is 1 between 4n+9 and 4n+11, so it is 1 at the 4n+10 edge and 0 at 4n+8,
-  // and it never changes at a clk_half edge.
+  // The register is 1 between 4n+9 and 4n+11, so it is 1 at the 4n+10 edge and 0 at 4n+8.
+  // It changes at a clk_half edge only around a reset: logic_reset clears it at the first
+  // edge after logic_reset rises, and it sets again at the first even edge after logic_reset
+  // falls, while the bank binding is still clear.
   always_ff @(posedge clk_fold) begin
     if (logic_reset) begin
       result_window <= 1'b0;
@@ -100,6 +102,9 @@ module mfe_read_unpack #(
     read_data <= result_data;
   end
 
+  // Clear the results on logic_reset even though result_window is cleared too
+  // The layout samples result_window from before the edge that clears it, so without this
+  // clear read_valid would rise there, where zero-delay simulation shows 0.
   always_ff @(posedge clk_half) begin
     if (logic_reset) begin
       read_valid <= 1'b0;

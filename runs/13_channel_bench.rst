@@ -95,13 +95,30 @@ registers, so the extra word is never used.
 Control 98, the logic_reset clear of ``read_valid``, ``read_updated`` and
 ``read_conflict``. Tried: reset of one, two and three edges at each fold edge
 of a bundle's flight, so that logic_reset rises at 4n+9 before the results at
-4n+10. logic_reset changes only at edges that load an odd phase and clk_half
-edges load an even one. In simulation the clk_half registers sample a delta
-after clk_fold, so they see ``result_window`` and ``result_valid`` already
-cleared by the same logic_reset, and load 0 with or without their own clear.
+4n+10. The mutant is reachable, and only the simulation's order masks it.
+logic_reset changes only at edges that load an odd phase, but the clk_fold
+registers that it clears (``result_window`` and the bank binding) change at
+the next edge, which loads an even phase and raises clk_half. In zero-delay
+simulation the clk_half registers sample a delta after clk_fold, see
+``result_window`` and ``result_valid`` already cleared and load 0 with or
+without their own clear. The layout samples both from before that edge, so
+without the clear ``read_valid`` rises at 4n+10 inside the reset. The mutant
+run simulates in the same order and cannot catch it. The crossing order
+check (*Martinique-MFE specification*, section *Crossing order*) finds the
+missing clear in the synthesized netlist instead: the exception that lets
+``result_window`` change at that edge requires a path from logic_reset to
+``read_valid``, and ``make crossing-order-bad`` shows it failing on a copy of
+the RTL without the clear.
 
 Control 94, bit 0 inverted on the hold arm of ``hold_count``. The counter
 then toggles between 0 and 1 while idle. logic_reset uses only
-``hold_count > 1`` and every restart loads 8, so no input changes the release
-edge. This mutant is equivalent, and the proof did not finish within its
-time.
+``hold_count > 1`` and every restart loads 8, so no input and no start state
+changes the release edge, and the mutant is equivalent. The verdict depends
+on the proof's time alone. Where the proof finishes, as in run E6, the mutant
+is replaced by control 110 (``logic_reset_next`` stuck at 0 at the odd-edge
+load), which the ``stress`` run catches, and the channel reaches 15 of 20.
+Where it does not, as in runs E5 and R1, 94 counts as a survivor and the
+channel reaches 14 of 20. Run R1 ran mutant 94 through all ten runs of the
+patched bench from 60 random start states (``+verilator+seed+1`` to ``60``)
+and none failed. No test can catch it, so the margin on the control bar is
+one mutant less than E6 shows.

@@ -11,8 +11,11 @@ configurations and runs every project check on the ECO's databases. It took
 
 Run E5 was the same ``make signoff`` at commit c5de5db: it exited 0 after
 3,840 s with the same verdicts and figures as E6, except the channel's
-control mutants: 14 of 20 in E5 and 15 of 20 in E6, where survivor 94 (a
-hold count bit inverted in the reset and align stage) is caught. Its
+control mutants: 14 of 20 in E5 and 15 of 20 in E6. Mutant 94 (a hold count
+bit inverted in the reset and align stage) is equivalent. E6's proof finished
+and replaced it by control 110, which the stress run caught, while E5's proof
+ran out of time and left 94 a survivor (corrected record, see
+``runs/13_channel_bench.rst``). Its
 release run E5R passed
 at the channel and failed at the top, because ``make picture-eco`` was run on
 E5's build while E5R ran: the picture target, run on the view folder, started

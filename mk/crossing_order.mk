@@ -1,0 +1,146 @@
+# Crossing order binds
+
+CROSSING_BUILD ?= $(BUILD)/crossing_order
+CROSSING_DIR := tb/crossing_order
+CROSSING_EXCEPTIONS := $(CROSSING_DIR)/exceptions.toml
+CROSSING_LEVELS := mfe_channel mfe_top
+CROSSING_TIMEOUT ?= 900
+CROSSING_BAD := $(CROSSING_BUILD)/bad
+# RTL and design descriptions of the simulated release: release 1.1 and the 1.333 GHz grade
+# by default, release 1.0.1 with crossing-order-sim-release
+CROSSING_RTL ?= $(ECO_DIR)/rtl
+CROSSING_DESIGN_mfe_channel ?= designs/mfe_channel_eco1.json
+CROSSING_DESIGN_mfe_top ?= designs/mfe_top_eco1.json
+
+.PHONY: crossing-order crossing-order-update crossing-order-lists crossing-order-bad crossing-order-sim crossing-order-sim-release
+
+# List the clk_fold paths into the divided clocks of one level: $(call crossing_list,LEVEL,NETLIST,LIST)
+crossing_list = \
+  echo "crossing-order: listing $(1) from $(2)"; \
+  CROSSING_LEVEL=$(1) CROSSING_NETLIST=$(2) CROSSING_LIST=$(3) CROSSING_PLATFORM=$(PLATFORM_DIR) \
+    timeout $(CROSSING_TIMEOUT) $(STA) -no_init -no_splash -exit scripts/crossing_order_paths.tcl > $(3).log 2>&1; \
+  status=$$?; grep '^crossing-order-paths' $(3).log; \
+  if [ $$status -ne 0 ] || ! grep -q ': wrote ' $(3).log; then \
+    echo "crossing-order: FAIL, no list of $(1) (exit $$status, see $(3).log)"; exit 1; fi
+
+# Write the binds of one level from its list: $(call crossing_generate,LEVEL,LIST,RTL,EXCEPTIONS,OUTPUT)
+crossing_generate = python3 scripts/crossing_order_generate.py --level $(1) --list $(2) --rtl $(3) \
+  --exceptions $(4) --output $(5) || { echo "crossing-order: FAIL, cannot write the binds of $(1)"; exit 1; }
+
+# Compare written binds with the committed ones: $(call crossing_compare,LEVEL,WRITTEN)
+crossing_compare = \
+  if cmp -s $(2) $(CROSSING_DIR)/$(1)_crossing_order.sv; then \
+    echo "crossing-order: $(1) binds match the netlist"; \
+  else \
+    diff $(CROSSING_DIR)/$(1)_crossing_order.sv $(2) | head -20; \
+    echo "crossing-order: FAIL, $(CROSSING_DIR)/$(1)_crossing_order.sv differs from the netlist's list (make crossing-order-update)"; \
+    exit 1; \
+  fi
+
+# Synthesize release 1.1's patched RTL and list both levels
+# The top reads no channel view, so its list does not move with the channel's layout.
+crossing-order-lists: eco-rtl
+	@mkdir -p $(CROSSING_BUILD)
+	@$(MAKE) --no-print-directory synth SYNTH_RTL=$(ECO_DIR)/rtl SYNTH_BUILD=$(CROSSING_BUILD)/synth CHANNEL_LIB= > $(CROSSING_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(CROSSING_BUILD)/synth.log; echo "crossing-order: FAIL, synthesis"; exit 1; }
+	@for level in $(CROSSING_LEVELS); do \
+	  list=$(CROSSING_BUILD)/$$level.tsv; netlist=$(CROSSING_BUILD)/synth/$$level/synth.v; \
+	  if [ -s $$list ] && [ $$list -nt $$netlist ] && [ $$list -nt scripts/crossing_order_paths.tcl ] \
+	    && [ $$list -nt constraints/$$level.func.sdc ]; then echo "crossing-order: $$list is current"; continue; fi; \
+	  rm -f $$list; \
+	  $(call crossing_list,$$level,$$netlist,$$list); \
+	done
+
+# List release 1.1's sources of a level with its bench and the binds: $(call crossing_files,DESIGN,RTL,BINDS)
+crossing_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  files = [f.replace("build/eco/rtl", sys.argv[2]) for f in d["files"]]; \
+  macros = [sys.argv[2] + "/macros/" + m + ".sv" for m in ("fakeram7_64x256", "fakeram_256x64")]; \
+  bench = [f for f in b["files"] if not f.startswith("tb/crossing_order/")]; \
+  print("\n".join(macros + files + ["+incdir+" + i for i in b["inc"]] + bench + sys.argv[3:]))' $(1) $(2) $(3)
+
+# Run every bench entry of release 1.1 at both levels in the simulator with the binds
+crossing_channel_binds := $(CROSSING_DIR)/mfe_crossing_watch.sv $(CROSSING_DIR)/mfe_channel_crossing_order.sv
+crossing_top_binds := $(crossing_channel_binds) $(CROSSING_DIR)/mfe_top_crossing_order.sv
+
+crossing-order-sim: eco-rtl
+	@mkdir -p $(CROSSING_BUILD)/sim
+	@$(call crossing_files,$(CROSSING_DESIGN_mfe_channel),$(CROSSING_RTL),$(crossing_channel_binds)) > $(CROSSING_BUILD)/sim/mfe_channel.f
+	@$(call crossing_files,$(CROSSING_DESIGN_mfe_top),$(CROSSING_RTL),$(crossing_top_binds)) > $(CROSSING_BUILD)/sim/mfe_top.f
+	@status=0; \
+	for level in mfe_channel mfe_top; do \
+	  case $$level in mfe_channel) top=mfe_channel_tb ;; mfe_top) top=mfe_tb ;; esac; \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $$(case $$level in mfe_channel) echo $(CROSSING_DESIGN_mfe_channel) ;; *) echo $(CROSSING_DESIGN_mfe_top) ;; esac) \
+	    > $(CROSSING_BUILD)/sim/$$level.runs; \
+	  while read -r args; do \
+	    log=$(CROSSING_BUILD)/sim/$$level.$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
+	    echo "crossing-order-sim: $$level $$args"; \
+	    options=""; \
+	    case "$$args" in *+power_up*) options="$(call SIM_ALL_ONES,mfe_top)" ;; esac; \
+	    if $(MAKE) --no-print-directory crossing-order-sim-run SIM_FILES=$(CROSSING_BUILD)/sim/$$level.f SIM_TOP=$$top \
+	      SIM_OPTIONS="$$options" CROSSING_ARGS="$$args" < /dev/null > $$log 2>&1 \
+	      && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      grep -c 'under exception' $$log | sed 's/^/  pass, registers changed under an exception: /'; \
+	    else \
+	      grep -m 5 -E 'BENCH FAIL|crossing order' $$log; echo "  FAIL, see $$log"; status=1; \
+	    fi; \
+	  done < $(CROSSING_BUILD)/sim/$$level.runs; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "crossing-order-sim: FAIL"; exit 1; fi; \
+	echo "crossing-order-sim: PASS"
+
+# Run the same binds in every bench entry of release 1.0.1, on the frozen RTL
+crossing-order-sim-release:
+	$(MAKE) --no-print-directory crossing-order-sim CROSSING_RTL=rtl CROSSING_BUILD=$(CROSSING_BUILD)/release \
+	  CROSSING_DESIGN_mfe_channel=designs/mfe_channel.json CROSSING_DESIGN_mfe_top=design.json
+
+.PHONY: crossing-order-sim-run
+crossing-order-sim-run:
+	$(SIM_RUN) $(CROSSING_ARGS)
+
+# Check that the committed binds follow the netlists
+crossing-order: crossing-order-lists
+	@echo "== crossing-order"
+	@for level in $(CROSSING_LEVELS); do \
+	  $(call crossing_generate,$$level,$(CROSSING_BUILD)/$$level.tsv,$(ECO_DIR)/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_BUILD)/$${level}_crossing_order.sv); \
+	  $(call crossing_compare,$${level},$(CROSSING_BUILD)/$${level}_crossing_order.sv); \
+	done
+	@echo "crossing-order: PASS"
+
+# Write the binds again after a change of the RTL, the constraints or the exceptions
+crossing-order-update: crossing-order-lists
+	@for level in $(CROSSING_LEVELS); do \
+	  $(call crossing_generate,$$level,$(CROSSING_BUILD)/$$level.tsv,$(ECO_DIR)/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_DIR)/$${level}_crossing_order.sv); \
+	done
+
+# Show that the check rejects three bad inputs
+# A register missing from the list changes the binds, a lost clear of read_valid breaks the
+# result window's exception, and the channel's reset run fails without the exceptions.
+crossing-order-bad: crossing-order-lists
+	@echo "== crossing-order-bad"
+	@rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)/missing $(CROSSING_BAD)/clear $(CROSSING_BAD)/simulation
+	@grep -v 'u_fold_sequencer.pair0_width\[3\]' $(CROSSING_BUILD)/mfe_channel.tsv > $(CROSSING_BAD)/missing/mfe_channel.tsv
+	@( $(call crossing_generate,mfe_channel,$(CROSSING_BAD)/missing/mfe_channel.tsv,$(ECO_DIR)/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_BAD)/missing/mfe_channel_crossing_order.sv); \
+	  $(call crossing_compare,mfe_channel,$(CROSSING_BAD)/missing/mfe_channel_crossing_order.sv) ) > $(CROSSING_BAD)/missing/check.log 2>&1; \
+	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/missing/check.log,differs from the netlist)
+	@cp -r $(ECO_DIR)/rtl $(CROSSING_BAD)/clear/rtl
+	@patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(CROSSING_BAD)/clear -i $(CURDIR)/$(CROSSING_DIR)/read_valid_clear.patch > /dev/null \
+	  || { echo "crossing-order-bad: FAIL, read_valid_clear.patch does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory synth-channel SYNTH_RTL=$(CROSSING_BAD)/clear/rtl SYNTH_BUILD=$(CROSSING_BAD)/clear/synth > $(CROSSING_BAD)/clear/synth.log 2>&1 \
+	  || { tail -20 $(CROSSING_BAD)/clear/synth.log; echo "crossing-order-bad: FAIL, synthesis"; exit 1; }
+	@( $(call crossing_list,mfe_channel,$(CROSSING_BAD)/clear/synth/mfe_channel/synth.v,$(CROSSING_BAD)/clear/mfe_channel.tsv); \
+	  $(call crossing_generate,mfe_channel,$(CROSSING_BAD)/clear/mfe_channel.tsv,$(CROSSING_BAD)/clear/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_BAD)/clear/mfe_channel_crossing_order.sv) ) \
+	  > $(CROSSING_BAD)/clear/check.log 2>&1; \
+	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/clear/check.log,u_read_unpack.read_[a-z]+ has no path from u_reset_align.logic_reset)
+	@$(MAKE) --no-print-directory crossing-order-bad-simulation SIM_FILES=$(CROSSING_BAD)/simulation/files.f SIM_TOP=mfe_channel_tb
+
+.PHONY: crossing-order-bad-simulation
+crossing-order-bad-simulation:
+	@printf '' > $(CROSSING_BAD)/simulation/exceptions.toml
+	@$(call crossing_generate,mfe_channel,$(CROSSING_BUILD)/mfe_channel.tsv,$(ECO_DIR)/rtl,$(CROSSING_BAD)/simulation/exceptions.toml,$(CROSSING_BAD)/simulation/mfe_channel_crossing_order.sv) \
+	  > $(CROSSING_BAD)/simulation/generate.log
+	@$(call crossing_files,designs/mfe_channel_eco1.json,$(ECO_DIR)/rtl,$(CROSSING_DIR)/mfe_crossing_watch.sv \
+	  $(CROSSING_BAD)/simulation/mfe_channel_crossing_order.sv) > $(SIM_FILES)
+	@echo "crossing-order: simulating the channel's reset run without exceptions"
+	@( $(SIM_RUN) +test=reset +seed=2 ) > $(CROSSING_BAD)/simulation/check.log 2>&1; \
+	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/simulation/check.log,crossing order: mfe_read_unpack.result_window changed at a clk_half edge)
