@@ -8,14 +8,21 @@ GRADE := 1333
 GRADE_SYNTH := $(BUILD)/synth_$(GRADE)
 GRADE_FLOW := $(BUILD)/flow_$(GRADE)
 GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE)
-grade_settings = MFE_GRADE=$(GRADE) SYNTH_RTL=$(ECO_DIR)/rtl SYNTH_BUILD=$(GRADE_SYNTH) FLOW_BUILD=$(GRADE_FLOW) \
+# The grade's layout runs at a fixed thread count, so that it repeats exactly.
+GRADE_THREADS := 8
+grade_settings = THREADS=$(GRADE_THREADS) MFE_GRADE=$(GRADE) SYNTH_RTL=$(ECO_DIR)/rtl SYNTH_BUILD=$(GRADE_SYNTH) FLOW_BUILD=$(GRADE_FLOW) \
   FLOW_CONFIG_NAME=grade_$(GRADE) ROUTE_SETTINGS_NAME=route_settings_$(GRADE) HANDOFF=$(GRADE_HANDOFF)
 
-.PHONY: layout-grade place-channel-grade place-top-grade
+.PHONY: layout-grade place-channel-grade place-top-grade bench-grade
 
 # Build both levels of the grade to GDS and its hand-off views
 layout-grade: eco-rtl
 	$(MAKE) --no-print-directory layout $(grade_settings)
+
+# Run the grade's sign-off benches, at 750 ps, at both levels
+bench-grade: eco-rtl
+	$(SIGNOFF) run signoff/mfe_top_$(GRADE).toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_top_$(GRADE)
+	$(SIGNOFF) run signoff/mfe_channel_$(GRADE).toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_channel_$(GRADE)
 
 # Stop the grade at placement, to judge a change there
 place-channel-grade: eco-rtl
@@ -73,8 +80,35 @@ handoff-compare-grade:
 signoff-grade:
 	@status=0; \
 	for target in reports-grade signoff-channel-grade signoff-top-grade checks-grade check-flat-grade handoff-check-grade \
-	    handoff-compare-grade checks-bad-grade check-flat-bad-grade handoff-check-bad-grade; do \
+	    handoff-compare-grade grade-macros checks-bad-grade check-flat-bad-grade handoff-check-bad-grade grade-macros-bad; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Die and macro places of the grade against release 1.1's
+# Sign-off's [frozen] table holds the outline, pins and pin order; this holds the
+# banks, the schedule store SRAMs and the channel row.
+GRADE_RELEASE_DEF_mfe_channel = $(BUILD)/flow/mfe_channel_$(ECO)/handoff/mfe_channel.def
+GRADE_RELEASE_DEF_mfe_top = $(BUILD)/flow/mfe_top_$(ECO)/9_final.def
+GRADE_DEF_mfe_channel = $(GRADE_FLOW)/mfe_channel/handoff/mfe_channel.def
+GRADE_DEF_mfe_top = $(GRADE_FLOW)/mfe_top/9_final.def
+GRADE_MACROS := 'fakeram.*' mfe_channel
+GRADE_BAD_MACROS := tests/cases/compare_macros/moved_bank.def
+
+.PHONY: grade-macros grade-macros-bad
+grade-macros:
+	@status=0; \
+	for level in mfe_channel mfe_top; do \
+	  case $$level in mfe_channel) start=$(GRADE_RELEASE_DEF_mfe_channel); final=$(GRADE_DEF_mfe_channel);; \
+	    *) start=$(GRADE_RELEASE_DEF_mfe_top); final=$(GRADE_DEF_mfe_top);; esac; \
+	  python3 scripts/compare_macros.py --start $$start --final $$final --masters $(GRADE_MACROS) || status=1; \
+	done; \
+	exit $$status
+
+# The comparison must reject a bank one track off its place.
+grade-macros-bad:
+	@mkdir -p $(GRADE_CHECKS)
+	@python3 scripts/compare_macros.py --start $(GRADE_RELEASE_DEF_mfe_channel) --final $(GRADE_BAD_MACROS) \
+	  --masters $(GRADE_MACROS) > $(GRADE_CHECKS)/macros_bad.log 2>&1; \
+	  $(call checks_expect_failure,compare-macros,$(GRADE_CHECKS)/macros_bad.log,FAIL macro g_bank.*1.*u_macro at)

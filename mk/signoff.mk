@@ -8,7 +8,7 @@ SIGNOFF_RECORD ?=
 CHANNEL_PLACED_DEF ?= $(BUILD)/flow/mfe_channel/6_place.def
 TOP_PLACED_DEF ?= $(BUILD)/flow/mfe_top/6_place.def
 
-.PHONY: bench-ci bench-top bench-channel bench-eco early-channel early-top layout signoff-channel signoff-top signoff-base signoff
+.PHONY: bench-ci bench-top bench-channel bench-eco early-channel early-top layout layout-release signoff-channel signoff-top signoff-base signoff
 
 # Run the bench with coverage and mutants at both levels, side by side
 bench-ci:
@@ -59,15 +59,32 @@ signoff-base: layout
 	done; \
 	exit $$status
 
-# Release 1.1: rebuild the release, apply the ECO to its routed databases, then judge the
-# ECO's configurations and run the project's own checks on the ECO's databases
-# Hand-off views come from the ECO's databases (build/handoff_eco1).
-signoff: layout
+# Release 1.1: rebuild the release and apply the ECO to its routed databases
+layout-release: layout
 	$(MAKE) --no-print-directory eco-layout
-	@status=0; \
-	for target in handoff-eco signoff-channel-eco signoff-top-eco checks-eco check-flat-eco handoff-check-eco \
-	    pin-tables-check checks-bad-eco check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad; do \
+
+# Both grades: build release 1.1 and the 1.333 GHz grade side by side, then judge each with
+# the sign-off command, one whole run at a time, and with every project check
+# Release 1.1's hand-off views come from the ECO's databases (build/handoff_eco1), the grade's
+# from its own layout (build/handoff_1333). The layout logs lie in the build folder.
+SIGNOFF_RELEASE_TARGETS := handoff-eco signoff-channel-eco signoff-top-eco checks-eco check-flat-eco handoff-check-eco \
+  pin-tables-check checks-bad-eco check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad \
+  crossing-order crossing-order-sim crossing-order-sim-release crossing-order-bad
+
+signoff:
+	@start=$$(date +%s); mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory eco-rtl || exit 1; \
+	echo "== layout of release 1.1 and of the 1.333 GHz grade, side by side"; \
+	$(MAKE) --no-print-directory layout-release > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory layout-grade > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
+	status=0; \
+	wait $$release || { tail -30 $(BUILD)/layout_release.log; echo "signoff: the release's layout failed"; status=1; }; \
+	wait $$grade || { tail -30 $(BUILD)/layout_grade.log; echo "signoff: the grade's layout failed"; status=1; }; \
+	echo "signoff: layouts done after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	for target in $(SIGNOFF_RELEASE_TARGETS) signoff-grade; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

@@ -117,8 +117,8 @@ changes the release edge, and the mutant is equivalent. The verdict depends
 on the proof's time alone. Where the proof finishes, as in run E6, the mutant
 is replaced by control 110 (``logic_reset_next`` stuck at 0 at the odd-edge
 load), which the ``stress`` run catches, and the channel reaches 15 of 20.
-Where it does not, as in runs E5 and R1, 94 counts as a survivor and the
-channel reaches 14 of 20. Run R1 ran mutant 94 through all ten runs of the
+Where it does not, as in runs E5 and X1, 94 counts as a survivor and the
+channel reaches 14 of 20. Run X1 ran mutant 94 through all ten runs of the
 patched bench from 60 random start states (``+verilator+seed+1`` to ``60``)
 and none failed. No test can catch it, so the margin on the control bar is
 one mutant less than E6 shows.

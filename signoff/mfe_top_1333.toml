@@ -58,3 +58,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches the chains by place after global placement"
+
+# The 1.2 GHz grade's outline, pins and pin order, so that chip integration does not change
+[frozen]
+start = "build/flow/mfe_top_eco1/9_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 1.333 GHz grade is a second layout of release 1.1 in the same outline, with the same pins and pin order"
