@@ -368,6 +368,44 @@ and fast corners the views read setup up to 17 ps better, and at the fast
 corner hold up to 3.9 ps better, than the flat netlist. Leave at least 4 ps of
 hold margin beyond the views' figures where you time the block by its views.
 
+Speed grade 1.333 GHz
+=====================
+
+The 1.333 GHz grade is a second layout of release 1.1 for the bridge chip's
+faster bin. ``clk_fold`` runs at 750 ps, clk_half at 1.5 ns and clk_step at
+3.0 ns, each with 3% setup uncertainty, and the block executes 10.67 G
+operations per second. ``make layout-grade`` builds it into
+``build/flow_1333`` and writes its views into ``build/handoff_1333/LEVEL/``,
+with the same files as the 1.2 GHz views above. Its constraints are the same
+SDC files read with ``MFE_GRADE`` set to 1333, and the hand-off SDC files
+carry the grade's periods.
+
+These are the same as in release 1.1:
+
+- the RTL (release 1.1's, the frozen RTL with ECO 1), the function, the
+  cycle counts at every port and the reset and align sequence
+- the outline of both levels, every pin's name, shape, layer and place, the
+  pin order, the bank and schedule store macro places and the channel row
+  (sign-off's ``[frozen]`` table against release 1.1 and
+  ``make grade-macros``)
+- the fabric links' 750 ps on clk_half, 330 ps for ``rst_n`` and ``align``
+  on clk_fold, the scan ports' budgets at the top, the supply pins and the
+  power grid
+
+These differ:
+
+- the netlists and the routed layouts, with SLVT cells allowed in repair
+  (5.1% of the channel's cells, 3.0% of the top's)
+- the channel's ``scan_in`` budget inside the top, 450 ps where 1.2 GHz has
+  530 ps, because the channel's own path keeps the same length in a shorter
+  cycle
+- the timing views, whose arcs belong to the new layout, and the power:
+  35.7 mW for the channel and 167.2 mW for the top in their workload runs
+  at 750 ps, against 32.3 and 151.5 mW at 833.3 ps
+
+Use the grade's views only with the grade's GDS. Timing figures through the
+SRAM macros rest on their typical views and are estimates, as at 1.2 GHz.
+
 What is open
 ============
 

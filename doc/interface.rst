@@ -34,7 +34,10 @@ The budget is the external delay that the block's constraints assume, at the
 slow corner. Every minimum delay is 0. The fabric, ``rst_n`` and ``align``
 ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. A
 fabric port therefore has 1,666.6 - 750 - 50 = 866 ps inside the block, and
-``rst_n`` and ``align`` have 833.3 - 330 - 25 = 478 ps.
+``rst_n`` and ``align`` have 833.3 - 330 - 25 = 478 ps. In the 1.333 GHz
+grade (clk_fold at 750 ps) the budgets are the same, so a fabric port has
+1,500 - 750 - 45 = 705 ps inside and ``rst_n`` and ``align`` have
+750 - 330 - 22.5 = 397.5 ps. Every cycle count below holds in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +723,8 @@ Scan
    * - func
      - 0
      - 0
-     - normal operation, clk_fold at 833.3 ps
+     - normal operation, clk_fold at 833.3 ps (750 ps in the 1.333 GHz
+       grade)
    * - shift
      - 1
      - 1
@@ -737,7 +741,7 @@ output.
 To leave scan shift:
 
 #. Set ``scan_en`` and ``scan_mode`` to 0.
-#. Run clk_fold at 833.3 ps.
+#. Run clk_fold at its functional period.
 #. Hold ``rst_n`` low for at least one fold cycle, sampled at an edge after
    ``scan_mode`` has fallen, and release it.
 
@@ -831,13 +835,14 @@ on clk_fold. The split of each crossing between the levels is derived in
      - in
      - 4
      - clk_scan
-     - 3.3 ns input (420 ps on clk_fold in func)
+     - 3.3 ns input (530 ps on clk_fold in func, 450 ps in the 1.333 GHz
+       grade)
      - from top ``scan_in[8+4g+3:8+4g]``
    * - ``scan_out``
      - out
      - 4
      - clk_scan
-     - 3.3 ns output (380 ps on clk_fold in func)
+     - 3.3 ns output (450 ps on clk_fold in func)
      - to top ``scan_out[8+4g+3:8+4g]``
    * - ``step_valid``
      - in

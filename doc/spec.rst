@@ -852,6 +852,47 @@ Threshold voltage
 
 SLVT cells are at most 35% of the cells of each level.
 
+Speed grade 1.333 GHz
+---------------------
+
+The second grade runs ``clk_fold`` at 750 ps, clk_half at 1.5 ns and clk_step
+at 3.0 ns, with 3% setup uncertainty on each (22.5, 45 and 90 ps), in the
+same outline, pins and macro places. The constraints select it with
+``MFE_GRADE`` set to 1333. The turn loop then keeps 750 ps less 22.5 ps
+uncertainty, 240 ps read access and 50 ps write setup, 437.5 ps, or about
+416 ps before the 5% derate. Each crossing keeps 750 ps less 100 ps skew and
+22.5 ps uncertainty, 627.5 ps, which the budgets share as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Crossing
+     - Top's share
+     - Channel's constraint
+     - Channel keeps
+   * - bundle in (top clk_step to channel clk_fold)
+     - 70 ps clock-to-output, 180 ps route and repeaters, 100 ps skew
+     - 350 ps input delay on the channel's clk_half
+     - 377.5 ps
+   * - results out (channel clk_half to top clk_fold)
+     - 250 ps route and repeaters, 30 ps setup, 100 ps skew
+     - 380 ps output delay on clk_fold
+     - 347.5 ps
+   * - ``rst_n``, ``align`` (top stage 1 to channel stage 2)
+     - 70 ps clock-to-output, 250 ps route to the farthest channel, 100 ps
+       skew
+     - 420 ps input delay on clk_fold
+     - 307.5 ps
+   * - ``scan_in`` in the functional mode (top pin to channel pin)
+     - 330 ps outside the top, 120 ps route
+     - 450 ps input delay on clk_fold (530 ps at 1.2 GHz)
+     - 277.5 ps
+
+The top keeps its share of each crossing as at 1.2 GHz, so the whole period
+cut falls on the channel's side. SLVT cells are allowed in the grade's
+repair, within the same 35%.
+
 Size table
 ==========
 
