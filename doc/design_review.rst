@@ -221,3 +221,45 @@ stage (a restart at L+3 from all ones, so clk_half first rises at L+5).
        passing on the frozen and the patched RTL, which show the ports within
        the interface's counts. The internal gap has no test of its own.
      - open
+
+Release 1.1
+===========
+
+Release 1.1 was reviewed as built, from its RTL, its run records and its
+make targets. Neither finding changes the architecture. The 1.333 GHz grade
+changes no RTL, so it has no review rows of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The read unpack's ``result_window``, commented as never changing at a
+       clk_half edge, is cleared by ``logic_reset`` at the first edge after
+       ``logic_reset`` rises, which raises clk_half. Zero-delay simulation
+       then shows the clk_half registers the cleared value, and the layout
+       the old one, so control mutant 98 (the clear of ``read_valid``
+       removed) survived only by the simulation's order.
+     - moderate
+     - A check lists every clk_fold path into clk_half and clk_step with the
+       timer and watches each start register in every bench run; four named
+       exceptions with asserted reasons cover every change, and none shows
+       at a port. The wrong comments and the survivor records are corrected.
+     - ``make crossing-order``, ``make crossing-order-sim``,
+       ``make crossing-order-bad`` (run X1)
+     - in place
+   * - F2
+     - ``make signoff`` ran both whole sign-off runs with ``--record``, so a
+       clean checkout rewrote ``runs/signoff.csv`` instead of comparing with
+       it, and a drift in the figures showed only in ``git diff``.
+     - minor
+     - The whole runs compare with the record; ``SIGNOFF_RECORD=--record``
+       renews it on purpose.
+     - run E7 (record check)
+     - in place

@@ -2,6 +2,86 @@
 Martinique-MFE release notes
 ============================
 
+Release 1.2
+===========
+
+Release 1.2 adds a second speed grade of release 1.1: the same RTL, function,
+outline, pins and macro places, laid out again with ``clk_fold`` at
+1.333 GHz (750 ps), clk_half at 1.5 ns and clk_step at 3.0 ns. Release 1.1
+at 1.2 GHz stays the first grade and is rebuilt unchanged. One
+``make signoff`` from a clean checkout with an empty build folder (run E7)
+builds both grades side by side and judges each, and ``signoff --release``
+passes on all four configurations (run E7R). The run records *Speed grade
+1.333 GHz* and *Crossing order in simulation* hold the figures.
+
+What changed since 1.1
+----------------------
+
+- The 1.333 GHz grade (``signoff/mfe_channel_1333.toml``,
+  ``signoff/mfe_top_1333.toml``, ``make layout-grade``, hand-off views in
+  ``build/handoff_1333/``). SLVT cells are allowed in its repair, and the
+  channel's ``scan_in`` budget inside the top is 450 ps in place of 530 ps.
+  No RTL change was needed.
+- A crossing order check (``make crossing-order``,
+  ``make crossing-order-sim``, ``make crossing-order-bad``) lists every
+  clk_fold path into clk_half and clk_step with the timer and watches each
+  start register in every bench run. Four named exceptions, each with an
+  asserted reason, cover every change that the benches reach, and none shows
+  at a port.
+- Comments that stated the crossing rule wrongly are corrected in the RTL and
+  the specification. The netlists of 1.1 are unchanged.
+- ``make signoff`` compares the sign-off figures with ``runs/signoff.csv``
+  and no longer rewrites it. ``SIGNOFF_RECORD=--record`` renews the record.
+
+Verdicts of 1.2
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - E7, ``mfe_channel_1333`` and ``mfe_top_1333``
+     - SIGNOFF PASS; every project check passes on the grade's databases and
+       rejects its bad input
+   * - E7, ``mfe_channel_eco1`` and ``mfe_top_eco1``
+     - SIGNOFF PASS, on a release 1.1 layout equal to E6's
+   * - E7R, ``signoff --release``
+     - SIGNOFF PASS at all four configurations
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (E7)
+     - 1.2 GHz (release 1.1)
+     - 1.333 GHz
+   * - setup slack, channel / top / flat
+     - +39.7 / +85.4 / +41.0 ps
+     - +37.1 / +14.6 / +29.4 ps
+   * - hold slack, channel / top / flat
+     - +1.1 / +6.3 / +1.4 ps
+     - +10.1 / +3.7 / +3.8 ps
+   * - SLVT share, channel / top
+     - 0.9% / 0.0%
+     - 5.1% / 3.0%
+   * - power in the workload run, channel / top
+     - 32.3 / 151.5 mW
+     - 35.7 / 167.2 mW
+   * - static IR drop, channel / top
+     - 0.49% / 0.74%
+     - 0.55% / 0.82%
+
+What stays open in 1.2
+----------------------
+
+- The sign-off mutant runs cannot see the crossing order: sign-off counts a
+  bound watch as reaching inside the design, so the watches run in the
+  project's own simulations only, and control mutant 98 stays a survivor
+  there.
+- The items open in 1.1 stand unchanged for both grades.
+
 Release 1.1
 ===========
 

@@ -1073,7 +1073,8 @@ when the committed binds in ``tb/crossing_order/`` differ from the ones
 written from the list, and ``make crossing-order-update`` writes them again
 after a change of the RTL, the constraints or the exceptions.
 ``make crossing-order-sim`` runs every bench entry of both levels of release
-1.1 in the simulator with the binds. ``make crossing-order-bad`` shows three
+1.1 in the simulator with the binds, and ``make crossing-order-sim-release``
+does the same on release 1.0.1. ``make crossing-order-bad`` shows three
 rejections: a register missing from the list, the clear of ``read_valid``
 removed from a copy of the RTL, and the channel's reset run without the
 exceptions. The binds are not among the sign-off benches' files, because

@@ -392,6 +392,56 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - G1
+     - 92723ab
+     - both, 1.333 GHz grade
+     - make layout-grade, sign-off of both grade configurations and every project check: channel SIGNOFF PASS; top passed every check but levels (the channel's run predated a comment change); flat +29.4 ps
+     - +37.1 / +14.6 ps
+     - 0
+     - +10.1 / +3.7 ps
+     - 0
+     - 0
+     - 11,645 / 18,872 cells
+   * - X1
+     - 92723ab
+     - both, RTL
+     - crossing order check: lists, every bench run with the watches, three bad inputs rejected; channel mutants 30 of 30, control 14 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI8
+     - 0bcaf50
+     - both, clean checkout
+     - make ci: 23 steps passed in 811 s, beside run E7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - E7
+     - 0bcaf50
+     - both grades, clean checkout
+     - make signoff of both grades: SIGNOFF PASS for the four configurations, frozen and record checks included, every project check passes on both grades, 7,021 s
+     - +39.7 / +85.4 ps (1.2 GHz), +37.1 / +14.6 ps (1.333 GHz)
+     - 0
+     - +1.1 / +6.3 ps, +10.1 / +3.7 ps
+     - 0
+     - 0
+     - release 1.1 byte for byte as E6, grade as G1
+   * - E7R
+     - 0bcaf50
+     - both grades, E7's build
+     - signoff --release on the four configurations: SIGNOFF PASS at each (30 and 31 checks for each grade)
+     - as E7
+     - 0
+     - as E7
+     - 0
+     - 0
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
