@@ -442,6 +442,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - n/a
+   * - CI9
+     - 0cc5235
+     - both, clean checkout
+     - make ci: 23 steps passed in 896 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
