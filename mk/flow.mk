@@ -15,7 +15,9 @@ FLOW_CONFIG_NAME ?= config
 level_config = flow/$(1)/$(FLOW_CONFIG_NAME).tcl
 level_configs = flow/$(1)/config.tcl $(if $(filter-out config,$(FLOW_CONFIG_NAME)),flow/$(1)/$(FLOW_CONFIG_NAME).tcl)
 
-STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
+# The 1.333 GHz grade adds its spare cells after global placement.
+SPARE_STAGE ?=
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place $(SPARE_STAGE) 5_scan_stitch 6_place
 stage_script = flow/common/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
 # Write a hash of the inputs, touching the file only when it changes

@@ -1,7 +1,12 @@
 # Scan stitch
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 4_global_place
+# Start from the spare cells where the layout has them
+if {[info exists spare_gates]} {
+  load_stage 4_spares
+} else {
+  load_stage 4_global_place
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -11,3 +11,29 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 # Keep the 1.2 GHz grade's outline (318 rows), so that the pins, the macro places
 # and the top's floorplan stay as they are.
 set core_height 85.86
+
+# Spare cells
+# The plan and its sizing are in the specification's floorplan section. Each
+# group holds the gates below, tied low by its own tie cell, and one scan flop
+# on each clock of the control units.
+set spare_gates {
+  inv   INVx1_ASAP7_75t_R   3
+  buf   BUFx2_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  ao21  AO21x1_ASAP7_75t_R  1
+  ao22  AO22x1_ASAP7_75t_R  1
+  oa21  OA21x2_ASAP7_75t_R  1
+  oa22  OA22x2_ASAP7_75t_R  1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_clocks {clk_fold}
+set spare_grid {5 4}
+set spare_units {
+  reset_align    u_reset_align.*    2
+  fold_sequencer u_fold_sequencer.* 3
+}
+set spare_loop_macros fakeram_256x64
+set spare_keepout 2.0

@@ -1,0 +1,301 @@
+# Spare cells
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_global_place
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+proc um {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+proc inside {box x y} {
+  lassign $box x1 y1 x2 y2
+  return [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
+}
+
+# Collect the macros' keep-outs
+set keepouts {}
+set margin [um [expr {$macro_halo + $spare_keepout}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+puts "spares: [llength $keepouts] macro keep-outs"
+
+# Follow combinational cells from a set of nets
+# Registers, clock gates and macros end the walk.
+proc cone {nets direction} {
+  set seen [dict create]
+  set todo $nets
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      if {$direction eq "forward" && ![$iterm isInputSignal]} {
+        continue
+      }
+      if {$direction eq "backward" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      dict set seen [$inst getName] $inst
+      foreach other [$inst getITerms] {
+        set wanted [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$wanted && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend todo [$other getNet]
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+# Keep out of each turn loop's cone
+# A loop runs from a bank's read data through the merge logic into the same
+# bank's write data, so its cells are those in both cones.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match $spare_loop_macros [[$inst getMaster] getName]]} {
+    continue
+  }
+  set reads {}
+  set writes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[string match rd_out* $pin]} {
+      lappend reads $net
+    } elseif {[string match wd_in* $pin]} {
+      lappend writes $net
+    }
+  }
+  set forward [cone $reads forward]
+  set backward [cone $writes backward]
+  set box {}
+  set count 0
+  dict for {name cell} $forward {
+    if {![dict exists $backward $name]} {
+      continue
+    }
+    incr count
+    lassign [$cell getLocation] x y
+    if {$box eq {}} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+    }
+  }
+  if {$count > 0} {
+    set pad [um $spare_keepout]
+    lassign $box x1 y1 x2 y2
+    lappend keepouts [list [expr {$x1 - $pad}] [expr {$y1 - $pad}] [expr {$x2 + $pad}] [expr {$y2 + $pad}]]
+    puts "spares: turn loop of [$inst getName], $count cells, kept out of [format {%.1f %.1f %.1f %.1f} \
+      {*}[lmap v [lindex $keepouts end] {ord::dbu_to_microns $v}]] um"
+  }
+}
+
+proc admissible {x y} {
+  global keepouts core_box
+  if {![inside $core_box $x $y]} {
+    return 0
+  }
+  foreach box $keepouts {
+    if {[inside $box $x $y]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Find the clock source of a register through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+# Find each control unit's registers and their clocks
+set group_places {}
+set clock_nets [dict create]
+foreach {unit pattern groups} $spare_units {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] \
+        && [$inst findITerm CLK] ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend registers [list $inst $x $y]
+      foreach clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {
+        set name [get_name $clock]
+        if {$name in $spare_clocks} {
+          dict lappend clock_nets $name [[clock_source $inst] getName]
+        }
+      }
+    }
+  }
+  if {[llength $registers] < $groups} {
+    error "control unit $unit ($pattern) has [llength $registers] registers for $groups spare groups"
+  }
+
+  # Place a group at the middle of each slice of the unit's registers, taken west to east
+  set by_x [lsort -integer -index 1 $registers]
+  set per_group [expr {double([llength $by_x]) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set slice [lrange $by_x [expr {int(round($group * $per_group))}] [expr {int(round(($group + 1) * $per_group)) - 1}]]
+    set xs [lsort -integer [lmap entry $slice {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $slice {lindex $entry 2}]]
+    set middle [expr {[llength $slice] / 2}]
+    lappend group_places [list ${unit}_$group [lindex $xs $middle] [lindex $ys $middle]]
+  }
+  puts "spares: $unit, [llength $registers] registers, $groups groups"
+}
+
+# Take each clock's source net from the control units' registers
+foreach clock $spare_clocks {
+  if {![dict exists $clock_nets $clock]} {
+    error "no control register is clocked by $clock"
+  }
+  set counts [dict create]
+  foreach net [dict get $clock_nets $clock] {
+    dict incr counts $net
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  dict set clock_nets $clock [$block findNet $best]
+  puts "spares: flops on $clock hang on net $best"
+}
+
+# Lay a regular grid over the core, leaving out the keep-outs
+lassign $spare_grid columns rows
+lassign $core_box cx1 cy1 cx2 cy2
+set dropped 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {int($cx1 + ($column + 0.5) * ($cx2 - $cx1) / $columns)}]
+    set y [expr {int($cy1 + ($row + 0.5) * ($cy2 - $cy1) / $rows)}]
+    if {[admissible $x $y]} {
+      lappend group_places [list grid_${row}_$column $x $y]
+    } else {
+      incr dropped
+    }
+  }
+}
+puts "spares: grid of $columns by $rows, $dropped points in keep-outs left out"
+
+# Move a control unit's group out of a keep-out to the nearest free point
+set step [um 1.0]
+set placed_groups {}
+foreach entry $group_places {
+  lassign $entry name x y
+  if {![admissible $x $y]} {
+    set found 0
+    for {set radius 1} {$radius < 60 && !$found} {incr radius} {
+      foreach {dx dy} [list $radius 0 -$radius 0 0 $radius 0 -$radius $radius $radius -$radius -$radius $radius -$radius -$radius $radius] {
+        set nx [expr {$x + $dx * $step}]
+        set ny [expr {$y + $dy * $step}]
+        if {[admissible $nx $ny]} {
+          set x $nx
+          set y $ny
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "no free place for spare group $name"
+    }
+  }
+  lappend placed_groups [list $name $x $y]
+}
+
+# Create each group: gates and flops tied low, outputs free
+# The gates keep dont_touch, so that repair neither removes nor resizes them.
+# The flops stay free for the tree builder, and the scan stitch puts them on
+# the chains of their clock.
+set row_height [um $row_height]
+set total 0
+foreach entry $placed_groups {
+  lassign $entry name x y
+  set group spare_$name
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${group}_tielo]
+  set tie_net [odb::dbNet_create $block ${group}_tie]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  foreach {kind master count} $spare_gates {
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_${kind}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend cells $inst
+    }
+  }
+  foreach clock $spare_clocks {
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] ${group}_flop_$clock]
+    [$flop findITerm D] connect $tie_net
+    [$flop findITerm CLK] connect [dict get $clock_nets $clock]
+    lappend cells $flop
+  }
+
+  # Stack the group in two rows around its point
+  set offset 0
+  set half [expr {([llength $cells] + 1) / 2}]
+  set index 0
+  foreach inst $cells {
+    if {$index == $half} {
+      set offset 0
+    }
+    set cell_y [expr {$y + ($index < $half ? 0 : $row_height)}]
+    $inst setLocation [expr {$x + $offset}] $cell_y
+    $inst setPlacementStatus PLACED
+    if {![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+    }
+    set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+    incr index
+  }
+  $tie_net setDoNotTouch 1
+  incr total [llength $cells]
+  puts "spare group $group at [format {%.2f %.2f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um, [llength $cells] cells"
+}
+global_connect
+puts "spares: [llength $placed_groups] groups, $total cells"
+
+save_stage 4_spares
