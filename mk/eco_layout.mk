@@ -4,6 +4,8 @@
 # repeats, so that its rules can name their files.
 FLOW_BUILD ?= $(BUILD)/flow
 ECO_SCOPE ?= u_reset_align
+# A metal-only ECO names its plan in spare cells here; a cone transplant leaves it empty.
+ECO_SPARES ?=
 ECO_CHANNEL := $(FLOW_BUILD)/mfe_channel_$(ECO)
 ECO_TOP := $(FLOW_BUILD)/mfe_top_$(ECO)
 ECO_CHANNEL_HANDOFF := $(ECO_CHANNEL)/handoff
@@ -36,6 +38,7 @@ eco_cones = python3 scripts/eco_cones.py $(2) --layout $(3) --new $(SYNTH_BUILD)
 define eco_level
 eco_run_env_$(1) = $$($(1)_route_env) FLOW_RESULTS=$(FLOW_BUILD)/$(1)_$(ECO) $(eco_env_$(1))
 
+ifeq ($(ECO_SPARES),)
 # Plan the cone transplant
 $(FLOW_BUILD)/$(1)_$(ECO)/plan.hash: $(FLOW_BUILD)/$(1)/9_final.hash $(SYNTH_BUILD)/$(1)_$(ECO)/synth.v FORCE
 	$$(call content_hash,$$@,scripts/eco_cones.py $(FLOW_BUILD)/$(1)/9_final.hash $(SYNTH_BUILD)/$(1)_$(ECO)/synth.v)
@@ -74,6 +77,23 @@ $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $
 	  echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds
 	@grep -E $$(ROUTE_LOG_LINES) $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log || true
 
+else
+# Build the patch from spare cells and route it, with every cell kept in place
+$(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash: $(FLOW_BUILD)/$(1)/9_final.hash $(eco_inputs_$(1)) FORCE
+	$$(call content_hash,$$@,flow/common/eco_spares.tcl tools/pnr_hooks.tcl $(ECO_SPARES) $$($(1)_route_inputs) \
+	  $(eco_inputs_$(1)) $(FLOW_BUILD)/$(1)/9_final.hash)
+
+$(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash \
+    | $(FLOW_BUILD)/$(1)/9_final.odb
+	@echo "== $(1) $(ECO) from spare cells"
+	@start=$$$$(date +%s); \
+	  $$(eco_run_env_$(1)) FLOW_ECO_START=$(FLOW_BUILD)/$(1) FLOW_ECO_PLAN=$(ECO_SPARES) \
+	    $$(call pnr_run,flow/common/eco_spares.tcl,$(FLOW_BUILD)/$(1)_$(ECO)/9_final.log); \
+	  echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds
+	@grep -E $(ECO_LOG_LINES) $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log || true
+
+endif
+
 # Routed timing, one mode and corner a session
 $(FLOW_BUILD)/$(1)_$(ECO)/reports/final_timing.txt: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb flow/common/report.tcl
 	@echo "== $(1) $(ECO) routed timing"
@@ -92,6 +112,7 @@ $(FLOW_BUILD)/$(1)_$(ECO)/$(1).gds: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb flow/c
 	  -rd allow_empty='fakeram.*' > $(FLOW_BUILD)/$(1)_$(ECO)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)_$(ECO)/gds.log; exit 1; }
 	@grep -E '^(no layout|wrote)' $(FLOW_BUILD)/$(1)_$(ECO)/gds.log
 
+ifeq ($(ECO_SPARES),)
 # Count the changes, prove the cones and set the timing beside the release's
 $(FLOW_BUILD)/$(1)_$(ECO)/eco_summary.txt: $(FLOW_BUILD)/$(1)_$(ECO)/reports/final_timing.txt \
     $(FLOW_BUILD)/$(1)/reports/final_timing.txt scripts/eco_compare.py scripts/eco_cones.py
@@ -110,6 +131,23 @@ $(FLOW_BUILD)/$(1)_$(ECO)/eco_summary.txt: $(FLOW_BUILD)/$(1)_$(ECO)/reports/fin
 	  echo "run time: plan $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/plan.seconds) s, transplant and route $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/8_route.seconds) s, final $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds) s"; \
 	} > $$@.new && mv $$@.new $$@
 	@cat $$@
+else
+# Count the changes and set the timing beside the base's
+$(FLOW_BUILD)/$(1)_$(ECO)/eco_summary.txt: $(FLOW_BUILD)/$(1)_$(ECO)/reports/final_timing.txt \
+    $(FLOW_BUILD)/$(1)/reports/final_timing.txt scripts/eco_compare.py
+	@echo "== $(1) $(ECO) summary"
+	@{ echo "$(1) $(ECO) against the base"; \
+	  grep -E '^eco: gate ' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
+	  python3 scripts/eco_compare.py --start $(FLOW_BUILD)/$(1)/9_final.def --final $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def \
+	    --layers || exit 1; \
+	  grep -E '^(final (drc|antenna|wiring)|eco figures)' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
+	  grep -E '^eco: [a-z]+ .* slack' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
+	  echo "before:"; grep -E '^final_[a-z]+_[a-z]+ clock' $(FLOW_BUILD)/$(1)/reports/final_timing.txt; \
+	  echo "after:"; grep -E '^final_[a-z]+_[a-z]+ clock' $$<; \
+	  echo "run time: $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds) s"; \
+	} > $$@.new && mv $$@.new $$@
+	@cat $$@
+endif
 endef
 
 $(eval $(call eco_level,mfe_channel))

@@ -11,7 +11,7 @@ GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE)
 # The grade's layout runs at a fixed thread count, so that it repeats exactly.
 GRADE_THREADS := 8
 grade_settings = THREADS=$(GRADE_THREADS) MFE_GRADE=$(GRADE) SYNTH_RTL=$(ECO_DIR)/rtl SYNTH_BUILD=$(GRADE_SYNTH) FLOW_BUILD=$(GRADE_FLOW) \
-  FLOW_CONFIG_NAME=grade_$(GRADE) ROUTE_SETTINGS_NAME=route_settings_$(GRADE) HANDOFF=$(GRADE_HANDOFF)
+  FLOW_CONFIG_NAME=grade_$(GRADE) SPARE_STAGE=4_spares ROUTE_SETTINGS_NAME=route_settings_$(GRADE) HANDOFF=$(GRADE_HANDOFF)
 
 .PHONY: layout-grade place-channel-grade place-top-grade bench-grade
 
@@ -112,3 +112,12 @@ grade-macros-bad:
 	@python3 scripts/compare_macros.py --start $(GRADE_RELEASE_DEF_mfe_channel) --final $(GRADE_BAD_MACROS) \
 	  --masters $(GRADE_MACROS) > $(GRADE_CHECKS)/macros_bad.log 2>&1; \
 	  $(call checks_expect_failure,compare-macros,$(GRADE_CHECKS)/macros_bad.log,FAIL macro g_bank.*1.*u_macro at)
+
+# ECO 2 on the grade's base: the reset hold term built from spare cells, metal and vias only
+ECO2_SPARES := $(sort $(wildcard eco/02_*.spares))
+eco2_settings = $(grade_settings) ECO=eco2 ECO_RTL=$(ECO2_DIR)/rtl ECO_SPARES=$(ECO2_SPARES)
+
+.PHONY: eco2-layout
+eco2-layout: eco2-rtl
+	@if [ -z "$(ECO2_SPARES)" ]; then echo "eco2-layout: no plan eco/02_*.spares"; exit 1; fi
+	$(MAKE) --no-print-directory synth-eco-channel synth-eco-top eco-layout $(eco2_settings)

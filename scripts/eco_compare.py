@@ -30,7 +30,7 @@ def sections(path):
                 statement = []
 
 
-def read_def(path):
+def read_def(path, keep_wires=False, wire_text=None):
     cells = {}
     nets = {}
     for section, text in sections(path):
@@ -50,7 +50,62 @@ def read_def(path):
             wires = "" if split < 0 else body[split:]
             nets[match.group(1)] = (" ".join(sorted(re.findall(r"\(\s*[^)]*\)", pins))),
                                     hashlib.sha256(wires.encode()).hexdigest() if wires else None)
+            if keep_wires:
+                wire_text[match.group(1)] = wires
     return cells, nets
+
+
+def wire_shapes(text):
+    """Return the segments of each layer and the vias of a net's routing"""
+    segments = {}
+    vias = {}
+    for piece in re.split(r"\+ ROUTED|\bNEW\b", text):
+        tokens = re.findall(r"\([^)]*\)|[^\s()]+", piece)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        last = None
+        skip = False
+        for token in tokens[1:]:
+            if token == "RECT":
+                skip = True
+                continue
+            if token.startswith("("):
+                if skip:
+                    skip = False
+                    continue
+                values = token.strip("()").split()
+                if len(values) < 2:
+                    raise ValueError(f"cannot read the point {token}")
+                x = last[0] if values[0] == "*" and last else int(values[0])
+                y = last[1] if values[1] == "*" and last else int(values[1])
+                if last is not None and (x, y) != last:
+                    segments.setdefault(layer, []).append((min(last, (x, y)), max(last, (x, y))))
+                last = (x, y)
+            elif re.match(r"^[A-Za-z]", token) and token not in ("MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE"):
+                vias.setdefault(token, []).append(last)
+    return segments, vias
+
+
+def layer_changes(start_text, final_text, names):
+    """Sum the wire length of each layer before and after over the nets given"""
+    before = {}
+    after = {}
+    changed = set()
+    for name in names:
+        start_segments, start_vias = wire_shapes(start_text.get(name, ""))
+        final_segments, final_vias = wire_shapes(final_text.get(name, ""))
+        for layer in set(start_segments) | set(final_segments):
+            old = sorted(start_segments.get(layer, []))
+            new = sorted(final_segments.get(layer, []))
+            before[layer] = before.get(layer, 0) + sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in old)
+            after[layer] = after.get(layer, 0) + sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in new)
+            if old != new:
+                changed.add(layer)
+        for via in set(start_vias) | set(final_vias):
+            if sorted(start_vias.get(via, []), key=str) != sorted(final_vias.get(via, []), key=str):
+                changed.add(via)
+    return before, after, changed
 
 
 def main():
@@ -58,11 +113,14 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the release")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--list", action="store_true", help="name every change")
+    parser.add_argument("--layers", action="store_true", help="sum the rerouted nets' wires by layer")
     arguments = parser.parse_args()
 
     try:
-        start_cells, start_nets = read_def(arguments.start)
-        final_cells, final_nets = read_def(arguments.final)
+        start_routing = {}
+        final_routing = {}
+        start_cells, start_nets = read_def(arguments.start, arguments.layers, start_routing)
+        final_cells, final_nets = read_def(arguments.final, arguments.layers, final_routing)
     except (OSError, ValueError) as error:
         print(f"eco-compare: ERROR {error}")
         return 1
@@ -132,7 +190,29 @@ def main():
           f"resized {len(changes['resized'])}, moved {len(changes['moved'])}, renamed {len(renamed)}")
     print(f"eco-compare: fillers added {fillers['added']}, removed {fillers['removed']}, changed {fillers['changed']}")
     print(f"eco-compare: nets rerouted {len(rerouted)}, reconnected {len(reconnected)}, removed {len(removed_nets)}")
+    if arguments.layers:
+        try:
+            before, after, changed = layer_changes(start_routing, final_routing, rerouted + removed_nets)
+        except ValueError as error:
+            print(f"eco-compare: ERROR {error}")
+            return 1
+        dbu = units(arguments.final)
+        for layer in sorted(set(before) | set(after)):
+            print(f"eco-compare: layer {layer} wire {before.get(layer, 0) / dbu:.2f} um before, "
+                  f"{after.get(layer, 0) / dbu:.2f} um after, {(after.get(layer, 0) - before.get(layer, 0)) / dbu:+.2f} um")
+        added = (sum(after.values()) - sum(before.values())) / dbu
+        print(f"eco-compare: layers and vias changed {' '.join(sorted(changed)) or 'none'}; wire added {added:+.2f} um")
     return 0
+
+
+def units(path):
+    """Read the DEF's database units per micron"""
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line.strip())
+            if match:
+                return int(match.group(1))
+    raise ValueError(f"{path}: no UNITS line")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,282 @@
+# Metal-only ECO from spare cells
+
+source [file join [file dirname [info script]] route_setup.tcl]
+set start $::env(FLOW_ECO_START)
+read_db $start/9_final.odb
+puts "loaded $start/9_final.odb"
+read_timing {func shift}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+source $::env(FLOW_ECO_PLAN)
+puts "eco: [llength $eco_gates] gates from spare cells in $eco_scope, [llength $eco_reconnect] inputs moved"
+
+# Record the start state of every cell
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Find a cell by the name the netlist prints
+proc find_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name in the database"
+  }
+  return $inst
+}
+
+# Find a register of the scope by its name in the RTL
+# Synthesis appends the kind of flop to each register's name.
+proc find_register {name} {
+  global eco_scope
+  set matches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$eco_scope.$name\$_*" [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "eco: [llength $matches] registers match $eco_scope.$name"
+  }
+  return [lindex $matches 0]
+}
+
+# Tell whether a spare gate is still free: every input on its group's tie net
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match spare_*_tie [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Collect the free spares of each kind
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_.*_([a-z0-9]+)_\d+$} [$inst getName] -> kind] && [spare_free $inst]} {
+    dict lappend free $kind $inst
+  }
+}
+dict for {kind insts} $free {
+  puts "eco: [llength $insts] free spare $kind gates"
+}
+
+# Resolve a reference of the plan to a net
+# {register NAME PIN} is the net on a register's pin, {gate NAME} a gate's output.
+set gate_nets [dict create]
+proc plan_net {reference} {
+  global gate_nets
+  switch [lindex $reference 0] {
+    register {
+      set iterm [[find_register [lindex $reference 1]] findITerm [lindex $reference 2]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net on $reference"
+      }
+      return [$iterm getNet]
+    }
+    gate {
+      if {![dict exists $gate_nets [lindex $reference 1]]} {
+        error "eco: gate [lindex $reference 1] is used before it is built"
+      }
+      return [dict get $gate_nets [lindex $reference 1]]
+    }
+    default {
+      error "eco: cannot read reference $reference"
+    }
+  }
+}
+
+# Find the middle of the registers that a gate's inputs and the plan's target name
+proc anchor {references} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach reference $references {
+    if {[lindex $reference 0] ne "register"} {
+      continue
+    }
+    set box [[find_register [lindex $reference 1]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "eco: no register to anchor $references"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Start the incremental routing session
+global_route -start_incremental
+
+# Build each gate from the nearest free spare of its kind
+# A gate is anchored at the registers of the whole plan, so the gates of one
+# fix come from the same few groups.
+set touched [dict create]
+set used {}
+set references {}
+foreach gate $eco_gates {
+  dict for {pin reference} [dict get $gate pins] {
+    lappend references $reference
+  }
+}
+foreach move $eco_reconnect {
+  lappend references [list register [dict get $move register] [dict get $move pin]]
+}
+lassign [anchor $references] anchor_x anchor_y
+foreach gate $eco_gates {
+  set name [dict get $gate name]
+  set kind [dict get $gate kind]
+  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
+    error "eco: no free spare $kind gate for $name"
+  }
+  set best ""
+  set best_distance 0
+  foreach inst [dict get $free $kind] {
+    lassign [$inst getLocation] x y
+    set distance [expr {int(abs($x - $anchor_x) + abs($y - $anchor_y))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+
+  # Move the inputs from the tie net to the plan's nets
+  # dont_touch guards the spare and its tie net against repair, and is set again after the edit.
+  $best setDoNotTouch 0
+  set tie_net ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      set tie_net [$iterm getNet]
+    }
+  }
+  $tie_net setDoNotTouch 0
+  dict for {pin reference} [dict get $gate pins] {
+    set iterm [$best findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      error "eco: [[$best getMaster] getName] has no input $pin"
+    }
+    dict set touched [[$iterm getNet] getName] 1
+    set net [plan_net $reference]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] 1
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_*_tie [[$iterm getNet] getName]]} {
+      error "eco: the plan leaves [$best getName]/[[$iterm getMTerm] getName] tied"
+    }
+  }
+
+  # Give the output a net of its own
+  set output ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {[$output getNet] ne "NULL"} {
+    error "eco: spare [$best getName] already drives [[$output getNet] getName]"
+  }
+  set net [odb::dbNet_create $block eco2_$name]
+  $output connect $net
+  $best setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  dict set gate_nets $name $net
+  dict set touched [$net getName] 1
+  lappend used [list $name [$best getName] [[$best getMaster] getName] [format %.1f [ord::dbu_to_microns $best_distance]]]
+  puts "eco: gate $name is [$best getName] ([[$best getMaster] getName]), [format %.1f [ord::dbu_to_microns $best_distance]] um from the registers"
+}
+
+# Move each register input to its new driver
+foreach move $eco_reconnect {
+  set iterm [[find_register [dict get $move register]] findITerm [dict get $move pin]]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  set net [plan_net [dict get $move net]]
+  $iterm connect $net
+  dict set touched [$net getName] 1
+  puts "eco: connected [[$iterm getInst] getName]/[dict get $move pin] to [$net getName]"
+}
+
+# Route the touched nets again
+set rerouted 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
+detailed_route -output_drc $reports/eco_route_drc.rpt {*}$route_args -verbose 1
+
+# Check the route and the antennas
+set drc_count [router_violations]
+puts "final drc violations: $drc_count"
+set antenna_count [check_antennas -report_file $reports/antenna_final.rpt]
+puts "final antenna violations: $antenna_count"
+set wiring_faults [check_wiring]
+puts "final wiring faults: $wiring_faults"
+
+# Count the changes against the start: a metal-only ECO changes none
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    puts "eco: added $name"
+    incr changed
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y orient
+  lassign [$inst getLocation] new_x new_y
+  if {$master ne [[$inst getMaster] getName] || $new_x != $x || $new_y != $y || $orient ne [$inst getOrient]} {
+    puts "eco: changed $name"
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+  puts "eco: [expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells removed"
+  incr changed
+}
+if {$changed > 0} {
+  error "eco: $changed cells differ from the start, where a metal-only ECO changes none"
+}
+puts "eco figures: spares used [llength $used], cells added 0, removed 0, resized 0, moved 0, nets routed again $rerouted"
+
+# Write the final database before extraction, which drops the router's patches
+save_stage 9_final
+write_verilog $results/9_final.v
+write_verilog -include_pwr_gnd $results/9_final_pg.v
+
+# Extract and report the moved registers
+use_extraction_rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/9_final.spef
+puts "final parasitics in $results/9_final.spef"
+foreach mode $::timing_modes {
+  use_mode $mode
+  foreach move $eco_reconnect {
+    set pin [get_pins -of_objects [get_cells [[find_register [dict get $move register]] getName]] -filter "name == [dict get $move pin]"]
+    foreach kind {max min} {
+      set path [lindex [find_timing_paths -to $pin -scenes [mode_scenes] -path_delay $kind] 0]
+      if {$path ne ""} {
+        puts [format "eco: %s %s %s slack %.1f ps" $mode [dict get $move register] \
+          [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack]]
+      }
+    }
+  }
+}
+report_clocks_slack eco_routed
