@@ -413,6 +413,17 @@ clear that the simulation order hides, such as the clear of ``read_valid``,
 is invisible in zero-delay simulation, so only this structural check can find
 it missing.
 
+At every change that an exception excuses, the watch also asserts the
+exception's claims. Every register named as cleared that the changed register
+reaches must read 0 after that edge (``read_select`` reads its clear value
+0001), and the valid named behind the data registers (``read_valid`` in the
+channel, ``fab_rsp_valid`` at the top) must read 0 after that edge and after
+the next edge of the same clock. A clear that stays in the netlist but is
+gated by another term therefore fails the run wherever its register holds a
+nonzero value through that edge, as ``read_pointer`` does at the top. Where
+the register's own input is already cleared in zero-delay order, as for
+``read_valid``, a gated clear still reads 0 there, and neither check finds it.
+
 Modes
 -----
 

@@ -12,7 +12,8 @@ CROSSING_RTL ?= $(ECO_DIR)/rtl
 CROSSING_DESIGN_mfe_channel ?= designs/mfe_channel_eco1.json
 CROSSING_DESIGN_mfe_top ?= designs/mfe_top_eco1.json
 
-.PHONY: crossing-order crossing-order-update crossing-order-lists crossing-order-bad crossing-order-sim crossing-order-sim-release
+.PHONY: crossing-order crossing-order-update crossing-order-lists crossing-order-bad crossing-order-sim crossing-order-sim-release \
+  crossing-order-sim-eco2
 
 # List the clk_fold paths into the divided clocks of one level: $(call crossing_list,LEVEL,NETLIST,LIST)
 crossing_list = \
@@ -52,8 +53,8 @@ crossing-order-lists: eco-rtl
 	done
 
 # List release 1.1's sources of a level with its bench and the binds: $(call crossing_files,DESIGN,RTL,BINDS)
-crossing_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
-  files = [f.replace("build/eco/rtl", sys.argv[2]) for f in d["files"]]; \
+crossing_files = python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  files = [re.sub(r"^build/eco2?/rtl", sys.argv[2], f) for f in d["files"]]; \
   macros = [sys.argv[2] + "/macros/" + m + ".sv" for m in ("fakeram7_64x256", "fakeram_256x64")]; \
   bench = [f for f in b["files"] if not f.startswith("tb/crossing_order/")]; \
   print("\n".join(macros + files + ["+incdir+" + i for i in b["inc"]] + bench + sys.argv[3:]))' $(1) $(2) $(3)
@@ -94,6 +95,16 @@ crossing-order-sim-release:
 	$(MAKE) --no-print-directory crossing-order-sim CROSSING_RTL=rtl CROSSING_BUILD=$(CROSSING_BUILD)/release \
 	  CROSSING_DESIGN_mfe_channel=designs/mfe_channel.json CROSSING_DESIGN_mfe_top=design.json
 
+# Run the same binds in every bench entry of release 1.3, on ECO 2's copy of the RTL
+# Until the release's own design descriptions exist, the file lists of ECO 1's are used.
+CROSSING_ECO2_DESIGN_mfe_channel := $(firstword $(wildcard designs/mfe_channel_1333_eco2.json) designs/mfe_channel_eco1.json)
+CROSSING_ECO2_DESIGN_mfe_top := $(firstword $(wildcard designs/mfe_top_1333_eco2.json) designs/mfe_top_eco1.json)
+
+crossing-order-sim-eco2: eco2-rtl
+	@echo "crossing-order-sim: release 1.3 from $(ECO2_DIR)/rtl with $(CROSSING_ECO2_DESIGN_mfe_channel) and $(CROSSING_ECO2_DESIGN_mfe_top)"
+	@$(MAKE) --no-print-directory crossing-order-sim CROSSING_RTL=$(ECO2_DIR)/rtl CROSSING_BUILD=$(CROSSING_BUILD)/eco2 \
+	  CROSSING_DESIGN_mfe_channel=$(CROSSING_ECO2_DESIGN_mfe_channel) CROSSING_DESIGN_mfe_top=$(CROSSING_ECO2_DESIGN_mfe_top)
+
 .PHONY: crossing-order-sim-run
 crossing-order-sim-run:
 	$(SIM_RUN) $(CROSSING_ARGS)
@@ -113,12 +124,15 @@ crossing-order-update: crossing-order-lists
 	  $(call crossing_generate,$$level,$(CROSSING_BUILD)/$$level.tsv,$(ECO_DIR)/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_DIR)/$${level}_crossing_order.sv); \
 	done
 
-# Show that the check rejects three bad inputs
+# Show that the check rejects five bad inputs
 # A register missing from the list changes the binds, a lost clear of read_valid breaks the
-# result window's exception, and the channel's reset run fails without the exceptions.
+# result window's exception, and the channel's reset run fails without the exceptions. A clear
+# of read_pointer gated by fab_rsp_valid keeps its path in the list but fails the watch, and so
+# does a valid of read_data that reads 1 at the edge after the change.
 crossing-order-bad: crossing-order-lists
 	@echo "== crossing-order-bad"
-	@rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)/missing $(CROSSING_BAD)/clear $(CROSSING_BAD)/simulation
+	@rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)/missing $(CROSSING_BAD)/clear $(CROSSING_BAD)/simulation \
+	  $(CROSSING_BAD)/gated $(CROSSING_BAD)/valid
 	@grep -v 'u_fold_sequencer.pair0_width\[3\]' $(CROSSING_BUILD)/mfe_channel.tsv > $(CROSSING_BAD)/missing/mfe_channel.tsv
 	@( $(call crossing_generate,mfe_channel,$(CROSSING_BAD)/missing/mfe_channel.tsv,$(ECO_DIR)/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_BAD)/missing/mfe_channel_crossing_order.sv); \
 	  $(call crossing_compare,mfe_channel,$(CROSSING_BAD)/missing/mfe_channel_crossing_order.sv) ) > $(CROSSING_BAD)/missing/check.log 2>&1; \
@@ -133,6 +147,9 @@ crossing-order-bad: crossing-order-lists
 	  > $(CROSSING_BAD)/clear/check.log 2>&1; \
 	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/clear/check.log,u_read_unpack.read_[a-z]+ has no path from u_reset_align.logic_reset)
 	@$(MAKE) --no-print-directory crossing-order-bad-simulation SIM_FILES=$(CROSSING_BAD)/simulation/files.f SIM_TOP=mfe_channel_tb
+	@$(MAKE) --no-print-directory crossing-order-bad-gated SIM_FILES=$(CROSSING_BAD)/gated/files.f SIM_TOP=mfe_tb \
+	  SIM_OPTIONS="$(call SIM_ALL_ONES,mfe_top)"
+	@$(MAKE) --no-print-directory crossing-order-bad-valid SIM_FILES=$(CROSSING_BAD)/valid/files.f SIM_TOP=mfe_channel_tb
 
 .PHONY: crossing-order-bad-simulation
 crossing-order-bad-simulation:
@@ -144,3 +161,37 @@ crossing-order-bad-simulation:
 	@echo "crossing-order: simulating the channel's reset run without exceptions"
 	@( $(SIM_RUN) +test=reset +seed=2 ) > $(CROSSING_BAD)/simulation/check.log 2>&1; \
 	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/simulation/check.log,crossing order: mfe_read_unpack.result_window changed at a clk_half edge)
+
+# Synthesize the top with the gated clear, see that the list still holds its path, and run the
+# power-up reset run, whose later resets find fab_rsp_valid already cleared
+.PHONY: crossing-order-bad-gated
+crossing-order-bad-gated:
+	@cp -r $(ECO_DIR)/rtl $(CROSSING_BAD)/gated/rtl
+	@patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(CROSSING_BAD)/gated -i $(CURDIR)/$(CROSSING_DIR)/read_pointer_gated_clear.patch > /dev/null \
+	  || { echo "crossing-order-bad: FAIL, read_pointer_gated_clear.patch does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory synth-top SYNTH_RTL=$(CROSSING_BAD)/gated/rtl SYNTH_BUILD=$(CROSSING_BAD)/gated/synth CHANNEL_LIB= \
+	  > $(CROSSING_BAD)/gated/synth.log 2>&1 \
+	  || { tail -20 $(CROSSING_BAD)/gated/synth.log; echo "crossing-order-bad: FAIL, synthesis"; exit 1; }
+	@$(call crossing_list,mfe_top,$(CROSSING_BAD)/gated/synth/mfe_top/synth.v,$(CROSSING_BAD)/gated/mfe_top.tsv)
+	@$(call crossing_generate,mfe_top,$(CROSSING_BAD)/gated/mfe_top.tsv,$(CROSSING_BAD)/gated/rtl,$(CROSSING_EXCEPTIONS),$(CROSSING_BAD)/gated/mfe_top_crossing_order.sv)
+	@echo "crossing-order: the gated list still holds a path from logic_reset to every cleared register"
+	@$(call crossing_files,designs/mfe_top_eco1.json,$(CROSSING_BAD)/gated/rtl,$(crossing_top_binds)) > $(SIM_FILES)
+	@echo "crossing-order: simulating the top's power-up reset run with the clear of read_pointer gated"
+	@( $(SIM_RUN) +test=reset +power_up +verilator+rand+reset+1 ) > $(CROSSING_BAD)/gated/check.log 2>&1; \
+	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/gated/check.log,crossing order: exception response_pointer_reset: u_fabric_port.read_pointer is not cleared at the clk_half edge); \
+	  grep -m 1 -o 'crossing order: exception [^(]*' $(CROSSING_BAD)/gated/check.log
+
+# Run the channel's reset run with binds whose valid of read_data is inverted, so it reads 1
+.PHONY: crossing-order-bad-valid
+crossing-order-bad-valid:
+	@sed 's/^valid = "u_read_unpack.read_valid"/valid = "~u_read_unpack.read_valid"/' $(CROSSING_EXCEPTIONS) > $(CROSSING_BAD)/valid/exceptions.toml
+	@grep -q '^valid = "~u_read_unpack' $(CROSSING_BAD)/valid/exceptions.toml \
+	  || { echo "crossing-order-bad: FAIL, no valid of read_data to invert"; exit 1; }
+	@$(call crossing_generate,mfe_channel,$(CROSSING_BUILD)/mfe_channel.tsv,$(ECO_DIR)/rtl,$(CROSSING_BAD)/valid/exceptions.toml,$(CROSSING_BAD)/valid/mfe_channel_crossing_order.sv) \
+	  > $(CROSSING_BAD)/valid/generate.log
+	@$(call crossing_files,designs/mfe_channel_eco1.json,$(ECO_DIR)/rtl,$(CROSSING_DIR)/mfe_crossing_watch.sv \
+	  $(CROSSING_BAD)/valid/mfe_channel_crossing_order.sv) > $(SIM_FILES)
+	@echo "crossing-order: simulating the channel's reset run with the valid of read_data inverted"
+	@( $(SIM_RUN) +test=reset +seed=2 ) > $(CROSSING_BAD)/valid/check.log 2>&1; \
+	  $(call checks_expect_failure,crossing-order,$(CROSSING_BAD)/valid/check.log,crossing order: exception binding_reset: valid ~u_read_unpack.read_valid is not 0 at the clk_half edge after the change); \
+	  grep -m 1 -o 'crossing order: exception [^(]*after the change' $(CROSSING_BAD)/valid/check.log

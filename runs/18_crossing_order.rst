@@ -109,6 +109,22 @@ exceptions. The same mutant-98 copy passes all ten channel runs in
 simulation with the committed binds: its effect is invisible in zero-delay
 order, so only the list's side of the check finds it.
 
+The watches now also assert, at every excused change, that each cleared
+register reached by the changed register reads its clear value after that
+edge, and that the valid behind the data registers reads 0 after that edge
+and after the next one. Two bad inputs joined ``make crossing-order-bad``.
+The fabric port's clear of ``read_pointer`` and ``read_select``, gated by
+``fab_rsp_valid``, keeps its path in the top's list, yet the top's power-up
+reset run fails at a later reset edge with
+``u_fabric_port.read_pointer is not cleared``, before the bench sees the
+stray response that follows. The channel's reset run with the valid of
+``read_data`` inverted fails with
+``valid ~u_read_unpack.read_valid is not 0 at the clk_half edge after the change``.
+With the regenerated binds, ``make crossing-order``,
+``make crossing-order-sim``, ``make crossing-order-sim-release``,
+``make crossing-order-sim-eco2`` (release 1.3 on ECO 2's copy of the RTL)
+and ``make crossing-order-bad`` passed.
+
 Sign-off and mutants
 --------------------
 

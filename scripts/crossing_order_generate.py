@@ -175,8 +175,15 @@ def read_exceptions(path, level):
             entry.setdefault("cleared", [])
             entry.setdefault("data", [])
             entry.setdefault("held", [])
+            entry.setdefault("cleared_values", {})
             if entry["cleared"] and "clear" not in entry:
                 raise CrossingError(f"exception {entry['name']} names cleared registers but no clear")
+            if entry["data"] and "valid" not in entry:
+                raise CrossingError(f"exception {entry['name']} names data registers but no valid")
+            stray = [name for name in entry["cleared_values"] if name not in entry["cleared"]]
+            if stray:
+                raise CrossingError(f"exception {entry['name']} gives a cleared value of {', '.join(stray)}, "
+                                    f"which it does not name as cleared")
             exceptions.append(entry)
     return exceptions
 
@@ -205,6 +212,24 @@ def check_exception(exception, watches, clears):
 
 # Output
 
+def scoped(expression, register):
+    """Name a signal from the scope of the bind, or leave it to upward search."""
+    prefix = ".".join(register.path) + "."
+    if register.path and re.fullmatch(r"[\w.]+", expression) and expression.startswith(prefix):
+        return expression[len(prefix):]
+    return expression
+
+
+def cleared_checks(watch, exception):
+    """Compare every cleared register that the watched register reaches with its clear value."""
+    names = sorted(capture for capture in watch["captures"] if matches(capture, exception["cleared"]))
+    checks = []
+    for name in names:
+        value = exception["cleared_values"].get(name, "'0")
+        checks.append(f"({scoped(name, watch['register'])} === {value})")
+    return names, checks
+
+
 def bind_text(level, key, watch, exception, names):
     clock = key[0]
     register = watch["register"]
@@ -219,10 +244,18 @@ def bind_text(level, key, watch, exception, names):
     title = f"// Watch {', '.join(names)} on {clock}, {len(watch['bits'])} of {width} bits"
     reason = "1'b0"
     reason_next = "1'b1"
+    cleared = []
+    checks = ["1'b1"]
+    valid = ""
     if exception is not None:
         title += f", under exception {exception['name']}"
         reason = exception["condition"]
         reason_next = exception["condition_next"]
+        cleared, found = cleared_checks(watch, exception)
+        if found:
+            checks = found
+        if any(matches(capture, exception["data"]) for capture in watch["captures"]):
+            valid = exception["valid"]
     lines = [
         title,
         f"bind {register.module.name} mfe_crossing_watch #(",
@@ -230,16 +263,25 @@ def bind_text(level, key, watch, exception, names):
         f"  .MASK({width}'h{mask:x}),",
         f"  .REGISTER(\"{name}\"),",
         f"  .CLOCK(\"{clock}\"),",
-        f"  .EXCEPTION(\"{exception['name'] if exception else ''}\")",
+        f"  .EXCEPTION(\"{exception['name'] if exception else ''}\"),",
+        f"  .CLEARED_COUNT({len(checks)}),",
+        f"  .CLEARED(\"{' '.join(cleared)}\"),",
+        f"  .VALID(\"{valid}\")",
         f") {instance} (",
         "  .clk_fold(u_clock_divider.clk_fold),",
         f"  .divided_clock(u_clock_divider.{clock}),",
         "  .scan_mode(u_clock_divider.scan_mode),",
         f"  .value({register.local}),",
         f"  .reason({reason}),",
-        f"  .reason_next({reason_next})",
-        ");",
+        f"  .reason_next({reason_next}),",
     ]
+    # Bit i of cleared checks the i-th name in CLEARED
+    if len(checks) == 1:
+        lines.append(f"  .cleared({checks[0]}),")
+    else:
+        lines += ["  .cleared({", ",\n".join("    " + check for check in reversed(checks)), "  }),"]
+    valid_signal = scoped(valid, register) if valid else "1'b0"
+    lines += [f"  .valid({valid_signal})", ");"]
     return "\n".join(lines)
 
 

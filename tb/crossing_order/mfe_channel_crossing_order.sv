@@ -9,14 +9,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(12'hfff),
   .REGISTER("mfe_fold_sequencer.pair0_offset"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair0_offset_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair0_offset),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared(1'b1),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair0_read_first on clk_half, 4 of 4 bits, under exception binding_reset
@@ -25,14 +30,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fold_sequencer.pair0_read_first"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair0_read_first_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair0_read_first),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared(1'b1),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair0_select on clk_half, 32 of 32 bits, under exception binding_reset
@@ -41,14 +51,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(32'hffffffff),
   .REGISTER("mfe_fold_sequencer.pair0_select"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED("u_read_unpack.read_updated"),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair0_select_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair0_select),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared((u_read_unpack.read_updated === '0)),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair0_updated on clk_half, 4 of 4 bits, under exception binding_reset
@@ -57,14 +72,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fold_sequencer.pair0_updated"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED("u_read_unpack.read_updated"),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair0_updated_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair0_updated),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared((u_read_unpack.read_updated === '0)),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair0_width on clk_half, 8 of 8 bits, under exception binding_reset
@@ -73,14 +93,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(8'hff),
   .REGISTER("mfe_fold_sequencer.pair0_width"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair0_width_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair0_width),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared(1'b1),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair1_offset on clk_half, 12 of 12 bits, under exception binding_reset
@@ -89,14 +114,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(12'hfff),
   .REGISTER("mfe_fold_sequencer.pair1_offset"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair1_offset_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair1_offset),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared(1'b1),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair1_read_first on clk_half, 4 of 4 bits, under exception binding_reset
@@ -105,14 +135,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fold_sequencer.pair1_read_first"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair1_read_first_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair1_read_first),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared(1'b1),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair1_select on clk_half, 32 of 32 bits, under exception binding_reset
@@ -121,14 +156,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(32'hffffffff),
   .REGISTER("mfe_fold_sequencer.pair1_select"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED("u_read_unpack.read_updated"),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair1_select_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair1_select),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared((u_read_unpack.read_updated === '0)),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair1_updated on clk_half, 4 of 4 bits, under exception binding_reset
@@ -137,14 +177,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fold_sequencer.pair1_updated"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED("u_read_unpack.read_updated"),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair1_updated_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair1_updated),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared((u_read_unpack.read_updated === '0)),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.pair1_width on clk_half, 8 of 8 bits, under exception binding_reset
@@ -153,14 +198,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(8'hff),
   .REGISTER("mfe_fold_sequencer.pair1_width"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_pair1_width_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(pair1_width),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared(1'b1),
+  .valid(u_read_unpack.read_valid)
 );
 
 // Watch u_fold_sequencer.result_conflict on clk_half, 1 of 1 bits, under exception binding_reset
@@ -169,14 +219,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fold_sequencer.result_conflict"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED("u_read_unpack.read_conflict"),
+  .VALID("")
 ) u_crossing_channel_result_conflict_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(result_conflict),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared((u_read_unpack.read_conflict === '0)),
+  .valid(1'b0)
 );
 
 // Watch u_fold_sequencer.result_valid on clk_half, 1 of 1 bits, under exception binding_reset
@@ -185,14 +240,19 @@ bind mfe_fold_sequencer mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fold_sequencer.result_valid"),
   .CLOCK("clk_half"),
-  .EXCEPTION("binding_reset")
+  .EXCEPTION("binding_reset"),
+  .CLEARED_COUNT(1),
+  .CLEARED("u_read_unpack.read_valid"),
+  .VALID("")
 ) u_crossing_channel_result_valid_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(result_valid),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared((u_read_unpack.read_valid === '0)),
+  .valid(1'b0)
 );
 
 // Watch g_bank[0].u_bank.forward_word, g_bank[1].u_bank.forward_word, g_bank[2].u_bank.forward_word, g_bank[3].u_bank.forward_word on clk_half, 64 of 64 bits
@@ -201,14 +261,19 @@ bind mfe_merge_bank mfe_crossing_watch #(
   .MASK(64'hffffffffffffffff),
   .REGISTER("mfe_merge_bank.forward_word"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_channel_forward_word_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(forward_word),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch g_bank[0].u_bank.prestep_word, g_bank[1].u_bank.prestep_word, g_bank[2].u_bank.prestep_word, g_bank[3].u_bank.prestep_word on clk_half, 64 of 64 bits
@@ -217,14 +282,19 @@ bind mfe_merge_bank mfe_crossing_watch #(
   .MASK(64'hffffffffffffffff),
   .REGISTER("mfe_merge_bank.prestep_word"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_channel_prestep_word_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(prestep_word),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_read_unpack.result_window on clk_half, 1 of 1 bits, under exception result_window_reset
@@ -233,14 +303,23 @@ bind mfe_read_unpack mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_read_unpack.result_window"),
   .CLOCK("clk_half"),
-  .EXCEPTION("result_window_reset")
+  .EXCEPTION("result_window_reset"),
+  .CLEARED_COUNT(3),
+  .CLEARED("u_read_unpack.read_conflict u_read_unpack.read_updated u_read_unpack.read_valid"),
+  .VALID("u_read_unpack.read_valid")
 ) u_crossing_channel_result_window_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(result_window),
   .reason(logic_reset | (~result_valid & ~result_conflict & (pair0_updated == '0) & (pair1_updated == '0))),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared({
+    (read_valid === '0),
+    (read_updated === '0),
+    (read_conflict === '0)
+  }),
+  .valid(read_valid)
 );
 
 // Watch u_reset_align.logic_reset on clk_half, 1 of 1 bits
@@ -249,12 +328,17 @@ bind mfe_reset_align mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_reset_align.logic_reset"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_channel_logic_reset_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(logic_reset),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );

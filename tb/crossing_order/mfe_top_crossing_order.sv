@@ -9,14 +9,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.edge_first"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_edge_first_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(edge_first),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].channel_valid on clk_half, 4 of 4 bits
@@ -25,14 +30,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fabric_port.g_entry[0].channel_valid"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_channel_valid_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].channel_valid),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].config_flag on clk_half, 1 of 1 bits
@@ -41,14 +51,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[0].config_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_config_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].config_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].conflict_flag on clk_half, 1 of 1 bits
@@ -57,14 +72,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[0].conflict_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_conflict_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].conflict_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].error_flag on clk_half, 1 of 1 bits
@@ -73,14 +93,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[0].error_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_error_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].error_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].g_channel[0].result on clk_half, 264 of 264 bits
@@ -89,14 +114,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[0].g_channel[0].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_g_channel_0_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].g_channel[0].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].g_channel[1].result on clk_half, 264 of 264 bits
@@ -105,14 +135,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[0].g_channel[1].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_g_channel_1_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].g_channel[1].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].g_channel[2].result on clk_half, 264 of 264 bits
@@ -121,14 +156,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[0].g_channel[2].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_g_channel_2_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].g_channel[2].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[0].g_channel[3].result on clk_half, 264 of 264 bits
@@ -137,14 +177,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[0].g_channel[3].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_0_g_channel_3_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[0].g_channel[3].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].channel_valid on clk_half, 4 of 4 bits
@@ -153,14 +198,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fabric_port.g_entry[1].channel_valid"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_channel_valid_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].channel_valid),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].config_flag on clk_half, 1 of 1 bits
@@ -169,14 +219,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[1].config_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_config_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].config_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].conflict_flag on clk_half, 1 of 1 bits
@@ -185,14 +240,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[1].conflict_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_conflict_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].conflict_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].error_flag on clk_half, 1 of 1 bits
@@ -201,14 +261,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[1].error_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_error_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].error_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].g_channel[0].result on clk_half, 264 of 264 bits
@@ -217,14 +282,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[1].g_channel[0].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_g_channel_0_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].g_channel[0].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].g_channel[1].result on clk_half, 264 of 264 bits
@@ -233,14 +303,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[1].g_channel[1].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_g_channel_1_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].g_channel[1].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].g_channel[2].result on clk_half, 264 of 264 bits
@@ -249,14 +324,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[1].g_channel[2].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_g_channel_2_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].g_channel[2].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[1].g_channel[3].result on clk_half, 264 of 264 bits
@@ -265,14 +345,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[1].g_channel[3].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_1_g_channel_3_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[1].g_channel[3].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].channel_valid on clk_half, 4 of 4 bits
@@ -281,14 +366,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fabric_port.g_entry[2].channel_valid"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_channel_valid_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].channel_valid),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].config_flag on clk_half, 1 of 1 bits
@@ -297,14 +387,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[2].config_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_config_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].config_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].conflict_flag on clk_half, 1 of 1 bits
@@ -313,14 +408,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[2].conflict_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_conflict_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].conflict_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].error_flag on clk_half, 1 of 1 bits
@@ -329,14 +429,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[2].error_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_error_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].error_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].g_channel[0].result on clk_half, 264 of 264 bits
@@ -345,14 +450,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[2].g_channel[0].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_g_channel_0_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].g_channel[0].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].g_channel[1].result on clk_half, 264 of 264 bits
@@ -361,14 +471,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[2].g_channel[1].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_g_channel_1_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].g_channel[1].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].g_channel[2].result on clk_half, 264 of 264 bits
@@ -377,14 +492,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[2].g_channel[2].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_g_channel_2_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].g_channel[2].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[2].g_channel[3].result on clk_half, 264 of 264 bits
@@ -393,14 +513,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[2].g_channel[3].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_2_g_channel_3_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[2].g_channel[3].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].channel_valid on clk_half, 4 of 4 bits
@@ -409,14 +534,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(4'hf),
   .REGISTER("mfe_fabric_port.g_entry[3].channel_valid"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_channel_valid_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].channel_valid),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].config_flag on clk_half, 1 of 1 bits
@@ -425,14 +555,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[3].config_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_config_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].config_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].conflict_flag on clk_half, 1 of 1 bits
@@ -441,14 +576,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[3].conflict_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_conflict_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].conflict_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].error_flag on clk_half, 1 of 1 bits
@@ -457,14 +597,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_fabric_port.g_entry[3].error_flag"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_error_flag_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].error_flag),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].g_channel[0].result on clk_half, 264 of 264 bits
@@ -473,14 +618,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[3].g_channel[0].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_g_channel_0_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].g_channel[0].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].g_channel[1].result on clk_half, 264 of 264 bits
@@ -489,14 +639,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[3].g_channel[1].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_g_channel_1_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].g_channel[1].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].g_channel[2].result on clk_half, 264 of 264 bits
@@ -505,14 +660,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[3].g_channel[2].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_g_channel_2_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].g_channel[2].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.g_entry[3].g_channel[3].result on clk_half, 264 of 264 bits
@@ -521,14 +681,19 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(264'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_fabric_port.g_entry[3].g_channel[3].result"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_g_entry_3_g_channel_3_result_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(g_entry[3].g_channel[3].result),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_fabric_port.write_pointer on clk_half, 3 of 3 bits, under exception response_pointer_reset
@@ -537,14 +702,28 @@ bind mfe_fabric_port mfe_crossing_watch #(
   .MASK(3'h7),
   .REGISTER("mfe_fabric_port.write_pointer"),
   .CLOCK("clk_half"),
-  .EXCEPTION("response_pointer_reset")
+  .EXCEPTION("response_pointer_reset"),
+  .CLEARED_COUNT(8),
+  .CLEARED("u_fabric_port.fab_rsp_config u_fabric_port.fab_rsp_conflict u_fabric_port.fab_rsp_frame_error u_fabric_port.fab_rsp_last u_fabric_port.fab_rsp_valid u_fabric_port.output_first u_fabric_port.read_pointer u_fabric_port.read_select"),
+  .VALID("u_fabric_port.fab_rsp_valid")
 ) u_crossing_top_write_pointer_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(write_pointer),
   .reason(logic_reset),
-  .reason_next(logic_reset)
+  .reason_next(logic_reset),
+  .cleared({
+    (read_select === 4'b0001),
+    (read_pointer === '0),
+    (output_first === '0),
+    (fab_rsp_valid === '0),
+    (fab_rsp_last === '0),
+    (fab_rsp_frame_error === '0),
+    (fab_rsp_conflict === '0),
+    (fab_rsp_config === '0)
+  }),
+  .valid(fab_rsp_valid)
 );
 
 // Watch u_reset_align.logic_reset on clk_half, 1 of 1 bits
@@ -553,14 +732,19 @@ bind mfe_reset_align mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_reset_align.logic_reset"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_logic_reset_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(logic_reset),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_reset_align.warn on clk_half, 1 of 1 bits
@@ -569,14 +753,19 @@ bind mfe_reset_align mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_reset_align.warn"),
   .CLOCK("clk_half"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_warn_clk_half (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_half),
   .scan_mode(u_clock_divider.scan_mode),
   .value(warn),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_reset_align.logic_reset on clk_step, 1 of 1 bits
@@ -585,14 +774,19 @@ bind mfe_reset_align mfe_crossing_watch #(
   .MASK(1'h1),
   .REGISTER("mfe_reset_align.logic_reset"),
   .CLOCK("clk_step"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_logic_reset_clk_step (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_step),
   .scan_mode(u_clock_divider.scan_mode),
   .value(logic_reset),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_schedule_store.hold_0 on clk_step, 256 of 256 bits
@@ -601,14 +795,19 @@ bind mfe_schedule_store mfe_crossing_watch #(
   .MASK(256'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_schedule_store.hold_0"),
   .CLOCK("clk_step"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_hold_0_clk_step (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_step),
   .scan_mode(u_clock_divider.scan_mode),
   .value(hold_0),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_schedule_store.hold_1 on clk_step, 256 of 256 bits
@@ -617,14 +816,19 @@ bind mfe_schedule_store mfe_crossing_watch #(
   .MASK(256'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_schedule_store.hold_1"),
   .CLOCK("clk_step"),
-  .EXCEPTION("")
+  .EXCEPTION(""),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_hold_1_clk_step (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_step),
   .scan_mode(u_clock_divider.scan_mode),
   .value(hold_1),
   .reason(1'b0),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
 
 // Watch u_schedule_store.u_sram_0.read_data, u_schedule_store.u_sram_1.read_data on clk_step, 256 of 256 bits, under exception descriptor_write
@@ -633,12 +837,17 @@ bind mfe_sram_64x256 mfe_crossing_watch #(
   .MASK(256'hffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffff),
   .REGISTER("mfe_sram_64x256.read_data"),
   .CLOCK("clk_step"),
-  .EXCEPTION("descriptor_write")
+  .EXCEPTION("descriptor_write"),
+  .CLEARED_COUNT(1),
+  .CLEARED(""),
+  .VALID("")
 ) u_crossing_top_read_data_clk_step (
   .clk_fold(u_clock_divider.clk_fold),
   .divided_clock(u_clock_divider.clk_step),
   .scan_mode(u_clock_divider.scan_mode),
   .value(read_data),
   .reason(write & ~u_step_dispatch.frame_operation),
-  .reason_next(1'b1)
+  .reason_next(1'b1),
+  .cleared(1'b1),
+  .valid(1'b0)
 );
