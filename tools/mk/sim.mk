@@ -8,3 +8,5 @@ SIM_RUN = $(SIM_TOOL) sim $(SIM_CELLS) -nospecify -f $(SIM_FILES) --top $(SIM_TO
   --threads $(THREADS) $(SIM_OPTIONS) +period_ns=0.8333
 # Start from all ones, the state that no reset test reaches otherwise
 SIM_ALL_ONES = --two-state=1 --two-state-module $(1)
+# Start from all zeros
+SIM_ALL_ZEROS = --x-initial 0
