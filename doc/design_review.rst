@@ -210,17 +210,22 @@ stage (a restart at L+3 from all ones, so clk_half first rises at L+5).
        releases ``warn`` too, for two edges, which is where the earlier
        reset's counts raise ``fab_req_ready``; the later trigger then clears
        it within its own counts. The frozen stage behaves the same, so the
-       fault predates ECO 1.
+       fault predates ECO 1. The review of ECO 2 finds the ``warn`` release
+       only for a reset sampled 12 edges after the start (R+12 or E+12, 8
+       edges after the restart). A reset or align 8 or 9 edges after R or E
+       lets neither output fall.
      - minor
      - Not fixed in ECO 1, because no port shows it. A term that keeps both
        outputs set while a later trigger is still in the stage's pipeline is
-       the candidate for a later ECO.
+       the candidate for a later ECO. ECO 2 adds that term for
+       ``logic_reset`` alone and keeps ``warn`` as it was.
      - top ``+test=reset`` (a second minimum pulse 7 to 20 edges after the
        first, and an align 10 to 17 edges after a pulse) and channel
        ``+test=reset`` (a reset or align 8 to 13 edges after a restart),
        passing on the frozen and the patched RTL, which show the ports within
        the interface's counts. The internal gap has no test of its own.
-     - open
+       ECO 2: ``make review-eco2`` (rows K1 to K3).
+     - fixed in ECO 2 for 10 and 11 edges, the rest is K4
 
 Release 1.1
 ===========
@@ -262,4 +267,120 @@ changes no RTL, so it has no review rows of its own.
      - The whole runs compare with the record; ``SIGNOFF_RECORD=--record``
        renews it on purpose.
      - run E7 (record check)
+     - in place
+
+ECO 2
+=====
+
+ECO 2 (``eco/02_reset_hold.patch``, release 1.3) adds a hold term to the next
+value of ``logic_reset`` in the reset and align stage. It was reviewed
+independently of its writing, from the patch, the *Reset and align* sections
+of *Martinique-MFE specification* and *Martinique-MFE interface*, and the
+cases of rows E1 and E2. Every check compares a copy of release 1.1 (renamed)
+with the copy under review, edge for edge, from the same inputs and the same
+start state.
+
+The stage and its divider were simulated in E2's sequences and checked by a
+proof over every input sequence and start state. Both levels were simulated
+with every output compared, with traffic and with resets and aligns at every
+gap from 0 to 40 edges. You rerun all of it with ``make review-eco2``, which
+fails on any mismatch, a failed proof, a missing verdict or a time-out.
+``make review-eco2-bad`` shows the checks failing on two wrong inputs: release
+1.1 in place of ECO 2, where the hold checks fail and no output differs,
+and ECO 2 with a hold term that also reads the stage-1 ``rst_n``
+(``tests/cases/review_eco2/hold_on_stage_one.patch``), where ``warn`` and
+``fab_req_ready`` differ from release 1.1.
+
+A start is R or E. In the stage's runs the later trigger is a reset of one
+or three edges, or an align, sampled 1 to 16 edges after the start. An align
+4, 8, 12 or 16 edges after a start is in phase, because the start's restart
+loads phase 0 at R+4 or E+4, so it is no trigger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - E2's sequences at the stage: a release at each phase 0 to 3, or an
+       out-of-phase align at each phase 1 to 3 (from the start state, or after
+       a power-up reset), then a later trigger, from all zeros, all ones, an
+       unknown state and 8 random states per seed (14,967 cases in 3 seeds,
+       936 at each gap from 4 to 16 edges). At 10 and 11 edges release 1.1 lets ``logic_reset``
+       fall under ``warn`` in all 1,872 cases and ECO 2 in none. At 8 and 9
+       edges neither falls. In every case ``warn``, ``restart``, the phase
+       and both divided clocks are equal at every edge, ECO 2's
+       ``logic_reset`` is never below release 1.1's and differs only while
+       ``warn`` is 1, and both outputs fall at R+13 or E+13 of the later
+       trigger. No failing case.
+     - none
+     - none needed
+     - ``make review-eco2``, stage bench, seeds 1 to 3
+     - in place
+   * - K2
+     - The stage proof, from every start state in which the shared registers
+       of both copies are equal and ECO 2's ``logic_reset`` is at least
+       release 1.1's, over every input sequence: ``warn``, ``restart``, the
+       phase and both divided clock registers are equal; ECO 2's
+       ``logic_reset`` is never lower and differs only while ``warn`` is 1;
+       it never falls while ``warn`` stays 1, nor within 13 edges of a low
+       ``rst_n`` sample or 12 of an align sample taken while it was set,
+       unless ``warn`` falls with it; it is 1 from R+7 to R+12 and from E+7
+       to E+12; both outputs are 0 twenty edges after the last trigger.
+       Proved by induction at depth 20, checked to depth 40 from every such
+       state and from all zeros, and the cover traces reach both E2 cases
+       from all zeros at edge 13. No failing case.
+     - none
+     - none needed
+     - ``make review-eco2``, stage proof
+     - in place
+   * - K3
+     - The ports of ``mfe_channel`` and ``mfe_top``, every output at every
+       edge, 3 seeds of 40,000 edges from an unknown state, all zeros and all
+       ones at each level (18 runs): 14,793 reset and align events, every
+       gap from 0 to 40 edges and 2,169 gaps of 8 to 12 edges, reset and
+       align at one edge at every phase, aligns inside a reset, in-phase
+       aligns, a power-up reset with an align, and 354 scan shift episodes
+       left through a reset. The top took about 9,400 request beats and gave
+       about 6,900 response beats a run, the channel gave about 4,800
+       results. ``logic_reset`` differs at 96 to 116 edges a run, and no
+       output differs.
+     - none
+     - none needed
+     - ``make review-eco2``, channel and top benches
+     - in place
+   * - K4
+     - A reset sampled 12 edges after a start (R+12 or E+12) still lets
+       ``warn`` and ``logic_reset`` fall for two edges in both releases
+       (624 of 624 cases), and the earlier reset's counts can raise
+       ``fab_req_ready`` there until the later trigger clears it. At that
+       edge the later trigger is only in the stage-1 register, so no term of
+       the stage's own pipeline can hold ``warn``. The wrong patch that holds
+       on the stage-1 ``rst_n`` keeps ready low there, and ready then differs
+       from release 1.1.
+     - minor
+     - None in ECO 2, which must keep every port as in release 1.1. A beat
+       taken on that ready is discarded under the interface's counts.
+     - ``make review-eco2``, stage bench (warn-released column),
+       ``make review-eco2-bad``
+     - open
+   * - K5
+     - Other hazards of the term. It cannot hold ``logic_reset`` without a
+       trigger, because both outputs are 0 twenty edges after the last one
+       from any start state (K2). Aligns every 8 edges are in phase after the
+       first, so they are not triggers. Triggers every 10 or 11 edges keep
+       ``logic_reset`` set while they go on, as ``warn`` already was in
+       release 1.1. The stage has no scan input, and the proof covers any
+       state that a shift leaves. From an unknown state both copies have the
+       same unknown edges, and ECO 2's ``logic_reset`` is never unknown where
+       release 1.1's is known. In both, ``warn`` and ``logic_reset`` stay
+       unknown until the first odd edge after the first restart.
+     - none
+     - none needed
+     - ``make review-eco2``, stage proof and bench, scan episodes of K3
      - in place
