@@ -45,7 +45,8 @@ endef
 # previous stage's hash, so a stage reruns only when one of them changes.
 define layout_stage
 $(FLOW_BUILD)/$(1)/$(2).hash: $$($(1)_inputs_$(2)) $(previous_hash_$(1)) FORCE
-	$$(call write_hash,$$@,flow/common/setup.tcl $(call stage_script,$(2)) $(call level_configs,$(1)) $(3) $$($(1)_inputs_$(2)) $(previous_hash_$(1)))
+	$$(call write_hash,$$@,flow/common/setup.tcl flow/common/netlist_query.tcl $(call stage_script,$(2)) $(call level_configs,$(1)) $(3) \
+	  $$($(1)_inputs_$(2)) $(previous_hash_$(1)))
 
 $(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def &: $(FLOW_BUILD)/$(1)/$(2).hash | $(previous_odb_$(1))
 	@echo "== $(1) $(2)"

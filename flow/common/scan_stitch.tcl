@@ -1,6 +1,7 @@
 # Scan stitch
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] netlist_query.tcl]
 # Start from the spare cells where the layout has them
 if {[info exists spare_gates]} {
   load_stage 4_spares
@@ -103,34 +104,6 @@ proc snake {flops direction} {
     set turn [expr {!$turn}]
   }
   return $order
-}
-
-# Find the clock source of a flop through clock gates and buffers
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[$net getBTermCount] > 0} {
-      break
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return [$net getName]
 }
 
 # Snake through each clock's flops in turn

@@ -1,6 +1,7 @@
 # Spare cells
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] netlist_query.tcl]
 load_stage 4_global_place
 read_constraints
 
@@ -31,83 +32,14 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [llength $keepouts] macro keep-outs"
 
-# Follow combinational cells from a set of nets
-# Registers, clock gates and macros end the walk.
-proc cone {nets direction} {
-  set seen [dict create]
-  set todo $nets
-  while {[llength $todo] > 0} {
-    set net [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$inst getName]]} {
-        continue
-      }
-      if {$direction eq "forward" && ![$iterm isInputSignal]} {
-        continue
-      }
-      if {$direction eq "backward" && ![$iterm isOutputSignal]} {
-        continue
-      }
-      dict set seen [$inst getName] $inst
-      foreach other [$inst getITerms] {
-        set wanted [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
-        if {$wanted && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-          lappend todo [$other getNet]
-        }
-      }
-    }
-  }
-  return $seen
-}
-
 # Keep out of each turn loop's cone
-# A loop runs from a bank's read data through the merge logic into the same
-# bank's write data, so its cells are those in both cones.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match $spare_loop_macros [[$inst getMaster] getName]]} {
-    continue
-  }
-  set reads {}
-  set writes {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    if {[string match rd_out* $pin]} {
-      lappend reads $net
-    } elseif {[string match wd_in* $pin]} {
-      lappend writes $net
-    }
-  }
-  set forward [cone $reads forward]
-  set backward [cone $writes backward]
-  set box {}
-  set count 0
-  dict for {name cell} $forward {
-    if {![dict exists $backward $name]} {
-      continue
-    }
-    incr count
-    lassign [$cell getLocation] x y
-    if {$box eq {}} {
-      set box [list $x $y $x $y]
-    } else {
-      lassign $box x1 y1 x2 y2
-      set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
-    }
-  }
-  if {$count > 0} {
-    set pad [um $spare_keepout]
-    lassign $box x1 y1 x2 y2
-    lappend keepouts [list [expr {$x1 - $pad}] [expr {$y1 - $pad}] [expr {$x2 + $pad}] [expr {$y2 + $pad}]]
-    puts "spares: turn loop of [$inst getName], $count cells, kept out of [format {%.1f %.1f %.1f %.1f} \
-      {*}[lmap v [lindex $keepouts end] {ord::dbu_to_microns $v}]] um"
-  }
+foreach loop [turn_loops $block $spare_loop_macros] {
+  lassign $loop name count origins
+  set pad [um $spare_keepout]
+  lassign $origins x1 y1 x2 y2
+  lappend keepouts [list [expr {$x1 - $pad}] [expr {$y1 - $pad}] [expr {$x2 + $pad}] [expr {$y2 + $pad}]]
+  puts "spares: turn loop of $name, $count cells, kept out of [format {%.1f %.1f %.1f %.1f} \
+    {*}[lmap v [lindex $keepouts end] {ord::dbu_to_microns $v}]] um"
 }
 
 proc admissible {x y} {
@@ -123,39 +55,12 @@ proc admissible {x y} {
   return 1
 }
 
-# Find the clock source of a register through clock gates and buffers
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[$net getBTermCount] > 0} {
-      break
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return $net
-}
-
 # Find each control unit's registers and their clocks
 set group_places {}
 set clock_nets [dict create]
 foreach {unit pattern groups} $spare_units {
   set registers {}
+  set unit_clocks {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] \
         && [$inst findITerm CLK] ne "NULL"} {
@@ -164,7 +69,10 @@ foreach {unit pattern groups} $spare_units {
       foreach clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {
         set name [get_name $clock]
         if {$name in $spare_clocks} {
-          dict lappend clock_nets $name [[clock_source $inst] getName]
+          dict lappend clock_nets $name [clock_source $inst]
+          if {$name ni $unit_clocks} {
+            lappend unit_clocks $name
+          }
         }
       }
     }
@@ -181,9 +89,9 @@ foreach {unit pattern groups} $spare_units {
     set xs [lsort -integer [lmap entry $slice {lindex $entry 1}]]
     set ys [lsort -integer [lmap entry $slice {lindex $entry 2}]]
     set middle [expr {[llength $slice] / 2}]
-    lappend group_places [list ${unit}_$group [lindex $xs $middle] [lindex $ys $middle]]
+    lappend group_places [list ${unit}_$group [lindex $xs $middle] [lindex $ys $middle] [lsort $unit_clocks]]
   }
-  puts "spares: $unit, [llength $registers] registers, $groups groups"
+  puts "spares: $unit, [llength $registers] registers on [join [lsort $unit_clocks] {, }], $groups groups"
 }
 
 # Take each clock's source net from the control units' registers
@@ -201,6 +109,10 @@ foreach clock $spare_clocks {
 }
 
 # Lay a regular grid over the core, leaving out the keep-outs
+# The grid's groups hold gates only. Flops there would hang far from their
+# clock's registers and stretch its tree: with a flop of each clock on every
+# point, the top's clk_fold tree grew by 60 ps and hold repair took 4,974
+# buffers.
 lassign $spare_grid columns rows
 lassign $core_box cx1 cy1 cx2 cy2
 set dropped 0
@@ -209,7 +121,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {int($cx1 + ($column + 0.5) * ($cx2 - $cx1) / $columns)}]
     set y [expr {int($cy1 + ($row + 0.5) * ($cy2 - $cy1) / $rows)}]
     if {[admissible $x $y]} {
-      lappend group_places [list grid_${row}_$column $x $y]
+      lappend group_places [list grid_${row}_$column $x $y {}]
     } else {
       incr dropped
     }
@@ -221,7 +133,7 @@ puts "spares: grid of $columns by $rows, $dropped points in keep-outs left out"
 set step [um 1.0]
 set placed_groups {}
 foreach entry $group_places {
-  lassign $entry name x y
+  lassign $entry name x y clocks
   if {![admissible $x $y]} {
     set found 0
     for {set radius 1} {$radius < 60 && !$found} {incr radius} {
@@ -240,7 +152,7 @@ foreach entry $group_places {
       error "no free place for spare group $name"
     }
   }
-  lappend placed_groups [list $name $x $y]
+  lappend placed_groups [list $name $x $y $clocks]
 }
 
 # Create each group: gates and flops tied low, outputs free
@@ -250,7 +162,7 @@ foreach entry $group_places {
 set row_height [um $row_height]
 set total 0
 foreach entry $placed_groups {
-  lassign $entry name x y
+  lassign $entry name x y clocks
   set group spare_$name
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${group}_tielo]
   set tie_net [odb::dbNet_create $block ${group}_tie]
@@ -267,7 +179,7 @@ foreach entry $placed_groups {
       lappend cells $inst
     }
   }
-  foreach clock $spare_clocks {
+  foreach clock $clocks {
     set flop [odb::dbInst_create $block [$db findMaster $spare_flop] ${group}_flop_$clock]
     [$flop findITerm D] connect $tie_net
     [$flop findITerm CLK] connect [dict get $clock_nets $clock]

@@ -14,8 +14,8 @@ set core_height 85.86
 
 # Spare cells
 # The plan and its sizing are in the specification's floorplan section. Each
-# group holds the gates below, tied low by its own tie cell, and one scan flop
-# on each clock of the control units.
+# group holds the gates below, tied low by its own tie cell. A group beside a
+# control unit also holds one scan flop on each clock of that unit's registers.
 set spare_gates {
   inv   INVx1_ASAP7_75t_R   3
   buf   BUFx2_ASAP7_75t_R   1

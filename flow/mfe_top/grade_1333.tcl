@@ -9,8 +9,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # Spare cells
 # The plan and its sizing are in the specification's floorplan section. Each
-# group holds the gates below, tied low by its own tie cell, and one scan flop
-# on each clock of the control units.
+# group holds the gates below, tied low by its own tie cell. A group beside a
+# control unit also holds one scan flop on each clock of that unit's registers.
 set spare_gates {
   inv   INVx1_ASAP7_75t_R   3
   buf   BUFx2_ASAP7_75t_R   1
@@ -27,7 +27,7 @@ set spare_flop SDFHx1_ASAP7_75t_R
 set spare_clocks {clk_fold clk_half}
 set spare_grid {10 8}
 set spare_units {
-  reset_align     u_reset_align.*    2
+  reset_align     u_reset_align.*    4
   fabric_port     u_fabric_port.*    4
   config_decoder  u_config_decoder.* 1
 }
