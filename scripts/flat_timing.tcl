@@ -118,7 +118,8 @@ set_propagated_clock [all_clocks]
 
 # Count the nets without parasitics
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-# Drivers of nets that have no load (unused sum or carry outputs) are left out.
+# Drivers of nets that have no load (unused sum or carry outputs) and outputs
+# on no net at all (free spare cells) are left out.
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   give_up "no annotation count in the parasitics report"
 }
@@ -128,7 +129,8 @@ set lines [split $annotation \n]
 set first [lsearch -regexp $lines {Found \d+ unannotated drivers}]
 foreach line [lrange $lines $first+1 $first+$listed] {
   set pin [get_pins -quiet [string trim $line]]
-  if {[llength $pin] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 1} {
+  set nets [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] == 1 && ([llength $nets] == 0 || [llength [get_pins -quiet -of_objects $nets]] == 1)} {
     incr dangling
   } else {
     incr unannotated
