@@ -98,6 +98,45 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# Find the clocks of each control unit's registers
+# A group beside a unit holds one flop for each of them, a grid group none.
+read_sdc $::env(FLOW_SDC)
+set unit_clocks [dict create]
+set register_clocks [dict create]
+foreach {unit unit_pattern count} $spare_units {
+  dict set unit_clocks $unit {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit_pattern [$inst getName]] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      set clocks {}
+      foreach clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {
+        set name [get_name $clock]
+        if {$name in $spare_clocks} {
+          lappend clocks $name
+          if {$name ni [dict get $unit_clocks $unit]} {
+            dict lappend unit_clocks $unit $name
+          }
+        }
+      }
+      dict set register_clocks [$inst getName] $clocks
+    }
+  }
+  puts "control unit $unit: registers on [join [lsort [dict get $unit_clocks $unit]] {, }]"
+}
+
+# Give the planned count of a type in a group
+proc planned_count {group type} {
+  global kind_count unit_clocks spare_units
+  if {![string match flop_* $type]} {
+    return [dict get $kind_count $type]
+  }
+  foreach {unit unit_pattern count} $spare_units {
+    if {[regexp "^spare_${unit}_\\d+\$" $group]} {
+      return [expr {[string range $type 5 end] in [dict get $unit_clocks $unit] ? 1 : 0}]
+    }
+  }
+  return 0
+}
+
 # Sort the spares by group and type
 # The plan's kinds, the tie cell and one flop per clock make the types.
 set kinds {}
@@ -241,8 +280,8 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     set count [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
     dict incr totals $type $count
     append line [format " %*d" [expr {max(5, [string length $type])}] $count]
-    if {$count != [dict get $kind_count $type]} {
-      lappend short "$group $type $count of [dict get $kind_count $type]"
+    if {$count != [planned_count $group $type]} {
+      lappend short "$group $type $count of [planned_count $group $type]"
     }
   }
   puts $line
@@ -253,7 +292,10 @@ set short_totals {}
 foreach type $types {
   set width [expr {max(5, [string length $type])}]
   set total [expr {[dict exists $totals $type] ? [dict get $totals $type] : 0}]
-  set want [expr {[llength $planned] * [dict get $kind_count $type]}]
+  set want 0
+  foreach group $planned {
+    incr want [planned_count $group $type]
+  }
   append line [format " %*d" $width $total]
   append expected_line [format " %*d" $width $want]
   if {$total != $want} {
@@ -421,7 +463,6 @@ proc is_scan_flop {inst} {
 }
 
 # Find each planned clock's source net from the constraints
-read_sdc $::env(FLOW_SDC)
 set source_nets [dict create]
 foreach clock $spare_clocks {
   set sources [get_property [get_clocks $clock] sources]
@@ -570,6 +611,7 @@ foreach {unit unit_pattern count} $spare_units {
 }
 
 # Measure the worst distance to the nearest unused spare of each type
+# A spare flop serves the registers of its own clock, so only they count for it.
 set far {}
 foreach type [lrange $types 1 end] {
   set points {}
@@ -583,6 +625,9 @@ foreach type [lrange $types 1 end] {
   set worst_register ""
   foreach register $registers {
     lassign $register unit inst x y
+    if {[string match flop_* $type] && [string range $type 5 end] ni [dict get $register_clocks [$inst getName]]} {
+      continue
+    }
     set nearest ""
     foreach point $points {
       set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
