@@ -8,16 +8,19 @@ ECO_HANDOFF := $(BUILD)/handoff_$(ECO)
 ECO_CHECKS := $(BUILD)/checks_$(ECO)
 ECO_FLAT := $(BUILD)/flat_$(ECO)
 ECO_LEVELS := mfe_channel mfe_top
+# The sign-off configurations of an ECO: signoff/mfe_channel_eco1.toml, or for ECO 2 on the
+# 1.333 GHz grade signoff/mfe_channel_1333_eco2.toml
+ECO_CONFIG_SUFFIX ?= _$(ECO)
 
 # Settings that point the checks, the hand-off and flat timing at the view folder
 eco_checks_settings = CHECKS_FLOW=$(ECO_VIEW)/flow CHECKS_SYNTH=$(ECO_VIEW)/synth CHECKS_BUILD=$(ECO_CHECKS) \
-  XPROP_RTL="$$(echo $(ECO_DIR)/rtl/*.sv) rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv"
-eco_handoff_settings = FLOW_BUILD=$(ECO_VIEW)/flow HANDOFF=$(ECO_HANDOFF) HANDOFF_CONFIG_SUFFIX=_$(ECO)
+  XPROP_RTL="$$(echo $(ECO_RTL)/*.sv) rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv"
+eco_handoff_settings = FLOW_BUILD=$(ECO_VIEW)/flow HANDOFF=$(ECO_HANDOFF) HANDOFF_CONFIG_SUFFIX=$(ECO_CONFIG_SUFFIX)
 eco_flat_settings = FLAT_BUILD=$(ECO_FLAT) FLAT_TOP_FINAL=$(ECO_VIEW)/flow/mfe_top/9_final \
   FLAT_CHANNEL_FINAL=$(ECO_VIEW)/flow/mfe_channel/handoff/mfe_channel \
   FLAT_CHANNEL_LEF=$(ECO_VIEW)/flow/mfe_channel/handoff/mfe_channel.lef
 
-.PHONY: eco-view handoff-eco signoff-channel-eco signoff-top-eco checks-eco check-flat-eco handoff-check-eco \
+.PHONY: eco-view handoff-eco signoff-channel-eco signoff-top-eco checks-eco check-flat-eco handoff-check-eco handoff-compare-eco \
   picture-eco checks-bad-eco check-flat-bad-eco handoff-check-bad-eco
 
 # Link the ECO's results under the level names
@@ -46,12 +49,12 @@ handoff-eco: eco-view
 	$(MAKE) --no-print-directory handoff $(eco_handoff_settings)
 
 # Whole sign-off runs of the ECO's configurations
-# The top's levels check reads the channel's verdict from build/signoff/mfe_channel_$(ECO).
+# The top's levels check reads the channel's verdict from build/signoff/mfe_channel$(ECO_CONFIG_SUFFIX).
 signoff-channel-eco:
-	$(SIGNOFF) run signoff/mfe_channel_$(ECO).toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/mfe_channel$(ECO_CONFIG_SUFFIX).toml -j 8 $(SIGNOFF_RECORD)
 
 signoff-top-eco:
-	$(SIGNOFF) run signoff/mfe_top_$(ECO).toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/mfe_top$(ECO_CONFIG_SUFFIX).toml -j 8 $(SIGNOFF_RECORD)
 
 # Project checks on the ECO's databases
 checks-eco: eco-view
@@ -62,6 +65,9 @@ check-flat-eco: eco-view
 
 handoff-check-eco: eco-view
 	$(MAKE) --no-print-directory handoff-check $(eco_handoff_settings)
+
+handoff-compare-eco: eco-view
+	$(MAKE) --no-print-directory handoff-compare $(eco_handoff_settings)
 
 # Picture of the top for the README, from the ECO's GDS
 # It reads the ECO's folder directly: the layout's rules must never run on the view folder,

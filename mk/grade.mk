@@ -77,10 +77,13 @@ handoff-compare-grade:
 	$(MAKE) --no-print-directory handoff-compare $(grade_handoff_settings)
 
 # Judge the grade's layout, one sign-off run at a time
+GRADE_SIGNOFF_RUNS := signoff-channel-grade signoff-top-grade
+GRADE_PROJECT_CHECKS := reports-grade checks-grade check-flat-grade handoff-check-grade handoff-compare-grade grade-macros \
+  check-spares-grade cells-origin-grade checks-bad-grade check-flat-bad-grade handoff-check-bad-grade grade-macros-bad \
+  check-spares-bad cells-origin-bad
 signoff-grade:
 	@status=0; \
-	for target in reports-grade signoff-channel-grade signoff-top-grade checks-grade check-flat-grade handoff-check-grade \
-	    handoff-compare-grade grade-macros checks-bad-grade check-flat-bad-grade handoff-check-bad-grade grade-macros-bad; do \
+	for target in $(GRADE_SIGNOFF_RUNS) $(GRADE_PROJECT_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -117,7 +120,28 @@ grade-macros-bad:
 ECO2_SPARES := $(sort $(wildcard eco/02_*.spares))
 eco2_settings = $(grade_settings) ECO=eco2 ECO_RTL=$(ECO2_DIR)/rtl ECO_SPARES=$(ECO2_SPARES)
 
-.PHONY: eco2-layout
+.PHONY: eco2-layout bench-eco2
 eco2-layout: eco2-rtl
 	@if [ -z "$(ECO2_SPARES)" ]; then echo "eco2-layout: no plan eco/02_*.spares"; exit 1; fi
 	$(MAKE) --no-print-directory synth-eco-channel synth-eco-top eco-layout $(eco2_settings)
+
+# Run ECO 2's sign-off benches, on its RTL, at both levels
+bench-eco2: eco2-rtl
+	$(SIGNOFF) run signoff/mfe_top_$(GRADE)_eco2.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_top_$(GRADE)_eco2
+	$(SIGNOFF) run signoff/mfe_channel_$(GRADE)_eco2.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_channel_$(GRADE)_eco2
+
+# Judge ECO 2 with the targets of ECO 1, on the grade's folders and configurations
+# Its hand-off views go to build/handoff_eco2, its project checks read build/eco2_view.
+eco2_signoff_settings = $(eco2_settings) ECO_CONFIG_SUFFIX=_$(GRADE)_eco2
+ECO2_CHECKS := handoff signoff-channel signoff-top checks check-flat handoff-check handoff-compare \
+  checks-bad check-flat-bad handoff-check-bad
+# Each level's patch takes four spare gates.
+ECO2_SPARES_USED := 4
+
+.PHONY: $(addsuffix -eco2,$(ECO2_CHECKS)) check-spares-eco2 signoff-eco2
+$(addsuffix -eco2,$(ECO2_CHECKS)): %-eco2:
+	$(MAKE) --no-print-directory $*-eco $(eco2_signoff_settings)
+
+check-spares-eco2:
+	$(MAKE) --no-print-directory check-spares-levels $(grade_settings) SPARES_STAGE=9_final SPARES_SUFFIX=_eco2 \
+	  CHECK_SPARES_USED=$(ECO2_SPARES_USED)

@@ -63,28 +63,62 @@ signoff-base: layout
 layout-release: layout
 	$(MAKE) --no-print-directory eco-layout
 
-# Both grades: build release 1.1 and the 1.333 GHz grade side by side, then judge each with
-# the sign-off command, one whole run at a time, and with every project check
-# Release 1.1's hand-off views come from the ECO's databases (build/handoff_eco1), the grade's
-# from its own layout (build/handoff_1333). The layout logs lie in the build folder.
-SIGNOFF_RELEASE_TARGETS := handoff-eco signoff-channel-eco signoff-top-eco checks-eco check-flat-eco handoff-check-eco \
-  pin-tables-check checks-bad-eco check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad \
-  crossing-order crossing-order-sim crossing-order-sim-release crossing-order-bad
+# Release 1.3: release 1.1 at 1.2 GHz, the 1.333 GHz grade's spare base and ECO 2 on it
+# Release 1.1 and the grade's base are laid out side by side, and ECO 2 follows the base. Then
+# the six sign-off configurations run one whole run at a time, while the project's own checks
+# run beside them in a second lane. Release 1.1's hand-off views come from its ECO's
+# databases (build/handoff_eco1), the base's from its layout (build/handoff_1333) and
+# release 1.3's from ECO 2's databases (build/handoff_eco2). The logs lie in the build folder.
+SIGNOFF_RUNS := signoff-channel-eco signoff-top-eco $(GRADE_SIGNOFF_RUNS) signoff-channel-eco2 signoff-top-eco2
+RELEASE_PROJECT_CHECKS := handoff-eco checks-eco check-flat-eco handoff-check-eco pin-tables-check checks-bad-eco \
+  check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad crossing-order crossing-order-sim \
+  crossing-order-sim-release crossing-order-bad
+ECO2_PROJECT_CHECKS := handoff-eco2 checks-eco2 check-flat-eco2 handoff-check-eco2 handoff-compare-eco2 check-spares-eco2 \
+  reset-hold eco2-compare crossing-order-sim-eco2 review-eco2 checks-bad-eco2 check-flat-bad-eco2 handoff-check-bad-eco2 \
+  review-eco2-bad \
+  eco2-compare-bad
+PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) $(GRADE_PROJECT_CHECKS) $(ECO2_PROJECT_CHECKS)
+
+# Run a list of targets in order, each even where an earlier one failed: $(call run_lane,NAME,TARGETS)
+define run_lane
+status=0; \
+for target in $(2); do \
+  echo "== $(1) $$target"; \
+  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff_logs/$$target.log 2>&1 \
+    && echo "   $$target passed" || { tail -20 $(BUILD)/signoff_logs/$$target.log; echo "   $$target FAILED"; status=1; }; \
+done; \
+exit $$status
+endef
+
+.PHONY: signoff-runs project-checks layout-grade-eco2
+signoff-runs:
+	@mkdir -p $(BUILD)/signoff_logs
+	@$(call run_lane,sign-off,$(SIGNOFF_RUNS))
+
+project-checks:
+	@mkdir -p $(BUILD)/signoff_logs
+	@$(call run_lane,check,$(PROJECT_CHECKS))
+
+layout-grade-eco2:
+	$(MAKE) --no-print-directory layout-grade
+	$(MAKE) --no-print-directory eco2-layout
 
 signoff:
-	@start=$$(date +%s); mkdir -p $(BUILD); \
-	$(MAKE) --no-print-directory eco-rtl || exit 1; \
-	echo "== layout of release 1.1 and of the 1.333 GHz grade, side by side"; \
+	@start=$$(date +%s); mkdir -p $(BUILD)/signoff_logs; \
+	$(MAKE) --no-print-directory eco-rtl eco2-rtl || exit 1; \
+	echo "== layout of release 1.1, and of the 1.333 GHz grade with ECO 2, side by side"; \
 	$(MAKE) --no-print-directory layout-release > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory layout-grade > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory layout-grade-eco2 > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
 	status=0; \
 	wait $$release || { tail -30 $(BUILD)/layout_release.log; echo "signoff: the release's layout failed"; status=1; }; \
 	wait $$grade || { tail -30 $(BUILD)/layout_grade.log; echo "signoff: the grade's layout failed"; status=1; }; \
 	echo "signoff: layouts done after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then exit 1; fi; \
-	for target in $(SIGNOFF_RELEASE_TARGETS) signoff-grade; do \
-	  echo "== $$target"; \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-runs > $(BUILD)/signoff_runs.log 2>&1 & runs=$$!; \
+	$(MAKE) --no-print-directory project-checks > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
+	wait $$runs || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff_runs.log $(BUILD)/project_checks.log | grep -E '^(==|   )'; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff_logs/signoff-*.log; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

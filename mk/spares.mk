@@ -60,3 +60,10 @@ check-spares-bad-level:
 	$(call expect_rejection,$(SPARES_BUILD)/bad/check.log,\
 	  $(mfe_channel_spares_env) CHECK_DB=$(SPARES_BAD_DB) CHECK_LOOPS=$(SPARES_BUILD)/bad/loops.txt CHECK_SPARES_TREE=0 \
 	  $(call pnr_script,scripts/check_spares.tcl),'spare groups' 'spare totals')
+
+# The channel's spares at placement and the bad input, for the continuous integration checks
+.PHONY: check-spares-ci
+check-spares-ci:
+	$(MAKE) --no-print-directory place-channel-grade
+	$(MAKE) --no-print-directory check-spares-mfe_channel $(grade_settings) SPARES_STAGE=6_place
+	$(MAKE) --no-print-directory check-spares-bad
