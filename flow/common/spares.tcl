@@ -55,8 +55,44 @@ proc admissible {x y} {
   return 1
 }
 
+# Find the middle of each cell of a set of registers
+# The box of the registers is cut into columns and rows of equal size, and a
+# cell's place is the middle of its registers. An empty cell takes the middle
+# of its column's registers, or its own centre.
+proc median_place {registers} {
+  set xs [lsort -integer [lmap entry $registers {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $registers {lindex $entry 2}]]
+  set middle [expr {[llength $registers] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+proc cell_middles {registers columns rows} {
+  set xs [lsort -integer [lmap entry $registers {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $registers {lindex $entry 2}]]
+  set x1 [lindex $xs 0]
+  set y1 [lindex $ys 0]
+  set width [expr {double([lindex $xs end] - $x1 + 1) / $columns}]
+  set height [expr {double([lindex $ys end] - $y1 + 1) / $rows}]
+  set places {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lmap entry $registers {expr {int(([lindex $entry 1] - $x1) / $width) == $column ? $entry : [continue]}}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set cell [lmap entry $slice {expr {int(([lindex $entry 2] - $y1) / $height) == $row ? $entry : [continue]}}]
+      if {[llength $cell] > 0} {
+        lappend places [median_place $cell]
+      } elseif {[llength $slice] > 0} {
+        lappend places [median_place $slice]
+      } else {
+        lappend places [list [expr {int($x1 + ($column + 0.5) * $width)}] [expr {int($y1 + ($row + 0.5) * $height)}]]
+      }
+    }
+  }
+  return $places
+}
+
 # Find each control unit's registers and their clocks
 set group_places {}
+set flop_places [dict create]
 set clock_nets [dict create]
 foreach {unit pattern groups} $spare_units {
   set registers {}
@@ -65,33 +101,44 @@ foreach {unit pattern groups} $spare_units {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] \
         && [$inst findITerm CLK] ne "NULL"} {
       lassign [$inst getLocation] x y
-      lappend registers [list $inst $x $y]
+      set clocks {}
       foreach clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {
         set name [get_name $clock]
         if {$name in $spare_clocks} {
+          lappend clocks $name
           dict lappend clock_nets $name [clock_source $inst]
           if {$name ni $unit_clocks} {
             lappend unit_clocks $name
           }
         }
       }
+      lappend registers [list $inst $x $y $clocks]
     }
   }
   if {[llength $registers] < $groups} {
     error "control unit $unit ($pattern) has [llength $registers] registers for $groups spare groups"
   }
 
-  # Place a group at the middle of each slice of the unit's registers, taken west to east
-  set by_x [lsort -integer -index 1 $registers]
-  set per_group [expr {double([llength $by_x]) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set slice [lrange $by_x [expr {int(round($group * $per_group))}] [expr {int(round(($group + 1) * $per_group)) - 1}]]
-    set xs [lsort -integer [lmap entry $slice {lindex $entry 1}]]
-    set ys [lsort -integer [lmap entry $slice {lindex $entry 2}]]
-    set middle [expr {[llength $slice] / 2}]
-    lappend group_places [list ${unit}_$group [lindex $xs $middle] [lindex $ys $middle] [lsort $unit_clocks]]
+  # Place a group at the middle of each cell of the unit's registers
+  # Each of its flops goes to the middle of the registers on the flop's clock
+  # in a cell of that clock's own registers, so that it lies among that
+  # clock's leaves.
+  set rows [expr {[info exists spare_unit_rows] && [dict exists $spare_unit_rows $unit] ? [dict get $spare_unit_rows $unit] : 1}]
+  set columns [expr {$groups / $rows}]
+  set index 0
+  foreach place [cell_middles $registers $columns $rows] {
+    lappend group_places [list ${unit}_$index {*}$place [lsort $unit_clocks]]
+    incr index
   }
-  puts "spares: $unit, [llength $registers] registers on [join [lsort $unit_clocks] {, }], $groups groups"
+  foreach clock $unit_clocks {
+    set index 0
+    set clocked [lmap entry $registers {expr {$clock in [lindex $entry 3] ? $entry : [continue]}}]
+    foreach place [cell_middles $clocked $columns $rows] {
+      dict set flop_places "${unit}_$index $clock" $place
+      incr index
+    }
+  }
+  puts "spares: $unit, [llength $registers] registers on [join [lsort $unit_clocks] {, }], $columns by $rows groups"
 }
 
 # Take each clock's source net from the control units' registers
@@ -129,30 +176,27 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 puts "spares: grid of $columns by $rows, $dropped points in keep-outs left out"
 
-# Move a control unit's group out of a keep-out to the nearest free point
-set step [um 1.0]
+# Move a place out of a keep-out to the nearest free point
+proc free_place {name x y} {
+  set step [um 1.0]
+  if {[admissible $x $y]} {
+    return [list $x $y]
+  }
+  for {set radius 1} {$radius < 60} {incr radius} {
+    foreach {dx dy} [list $radius 0 -$radius 0 0 $radius 0 -$radius $radius $radius -$radius -$radius $radius -$radius -$radius $radius] {
+      set nx [expr {$x + $dx * $step}]
+      set ny [expr {$y + $dy * $step}]
+      if {[admissible $nx $ny]} {
+        return [list $nx $ny]
+      }
+    }
+  }
+  error "no free place for spare $name"
+}
 set placed_groups {}
 foreach entry $group_places {
   lassign $entry name x y clocks
-  if {![admissible $x $y]} {
-    set found 0
-    for {set radius 1} {$radius < 60 && !$found} {incr radius} {
-      foreach {dx dy} [list $radius 0 -$radius 0 0 $radius 0 -$radius $radius $radius -$radius -$radius $radius -$radius -$radius $radius] {
-        set nx [expr {$x + $dx * $step}]
-        set ny [expr {$y + $dy * $step}]
-        if {[admissible $nx $ny]} {
-          set x $nx
-          set y $ny
-          set found 1
-          break
-        }
-      }
-    }
-    if {!$found} {
-      error "no free place for spare group $name"
-    }
-  }
-  lappend placed_groups [list $name $x $y $clocks]
+  lappend placed_groups [list $name {*}[free_place $name $x $y] $clocks]
 }
 
 # Create each group: gates and flops tied low, outputs free
@@ -183,10 +227,13 @@ foreach entry $placed_groups {
     set flop [odb::dbInst_create $block [$db findMaster $spare_flop] ${group}_flop_$clock]
     [$flop findITerm D] connect $tie_net
     [$flop findITerm CLK] connect [dict get $clock_nets $clock]
-    lappend cells $flop
+    lassign [free_place [$flop getName] {*}[dict get $flop_places "$name $clock"]] flop_x flop_y
+    $flop setLocation $flop_x $flop_y
+    $flop setPlacementStatus PLACED
+    incr total
   }
 
-  # Stack the group in two rows around its point
+  # Stack the group's gates in two rows around its point
   set offset 0
   set half [expr {([llength $cells] + 1) / 2}]
   set index 0
@@ -197,15 +244,13 @@ foreach entry $placed_groups {
     set cell_y [expr {$y + ($index < $half ? 0 : $row_height)}]
     $inst setLocation [expr {$x + $offset}] $cell_y
     $inst setPlacementStatus PLACED
-    if {![[$inst getMaster] isSequential]} {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
     set offset [expr {$offset + [[$inst getMaster] getWidth]}]
     incr index
   }
   $tie_net setDoNotTouch 1
   incr total [llength $cells]
-  puts "spare group $group at [format {%.2f %.2f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um, [llength $cells] cells"
+  puts "spare group $group at [format {%.2f %.2f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um, [llength $cells] gates and ties, flops on [expr {$clocks eq {} ? "no clock" : [join $clocks {, }]}]"
 }
 global_connect
 puts "spares: [llength $placed_groups] groups, $total cells"

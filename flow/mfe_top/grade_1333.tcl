@@ -25,11 +25,13 @@ set spare_gates {
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_flop SDFHx1_ASAP7_75t_R
 set spare_clocks {clk_fold clk_half}
-set spare_grid {10 8}
+set spare_grid {8 8}
 set spare_units {
   reset_align     u_reset_align.*    4
-  fabric_port     u_fabric_port.*    4
+  fabric_port     u_fabric_port.*    16
   config_decoder  u_config_decoder.* 1
 }
+# The fabric port fills the strip, so its groups stand in two rows.
+set spare_unit_rows {fabric_port 2}
 set spare_loop_macros {}
 set spare_keepout 2.0
