@@ -129,8 +129,9 @@ set lines [split $annotation \n]
 set first [lsearch -regexp $lines {Found \d+ unannotated drivers}]
 foreach line [lrange $lines $first+1 $first+$listed] {
   set pin [get_pins -quiet [string trim $line]]
+  # The timer gives NULL for the net of a pin on no net.
   set nets [get_nets -quiet -of_objects $pin]
-  if {[llength $pin] == 1 && ([llength $nets] == 0 || [llength [get_pins -quiet -of_objects $nets]] == 1)} {
+  if {[llength $pin] == 1 && ($nets in {{} NULL} || [llength [get_pins -quiet -of_objects $nets]] == 1)} {
     incr dangling
   } else {
     incr unannotated
