@@ -66,18 +66,19 @@ layout-release: layout
 # Release 1.3: release 1.1 at 1.2 GHz, the 1.333 GHz grade's spare base and ECO 2 on it
 # Release 1.1 and the grade's base are laid out side by side, and ECO 2 follows the base. Then
 # the six sign-off configurations run one whole run at a time, while the project's own checks
-# run beside them in a second lane. Release 1.1's hand-off views come from its ECO's
+# run beside them in two more lanes. Release 1.1's hand-off views come from its ECO's
 # databases (build/handoff_eco1), the base's from its layout (build/handoff_1333) and
 # release 1.3's from ECO 2's databases (build/handoff_eco2). The logs lie in the build folder.
 SIGNOFF_RUNS := signoff-channel-eco signoff-top-eco $(GRADE_SIGNOFF_RUNS) signoff-channel-eco2 signoff-top-eco2
 RELEASE_PROJECT_CHECKS := handoff-eco checks-eco check-flat-eco handoff-check-eco pin-tables-check checks-bad-eco \
   check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad crossing-order crossing-order-sim \
   crossing-order-sim-release crossing-order-bad
-ECO2_PROJECT_CHECKS := handoff-eco2 checks-eco2 check-flat-eco2 handoff-check-eco2 handoff-compare-eco2 check-spares-eco2 \
-  reset-hold eco2-compare crossing-order-sim-eco2 review-eco2 checks-bad-eco2 check-flat-bad-eco2 handoff-check-bad-eco2 \
-  review-eco2-bad \
-  eco2-compare-bad
-PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) $(GRADE_PROJECT_CHECKS) $(ECO2_PROJECT_CHECKS)
+ECO2_PROJECT_CHECKS := handoff-eco2 checks-eco2 check-flat-eco2 handoff-check-eco2 handoff-compare-eco2 reset-hold \
+  eco2-compare review-eco2 checks-bad-eco2 check-flat-bad-eco2 handoff-check-bad-eco2 review-eco2-bad eco2-compare-bad
+# The checks run in two lanes. The crossing order checks share one folder, and so do the
+# spare checks, so each of those groups stays in one lane.
+PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) crossing-order-sim-eco2 $(GRADE_PROJECT_CHECKS) check-spares-eco2
+PROJECT_CHECKS_ECO2 := $(ECO2_PROJECT_CHECKS)
 
 # Run a list of targets in order, each even where an earlier one failed: $(call run_lane,NAME,TARGETS)
 define run_lane
@@ -90,7 +91,7 @@ done; \
 exit $$status
 endef
 
-.PHONY: signoff-runs project-checks layout-grade-eco2
+.PHONY: signoff-runs project-checks project-checks-eco2 layout-grade-eco2
 signoff-runs:
 	@mkdir -p $(BUILD)/signoff_logs
 	@$(call run_lane,sign-off,$(SIGNOFF_RUNS))
@@ -98,6 +99,10 @@ signoff-runs:
 project-checks:
 	@mkdir -p $(BUILD)/signoff_logs
 	@$(call run_lane,check,$(PROJECT_CHECKS))
+
+project-checks-eco2:
+	@mkdir -p $(BUILD)/signoff_logs
+	@$(call run_lane,check,$(PROJECT_CHECKS_ECO2))
 
 layout-grade-eco2:
 	$(MAKE) --no-print-directory layout-grade
@@ -116,9 +121,11 @@ signoff:
 	if [ $$status -ne 0 ]; then exit 1; fi; \
 	$(MAKE) --no-print-directory signoff-runs > $(BUILD)/signoff_runs.log 2>&1 & runs=$$!; \
 	$(MAKE) --no-print-directory project-checks > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory project-checks-eco2 > $(BUILD)/project_checks_eco2.log 2>&1 & checks_eco2=$$!; \
 	wait $$runs || status=1; \
 	wait $$checks || status=1; \
-	cat $(BUILD)/signoff_runs.log $(BUILD)/project_checks.log | grep -E '^(==|   )'; \
+	wait $$checks_eco2 || status=1; \
+	cat $(BUILD)/signoff_runs.log $(BUILD)/project_checks.log $(BUILD)/project_checks_eco2.log | grep -E '^(==|   )'; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff_logs/signoff-*.log; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
