@@ -269,6 +269,50 @@ changes no RTL, so it has no review rows of its own.
      - run E7 (record check)
      - in place
 
+Release 1.2
+===========
+
+Release 1.2 was reviewed as built, from its run records, its crossing order
+watches and its make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F3
+     - The crossing order watches assert each exception's condition, but a
+       ``cleared`` register is checked only as a netlist path from the clear,
+       and a ``data`` register's valid is not asserted. A clear that stays in
+       the netlist yet is gated by another term passes.
+     - moderate
+     - Each watch asserts that every cleared register reads its clear value
+       after the excused edge, and that the valid behind the data registers
+       is 0 after it and after the next edge of its clock. A gated clear of
+       a register whose own input is already 0 at that edge in zero-delay
+       order (``read_valid``) still passes both checks.
+     - ``make crossing-order-sim``, ``make crossing-order-sim-eco2``,
+       ``make crossing-order-bad`` (a clear of ``read_pointer`` gated by
+       ``fab_rsp_valid``, and an inverted valid)
+     - in place, with the gap named
+   * - F4
+     - The grade's top has 32,272 placed cells against 18,872 synthesized
+       (run G1), and no record says where the 13,400 come from.
+     - minor
+     - ``make cells-origin-grade`` classifies every placed cell by origin,
+       fill left out. In G1 repair of slew and capacitance gave 8,941 (5,495
+       at global routing over and into the channel blocks), hold repair
+       1,790, scan 1,086, the clock tree 853, input port buffers 585 and
+       timing repair 155.
+     - *Spare cells in the 1.333 GHz grade* (run record), the baseline of a
+       later area and power job
+     - in place
+
 ECO 2
 =====
 
