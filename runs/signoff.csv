@@ -15,18 +15,32 @@ mfe_channel,timed_endpoints,9032
 mfe_channel,wire_length_um,140954
 mfe_channel_1333,bench_ops_per_step,8
 mfe_channel_1333,bench_read_latency_steps,2
-mfe_channel_1333,cell_area_um2,1971.51
+mfe_channel_1333,cell_area_um2,1981.77
 mfe_channel_1333,core_area_um2,8595.96
 mfe_channel_1333,die_area_um2,9223.25
 mfe_channel_1333,excepted_endpoints,0
 mfe_channel_1333,exceptions,4
-mfe_channel_1333,hold_slack_ns,0.010052
+mfe_channel_1333,hold_slack_ns,0.007398
 mfe_channel_1333,period_ns,0.75
-mfe_channel_1333,power_mw,35.6777
-mfe_channel_1333,setup_slack_ns,0.037135
+mfe_channel_1333,power_mw,35.7319
+mfe_channel_1333,setup_slack_ns,0.049668
 mfe_channel_1333,synth_cells,11645
-mfe_channel_1333,timed_endpoints,9032
-mfe_channel_1333,wire_length_um,132426
+mfe_channel_1333,timed_endpoints,9042
+mfe_channel_1333,wire_length_um,131124
+mfe_channel_1333_eco2,bench_ops_per_step,8
+mfe_channel_1333_eco2,bench_read_latency_steps,2
+mfe_channel_1333_eco2,cell_area_um2,1981.77
+mfe_channel_1333_eco2,core_area_um2,8595.96
+mfe_channel_1333_eco2,die_area_um2,9223.25
+mfe_channel_1333_eco2,excepted_endpoints,0
+mfe_channel_1333_eco2,exceptions,4
+mfe_channel_1333_eco2,hold_slack_ns,0.007395
+mfe_channel_1333_eco2,period_ns,0.75
+mfe_channel_1333_eco2,power_mw,35.7322
+mfe_channel_1333_eco2,setup_slack_ns,0.049668
+mfe_channel_1333_eco2,synth_cells,11655
+mfe_channel_1333_eco2,timed_endpoints,9042
+mfe_channel_1333_eco2,wire_length_um,131199
 mfe_channel_eco1,bench_ops_per_step,8
 mfe_channel_eco1,bench_read_latency_steps,2
 mfe_channel_eco1,cell_area_um2,2058.05
@@ -57,18 +71,32 @@ mfe_top,timed_endpoints,46274
 mfe_top,wire_length_um,397949
 mfe_top_1333,bench_ops_per_step,32
 mfe_top_1333,bench_read_latency_steps,3
-mfe_top_1333,cell_area_um2,5465.93
+mfe_top_1333,cell_area_um2,5570.03
 mfe_top_1333,core_area_um2,21369.6
 mfe_top_1333,die_area_um2,62355.7
 mfe_top_1333,excepted_endpoints,0
 mfe_top_1333,exceptions,4
-mfe_top_1333,hold_slack_ns,0.003654
+mfe_top_1333,hold_slack_ns,0.005305
 mfe_top_1333,period_ns,0.75
-mfe_top_1333,power_mw,167.217
-mfe_top_1333,setup_slack_ns,0.014561
-mfe_top_1333,synth_cells,18872
-mfe_top_1333,timed_endpoints,46274
-mfe_top_1333,wire_length_um,389121
+mfe_top_1333,power_mw,167.908
+mfe_top_1333,setup_slack_ns,0.049662
+mfe_top_1333,synth_cells,18871
+mfe_top_1333,timed_endpoints,46348
+mfe_top_1333,wire_length_um,391541
+mfe_top_1333_eco2,bench_ops_per_step,32
+mfe_top_1333_eco2,bench_read_latency_steps,3
+mfe_top_1333_eco2,cell_area_um2,5570.03
+mfe_top_1333_eco2,core_area_um2,21369.6
+mfe_top_1333_eco2,die_area_um2,62355.7
+mfe_top_1333_eco2,excepted_endpoints,0
+mfe_top_1333_eco2,exceptions,4
+mfe_top_1333_eco2,hold_slack_ns,0.005269
+mfe_top_1333_eco2,period_ns,0.75
+mfe_top_1333_eco2,power_mw,167.91
+mfe_top_1333_eco2,setup_slack_ns,0.049662
+mfe_top_1333_eco2,synth_cells,18875
+mfe_top_1333_eco2,timed_endpoints,46348
+mfe_top_1333_eco2,wire_length_um,391571
 mfe_top_eco1,bench_ops_per_step,32
 mfe_top_eco1,bench_read_latency_steps,3
 mfe_top_eco1,cell_area_um2,5607.35
