@@ -1,6 +1,6 @@
 # Review of ECO 2
 
-REVIEW_DIR := $(BUILD)/b6
+REVIEW_DIR := $(BUILD)/review_eco2
 REVIEW_TB := tb/review_eco2
 REVIEW_WRONG_PATCH := tests/cases/review_eco2/hold_on_stage_one.patch
 REVIEW_SEEDS ?= 1 2 3
