@@ -67,3 +67,17 @@ check-spares-ci:
 	$(MAKE) --no-print-directory place-channel-grade
 	$(MAKE) --no-print-directory check-spares-mfe_channel $(grade_settings) SPARES_STAGE=6_place
 	$(MAKE) --no-print-directory check-spares-bad
+
+# Pictures of release 1.3's spare cells, with ECO 2's used spares marked, for the documents
+SPARE_PICTURE_LEFS = $(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(GRADE_FLOW)/mfe_channel/handoff/mfe_channel.lef
+.PHONY: spare-pictures
+spare-pictures:
+	@for level in mfe_channel mfe_top; do \
+	  summary=$(GRADE_FLOW)/$${level}_eco2/eco_summary.txt; \
+	  if [ ! -f $$summary ]; then echo "spare-pictures: missing $$summary (make eco2-layout)"; exit 1; fi; \
+	  used=$$(sed -n 's/^eco: gate .* is \(spare_[^ ]*\) .*/\1/p' $$summary | tr '\n' ' '); \
+	  $(KLAYOUT) -zz -r scripts/spare_picture.py -rd def=$(GRADE_FLOW)/$${level}_eco2/9_final.def \
+	    -rd lefs="$(SPARE_PICTURE_LEFS)" -rd used="$$used" -rd out=doc/images/spares_$$level.png -rd width=1000 \
+	    | grep '^spare-picture' || exit 1; \
+	done
