@@ -406,6 +406,97 @@ These differ:
 Use the grade's views only with the grade's GDS. Timing figures through the
 SRAM macros rest on their typical views and are estimates, as at 1.2 GHz.
 
+Release 1.3: spare cells and ECO 2
+==================================
+
+Release 1.3 is the 1.333 GHz grade laid out again with spare cells at both
+levels, and ECO 2 applied to that layout as a metal-only change. It replaces
+release 1.2 at 1.333 GHz. Release 1.1 at 1.2 GHz stays as it is, with review
+finding E2 open there. ``make signoff`` writes release 1.3's views into
+``build/handoff_eco2/LEVEL/`` from ECO 2's databases, with the same files as
+the views above, and ``make handoff-check-eco2`` and
+``make handoff-compare-eco2`` check them.
+
+These are the same as in release 1.2:
+
+- the outline of both levels, every pin's name, shape, layer and place, the
+  pin order, the bank and schedule store macro places and the channel row
+- the cycle behaviour of every port, edge for edge, and the reset and align
+  sequence of the interface (the review's port comparisons, rows K1 to K3 of
+  *Martinique-MFE design review*)
+- the periods, budgets, supply pins and power grid
+
+These differ:
+
+- ECO 2 keeps the internal ``logic_reset`` of every reset and align stage set
+  while a later reset or out-of-phase align is in the stage's pipeline (review
+  finding E2, fixed for a trigger 10 or 11 edges after a start). A reset 12
+  edges after a start still releases ``warn`` for two edges (row K4), as in
+  every earlier release.
+- The netlists and layouts hold spare cells, and the routed layouts, the
+  timing views and the power figures belong to the new layout: 35.7 mW for
+  the channel and 167.9 mW for the top in their workload runs at 750 ps
+  (release 1.2: 35.7 and 167.2 mW), SLVT cells 9.1% of the channel's and
+  3.2% of the top's, hold slack at sign-off +7.4 ps in the channel and
+  +5.3 ps at the top (run EC2).
+
+The spare cells serve a later change of metal and vias only. Every spare
+gate's inputs are tied to its group's TIELO, its output is free, and it
+carries ``dont_touch``. Keep that attribute in any later repair, or the
+spares are removed as dead logic. The spare flops are scan flops on the
+chains with ``D`` tied low; a fix that uses one takes it off its group's tie
+and leaves its scan connections in place. Instance names give the group and
+the type: ``spare_REGION_INDEX_TYPE_N`` for gates (``inv``, ``buf``,
+``nand2``, ``nor2``, ``ao21``, ``ao22``, ``oa21``, ``oa22``, ``tiehi``),
+``spare_REGION_INDEX_tielo`` for the tie cell and
+``spare_REGION_INDEX_flop_CLOCK`` for a flop. ECO 2 used four gates at each
+level (two ``inv`` and two ``ao21`` of the reset and align stage's groups).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 25 25
+
+   * - Level
+     - Region
+     - Groups
+     - Flops
+   * - ``mfe_channel``
+     - ``reset_align``, the reset and align stage
+     - 2
+     - 2 on ``clk_fold``
+   * - ``mfe_channel``
+     - ``fold_sequencer``
+     - 3
+     - 3 on ``clk_fold``
+   * - ``mfe_channel``
+     - ``grid``, 5 x 4 points, 10 left out in keep-outs and turn loops
+     - 10
+     - none
+   * - ``mfe_top``
+     - ``reset_align``
+     - 4
+     - 4 on ``clk_fold``
+   * - ``mfe_top``
+     - ``fabric_port``, 8 columns in 2 rows along the strip
+     - 16
+     - 16 on ``clk_fold``, 16 on clk_half
+   * - ``mfe_top``
+     - ``config_decoder``
+     - 1
+     - 1 on ``clk_fold``
+   * - ``mfe_top``
+     - ``grid``, 8 x 8 points, 46 left out over the channels and SRAMs
+     - 18
+     - none
+
+Each group holds 3 ``INVx1``, 1 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1`` and
+one each of ``AO21x1``, ``AO22x1``, ``OA21x2``, ``OA22x2``, ``TIEHIx1`` and
+``TIELOx1``, all RVT. The channel holds 215 spare cells and the top 583.
+``make check-spares-grade`` lists every group with its place and confirms the
+ties, ``dont_touch``, the chains and the reach. Release 1.2's spare-free
+layout of the grade is built by ``make layout-grade`` at its release commit,
+69395d5.
+
 What is open
 ============
 

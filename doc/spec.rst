@@ -264,6 +264,16 @@ the register that is now ``restart_fourth``, and ``restart_third`` took the
 align or the release whatever the level of ``rst_n``. The ECO adds no
 register.
 
+Release 1.3 (ECO 2, on the 1.333 GHz grade) adds a hold term to the next
+value of ``logic_reset``: it stays 1 while it is 1 and a later trigger is in
+stage 2 or 3 (``trigger`` or ``trigger_third``). Without it, a reset or an
+out-of-phase align sampled 10 or 11 edges after an earlier start (R or E)
+let ``logic_reset`` fall for two or three edges, because the earlier hold ran
+out before the later trigger reached ``trigger_fourth``. ``warn_next``
+already holds both triggers, so ``warn`` is unchanged, and every port keeps
+release 1.1's behaviour, edge for edge. The term never raises
+``logic_reset``, and ECO 2 adds no register either.
+
 The table gives the exact edges. L is the first stage-1 edge that samples
 ``rst_n`` low, R the first stage-1 edge after it that samples ``rst_n`` high,
 and E the stage-1 edge that samples an out-of-phase align.
@@ -577,6 +587,129 @@ The fold sequencer and the read unpack sit between the banks and the pins.
 Every top-facing pin is on the south edge, on the vertical layers M3 and M5,
 with the clock pin at the centre. The channel routes on M1 to M6, and its
 supply pins are M6 straps.
+
+Spare cells
+-----------
+
+The 1.333 GHz grade carries spare cells at both levels, so that a late
+functional fix is a change of metal and vias only. They are placed in groups.
+Each group is tied low by its own TIELO and holds the gates below, every one
+with ``dont_touch`` so that repair neither removes nor resizes it. A group
+beside a control unit also owns one scan flop on each clock of that unit's
+registers. The flops have no ``dont_touch``, so that the tree builder gives
+each a leaf of its clock, and the scan stitch puts them on the chains with
+their data input tied, where the shift simulation covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - In each group
+     - Use
+   * - ``INVx1``
+     - 3
+     - polarity, and the second half of AND, OR and inverted AND-OR gates
+   * - ``BUFx2``
+     - 1
+     - a longer reach or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function, with the inverters
+   * - ``AO21x1``, ``AO22x1``
+     - 1 each
+     - a set or hold term on a next-state function
+   * - ``OA21x2``, ``OA22x2``
+     - 1 each
+     - an enable or clear term on a next-state function
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a reconnected input
+   * - ``TIELOx1``
+     - 1
+     - ties the group's inputs, and gives a constant 0
+   * - ``SDFHx1``
+     - 1 per clock of the unit, beside control units only
+     - a register: ``clk_fold`` in the channel, ``clk_fold`` at the top's
+       reset stage and config decoder, ``clk_fold`` and clk_half at the
+       fabric port
+
+The mix follows from the two sizing cases. ECO 1's patch added 7 inverters,
+2 AO32, 2 AND2, 1 OAI21, 3 OA21, 2 OR2 and 1 AND5 gate in the channel and
+renamed one flop in place. Written in the spare mix, an AO32 is a NAND2, an
+inverter and an AO22, an AND2 or OR2 is a NAND2 or NOR2 with an inverter, an
+OAI21 is an OA21 with an inverter, and an AND5 is three NAND2, one NOR2 and an
+inverter. ECO 1 then needs 31 spare gates: 15 inverters, 7 NAND2, 3 NOR2,
+4 OA21 and 2 AO22, about five groups. A first sketch of E2's fix needs two
+inverters and two AO21 gates. So at least five groups lie within reach of
+the reset and align stage at both levels, and every control register has a
+spare of every type within reach. No clk_half spare flop is planned in the
+channel and no clk_step spare flop at the top, because no control unit runs
+on those clocks there.
+
+Each place is found by query after global placement, from the placed
+registers of each unit, in two ways:
+
+- Beside the control units. The box of each unit's registers is cut into
+  equal columns and rows, and a group goes at the middle of the registers in
+  each cell: two groups at the reset and align stage and three at the fold
+  sequencer in the channel, four at the reset and align stage, sixteen along
+  the fabric port (eight columns in two rows) and one at the config decoder
+  in the top. A group's flop on a clock goes at the middle of that clock's
+  registers in the same cell of that clock's own box, among that clock's
+  leaves.
+- On a regular grid over the core, 5 x 4 points in the channel (20.0 x
+  21.5 um) and 8 x 8 at the top (53.2 x 17.7 um), with gates only. A point
+  inside a macro's keep-out (its halo plus 2 um) or inside a turn loop's box
+  (the cells that are both in the forward cone of a bank's read data and in
+  the backward cone of its write data, plus 2 um) is left out: 10 of 20 in
+  the channel and 46 of 64 at the top, which leaves the grid over the rows.
+
+The grid holds no flops. A flop of each clock at every grid point hangs far
+from that clock's registers, and in the first layout of the base it
+stretched the top's trees: ``clk_fold`` insertion grew by 60 ps, clk_half
+fell 58 ps behind it after global routing, and hold repair took 4,974
+buffers, 13.8% of the placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of placed cells
+   * - ``mfe_channel``
+     - 15 (5 at the control units, 10 on the grid)
+     - 215 (195 gates, 15 ties, 5 flops)
+     - 1.5% of 13,908 (run G5)
+   * - ``mfe_top``
+     - 39 (21 at the control units, 18 on the grid)
+     - 583 (507 gates, 39 ties, 37 flops)
+     - 1.8% of 33,162 (run G5)
+
+.. image:: images/spares_mfe_channel.png
+   :alt: Spare cells of the channel: groups at the reset stage, the fold sequencer and on the grid
+
+The picture shows the channel of release 1.3 (run EC2, ``make
+spare-pictures``): free spare gates and ties in blue, spare flops in orange,
+the four spares that ECO 2 uses in red, the banks in green.
+
+The placed counts leave taps, fill and macros out. With about five groups
+an ECO of ECO 1's size can be built at any control unit, and at 1.5% and 1.8%
+the count stays within the planned 1 to 2% of the placed cells.
+
+A spare must lie close enough to the register it joins that its wire costs
+little of the 750 ps period. The reach bound is the distance whose round
+trip, an unbuffered signal wire at 0.0323 kOhm and 0.173 fF a um driven by
+about 2.5 kOhm, has an Elmore delay of 10% of the period, 75 ps: 51.9 um each
+way. The spare check (``make check-spares-grade``) measures, for each type,
+the greatest distance from any control register to the nearest free spare of
+that type, and for a flop from the registers of its own clock. In run G5
+the worst distance is 30.8 um in the channel (a ``clk_fold`` flop, from the
+fold sequencer) and 44.2 um at the top (a clk_half flop, from the fabric
+port's request registers), and every register of the reset and align stage
+has 8 groups within reach in the channel and 7 at the top.
 
 Derived sizes and margins
 =========================
@@ -1078,17 +1211,19 @@ after reset, the divider phases on the netlist after reset and after in-phase
 and out-of-phase aligns, flat timing across the hierarchy, and the floorplan
 and scan targets (``scripts/check_floorplan``).
 
-The crossing order check (see *Crossing order*) has four make targets.
+The crossing order check (see *Crossing order*) has five make targets.
 ``make crossing-order`` synthesizes release 1.1, lists the paths and fails
 when the committed binds in ``tb/crossing_order/`` differ from the ones
 written from the list, and ``make crossing-order-update`` writes them again
 after a change of the RTL, the constraints or the exceptions.
 ``make crossing-order-sim`` runs every bench entry of both levels of release
 1.1 in the simulator with the binds, and ``make crossing-order-sim-release``
-does the same on release 1.0.1. ``make crossing-order-bad`` shows three
-rejections: a register missing from the list, the clear of ``read_valid``
-removed from a copy of the RTL, and the channel's reset run without the
-exceptions. The binds are not among the sign-off benches' files, because
+does the same on release 1.0.1, and ``make crossing-order-sim-eco2`` on
+ECO 2's RTL. ``make crossing-order-bad`` shows five rejections: a register
+missing from the list, the clear of ``read_valid`` removed from a copy of the
+RTL, the channel's reset run without the exceptions, a clear of
+``read_pointer`` gated by another term, and a valid that is not 0 after the
+excused edge. The binds are not among the sign-off benches' files, because
 sign-off counts a bind as reaching inside the design and fails its design
 check.
 
@@ -1145,3 +1280,24 @@ configurations judge these bounds as goals.
      - met
      - met
      - the specification's limits
+
+ECO 2 targets
+=============
+
+ECO 2 is a metal-only change of the 1.333 GHz grade's routed base. Its patch
+is built from the base's spare cells, which are reconnected with metal and
+vias only: no cell is added, removed, moved or resized, and the fill stays as
+it is. At each level the patch takes two inverters (``logic_reset`` and
+``trigger_third`` from the registers' QN outputs) and two AO21 gates, which
+OR ``logic_reset & trigger`` and ``logic_reset & trigger_third`` onto the
+register's existing D net:
+
+  D = D(release 1.1) | logic_reset & trigger | logic_reset & trigger_third
+
+Outside the odd-phase enable the register's D is its own output, so the term
+then only ORs the register into itself. ``trigger`` is the D input of
+``trigger_third``. The ECO's sign-off configurations freeze ``base_layers``,
+pins, pin order and outline against the base, and hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 as goals. Setup
+and hold must be met in every mode and corner and in the flat check, as for
+the base.

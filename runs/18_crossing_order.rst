@@ -91,7 +91,7 @@ listed.
 Bad inputs
 ----------
 
-``make crossing-order-bad`` passes because the check rejects all three:
+``make crossing-order-bad`` passed in X1 because the check rejected all three bad inputs of that time:
 
 ::
 

@@ -452,6 +452,66 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - G2
+     - 1017e04, d17eff9
+     - both, 1.333 GHz grade with spares
+     - spare cells with a flop of each control clock in every group: channel SIGNOFF PASS; top trees stretched, 4,974 hold buffers (13.8%), make checks-grade failed
+     - +42.3 ps channel
+     - 0
+     - +5.4 ps channel
+     - 0
+     - 0
+     - 225 / 528 spare cells
+   * - G3
+     - d17eff9
+     - both, 1.333 GHz grade with spares
+     - spare flops beside the control units only: both SIGNOFF PASS, 2,133 hold buffers (6.5%) at the top; spare flops up to 82.1 um from their registers, spare check failed
+     - +40.8 / +104.7 ps
+     - 0
+     - +6.7 / +1.6 ps
+     - 0
+     - 0
+     - 215 / 475 spare cells
+   * - G4
+     - d17eff9 with 12 fabric port groups (not committed)
+     - top, 1.333 GHz grade with spares
+     - spare groups cut by equal register counts: a clk_half register 56.3 um from its nearest spare flop, spare check failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 603 spare cells
+   * - G5
+     - 79ae929
+     - both, 1.333 GHz grade with spares
+     - the base of release 1.3: groups and flops by cells of equal size; both SIGNOFF PASS, spare check and every project check pass; flat +52.0 / +2.7 ps
+     - +49.7 / +49.7 ps
+     - 0
+     - +7.4 / +5.3 ps
+     - 0
+     - 0
+     - 215 / 583 spare cells, 11,645 / 18,871 cells
+   * - EC2
+     - 5717661
+     - both, ECO 2 on G5
+     - metal-only ECO from four spares at each level: both SIGNOFF PASS with base_layers frozen and no cell added, removed, moved or resized; every project check passes; flat +52.0 / +2.7 ps
+     - +49.7 / +49.7 ps
+     - 0
+     - +7.4 / +5.3 ps
+     - 0
+     - 0
+     - 12 / 11 nets rerouted, +74.4 / +29.6 um of wire
+   * - CI10
+     - 79ae929
+     - both, clean checkout
+     - make ci: 31 steps passed in 1,036 s, ECO 2's and the spare checks included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -472,6 +532,11 @@ configurations and databases. Their ECO stage repeats EC1's figures exactly.
 E5R failed at the top because a picture target, run on E5's build during
 E5R, overwrote the ECO's databases; E6 and E6R are release 1.1 (run record
 *Release 1.1 from a clean checkout*).
+
+G2 to G5 lay the 1.333 GHz grade out again with spare cells, and G5 is release
+1.3's base (run record *Spare cells in the 1.333 GHz grade*). EC2 is ECO 2 on
+G5's base (run record *ECO 2 from spare cells*). E8 is ``make signoff`` for
+release 1.3: release 1.1, the base and ECO 2 from a clean checkout.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
