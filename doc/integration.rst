@@ -523,6 +523,13 @@ the chip team:
   more wire capacitance than sign-off's. Clock-to-output arcs of the views
   are up to 14 ps slower at the slow corner than the sign-off extraction
   would give, which errs on the side of setup.
+- In every release, a reset sampled 12 edges after a reset release or an
+  out-of-phase align (R+12 or E+12) lets ``warn`` fall for two edges, and
+  ``fab_req_ready`` can rise there until the later reset clears it (review
+  row K4). A beat taken on that ready is discarded under the interface's
+  counts. To stay clear of it, do not let ``rst_n`` fall so that it is first
+  sampled low exactly 12 fold cycles after the previous release or
+  out-of-phase align.
 
 Pin order
 =========
