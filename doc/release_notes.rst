@@ -2,6 +2,113 @@
 Martinique-MFE release notes
 ============================
 
+Release 1.3
+===========
+
+Release 1.3 is the 1.333 GHz grade with spare cells in its base and review
+finding E2 fixed as a metal-only ECO on that base (ECO 2). Release 1.1 at
+1.2 GHz is rebuilt unchanged, byte for byte as in run E7, with E2 open there.
+Release 1.3 replaces release 1.2 at 1.333 GHz. The run records *Spare cells
+in the 1.333 GHz grade* and *ECO 2 from spare cells* hold the figures.
+
+What changed since 1.2
+----------------------
+
+- A spare cell stage after global placement in the grade's layout
+  (``flow/common/spares.tcl``): 215 spare cells in the channel and 583 at the
+  top, in groups beside the control units and on a grid, planned in the
+  specification's section *Spare cells*. ``make check-spares-grade`` counts
+  them by type and region and confirms their ties, ``dont_touch``, chains,
+  clock leaves and reach.
+- ECO 2 (``eco/02_reset_hold.patch``) keeps ``logic_reset`` set while a later
+  trigger is in the reset and align stage. It is built from four spare gates
+  at each level by ``flow/common/eco_spares.tcl``, which reconnects them with
+  metal and vias only (``make eco2-layout``). Sign-off judges it with
+  ``base_layers`` frozen and no cell added, removed, moved or resized.
+- New tests: the stage's own reset hold bench (``make reset-hold``), the port
+  comparison of release 1.1 and ECO 2 (``make eco2-compare``), and an
+  independent review with a proof of the stage (``make review-eco2``), each
+  with its bad input.
+- The crossing order watches assert that every cleared register reads its
+  clear value and that the valid behind every data register is 0 after the
+  excused edge (review finding F3).
+- ``make cells-origin-grade`` counts every placed cell by origin (review
+  finding F4).
+- ``make signoff`` builds release 1.1, the grade's spare base and ECO 2, runs
+  the sign-off command on six configurations one at a time, and the project
+  checks of all three databases beside them.
+
+Verdicts of 1.3
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - E8, ``mfe_channel_1333_eco2`` and ``mfe_top_1333_eco2``
+     - SIGNOFF PASS with ``base_layers``, pins, pin order and outline frozen
+       against the base and no cell added, removed, moved or resized; every
+       project check passes on ECO 2's databases and rejects its bad input
+   * - E8, ``mfe_channel_1333`` and ``mfe_top_1333``
+     - SIGNOFF PASS on the spare base, equal to run G5; the spare check and
+       every project check pass
+   * - E8, ``mfe_channel_eco1`` and ``mfe_top_eco1``
+     - SIGNOFF PASS, on a release 1.1 layout equal to E7's, byte for byte
+   * - E8R, ``signoff --release``
+     - SIGNOFF PASS at all six configurations: channels 30 of 30 drawn and
+       15 of 20 control mutants (mutant 94 proved equivalent), tops 28 of 30
+       and 19 of 20, lines and branches 100%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (E8)
+     - release 1.2 (G1)
+     - release 1.3 (EC2)
+   * - setup slack, channel / top / flat
+     - +37.1 / +14.6 / +29.4 ps
+     - +49.7 / +49.7 / +52.0 ps
+   * - hold slack, channel / top / flat
+     - +10.1 / +3.7 / +3.8 ps
+     - +7.4 / +5.3 / +2.7 ps
+   * - SLVT share, channel / top
+     - 5.1% / 3.0%
+     - 9.1% / 3.2%
+   * - hold buffers, channel / top
+     - 630 (4.5%) / 1,826 (5.7%)
+     - 574 (4.1%) / 2,205 (6.6%)
+   * - spare cells, channel / top
+     - none
+     - 215 (1.5%) / 583 (1.8%)
+   * - power in the workload run, channel / top
+     - 35.7 / 167.2 mW
+     - 35.7 / 167.9 mW
+   * - static IR drop, channel / top
+     - 0.55% / 0.82%
+     - 0.57% / 0.82%
+
+What stays open in 1.3
+----------------------
+
+- Review row K4: a reset sampled 12 edges after a start still releases
+  ``warn`` and ``logic_reset`` for two edges, in every release. No term of
+  the stage's own pipeline can hold ``warn`` there without changing
+  ``fab_req_ready``, which release 1.3 keeps as in release 1.1.
+- The crossing order watches cannot see a gated clear of a register whose own
+  input is already cleared at that edge in zero-delay order
+  (``read_valid``); review finding F3's row names it.
+- The spares are RVT cells of one size; a fix on a path with little slack
+  may need a size that a metal-only change cannot give. The turn loops hold
+  no spares.
+- Hold slack stays thin by design (+2.7 ps flat at the fast corner), and the
+  SRAM macros have typical timing views only, as in 1.2.
+- The sign-off mutant runs still cannot see the crossing order watches, as
+  in 1.2.
+
+
 Release 1.2
 ===========
 

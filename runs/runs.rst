@@ -512,6 +512,36 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - E8
+     - a037d8a
+     - release 1.1 and release 1.3, clean checkout
+     - make signoff: SIGNOFF PASS for the six configurations, record, frozen and goals included; every project check passes on the three databases; 4,176 s
+     - +39.7 / +85.4 ps (1.1), +49.7 / +49.7 ps (1.3)
+     - 0
+     - +1.1 / +6.3 ps, +7.4 / +5.3 ps
+     - 0
+     - 0
+     - release 1.1 byte for byte as E7, base as G5, ECO 2 as EC2
+   * - E8R
+     - a037d8a
+     - the six configurations
+     - signoff --release on E8's build, one at a time: SIGNOFF PASS at all six; channels 30 of 30 and control 15 of 20, tops 28 of 30 and 19 of 20
+     - as E8
+     - 0
+     - as E8
+     - 0
+     - 0
+     - n/a
+   * - CI11
+     - 50f60cd
+     - both, clean checkout
+     - make ci: 31 steps passed in 909 s, beside run E8R
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
