@@ -15,3 +15,9 @@ proc repair_extracted_timing {setup_margin hold_margin route_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_args \
     -hold_args {-hold_missed_only}
 }
+
+# Turn the crosstalk cures of block inputs and wires over blocks on or off
+proc set_noise_cures {on} {
+  set_signoff_parts -noise_cures $on
+  puts "noise cures: $on"
+}
