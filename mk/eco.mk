@@ -8,13 +8,16 @@
 # The patched copies stay at these paths, which the ECO design descriptions name.
 ECO_DIR := build/eco
 ECO2_DIR := build/eco2
+ECO3_DIR := build/eco3
 ECO_PATCHES := $(sort $(wildcard eco/01_*.patch))
 ECO2_PATCHES := $(sort $(wildcard eco/01_*.patch eco/02_*.patch))
+ECO3_PATCHES := $(sort $(wildcard eco/01_*.patch eco/02_*.patch eco/03_*.patch))
 ECO_SOURCES := $(sort $(shell find rtl -type f))
 
-.PHONY: eco-rtl eco2-rtl eco-inputs
+.PHONY: eco-rtl eco2-rtl eco3-rtl eco-inputs
 eco-rtl: $(ECO_DIR)/rtl.applied
 eco2-rtl: $(ECO2_DIR)/rtl.applied
+eco3-rtl: $(ECO3_DIR)/rtl.applied
 
 # $(call eco_copy,DIR,PATCHES): hash the frozen RTL and the patches, touching the
 # hash only when their contents change, then copy the RTL and apply every patch
@@ -38,3 +41,4 @@ endef
 
 $(eval $(call eco_copy,$(ECO_DIR),$(ECO_PATCHES)))
 $(eval $(call eco_copy,$(ECO2_DIR),$(ECO2_PATCHES)))
+$(eval $(call eco_copy,$(ECO3_DIR),$(ECO3_PATCHES)))

@@ -1,0 +1,42 @@
+# ECO 3 checks
+
+ECO3_COMPARE_DIR := $(BUILD)/eco3_compare
+ECO3_BAD_DIR := $(BUILD)/eco3_bad
+ECO3_BAD_PATCH := tests/cases/eco3_compare/bad_write_clock.patch
+
+.PHONY: eco3-compare eco3-compare-bad bench-lp
+
+# List the files of one level's comparison of ECO 3 against release 1.1
+$(ECO3_COMPARE_DIR)/%.f: $(COMPARE_DIR)/eco1_rtl.done eco3-rtl
+	@mkdir -p $(@D)
+	@$(call compare_list,$(ECO3_DIR),$*) > $@
+
+$(ECO3_COMPARE_DIR)/bad_top.f: $(COMPARE_DIR)/eco1_rtl.done $(ECO3_BAD_DIR)/rtl.applied
+	@mkdir -p $(@D)
+	@$(call compare_list,$(ECO3_BAD_DIR),top) > $@
+
+# Copy ECO 3 with a bank macro clock that misses the write edge, which must change fab_rsp_data
+$(eval $(call eco_copy,$(ECO3_BAD_DIR),$(ECO3_PATCHES) $(ECO3_BAD_PATCH)))
+
+# Compare every output of release 1.1 and ECO 3 at both levels and several seeds
+eco3-compare: $(ECO3_COMPARE_DIR)/top.f $(ECO3_COMPARE_DIR)/channel.f
+	@status=0; \
+	for level in top channel; do \
+	  for seed in $(COMPARE_SEEDS); do \
+	    $(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="ECO 3 $$level ports, seed $$seed, must match" RUN_EXPECT=pass \
+	      RUN_LOG=$(ECO3_COMPARE_DIR)/$${level}_$$seed.log SIM_FILES=$(ECO3_COMPARE_DIR)/$$level.f \
+	      SIM_TOP=mfe_$${level}_compare_tb SIM_SEED=$$seed RUN_ARGS="+seed=$$seed +edges=$(COMPARE_EDGES)" || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Make the comparison fail on the copy whose bank macros lose their write edges
+eco3-compare-bad: $(ECO3_COMPARE_DIR)/bad_top.f
+	@$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="ECO 3 top ports without the write clock, must differ at fab_rsp_data" \
+	  RUN_EXPECT=fail RUN_MATCH='outputs differ \(.*fab_rsp_data' RUN_LOG=$(ECO3_COMPARE_DIR)/bad_top.log \
+	  SIM_FILES=$(ECO3_COMPARE_DIR)/bad_top.f SIM_TOP=mfe_top_compare_tb RUN_ARGS="+seed=1 +edges=$(COMPARE_EDGES)"
+
+# Run the low-power grade's sign-off benches on ECO 3's RTL at both levels
+bench-lp: eco3-rtl
+	$(SIGNOFF) run signoff/mfe_top_$(GRADE)_lp.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_top_$(GRADE)_lp
+	$(SIGNOFF) run signoff/mfe_channel_$(GRADE)_lp.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_channel_$(GRADE)_lp
