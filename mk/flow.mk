@@ -10,10 +10,13 @@ TOP_SDC ?= constraints/mfe_top.func.sdc
 CHANNEL_VIEWS := $(FLOW_BUILD)/mfe_channel/views
 CHANNEL_HANDOFF ?= $(FLOW_BUILD)/mfe_channel/handoff
 OPENROAD ?= openroad
-# Settings files by name: the 1.333 GHz grade reads its own, which source the release's
+# Settings files by name: the 1.333 GHz grade reads its own, which source the release's,
+# and release 1.4's source the grade's (FLOW_CONFIG_BASE)
 FLOW_CONFIG_NAME ?= config
+FLOW_CONFIG_BASE ?=
 level_config = flow/$(1)/$(FLOW_CONFIG_NAME).tcl
-level_configs = flow/$(1)/config.tcl $(if $(filter-out config,$(FLOW_CONFIG_NAME)),flow/$(1)/$(FLOW_CONFIG_NAME).tcl)
+level_configs = flow/$(1)/config.tcl $(if $(filter-out config,$(FLOW_CONFIG_NAME)),$(foreach base,$(FLOW_CONFIG_BASE),flow/$(1)/$(base).tcl) \
+  flow/$(1)/$(FLOW_CONFIG_NAME).tcl)
 
 # The 1.333 GHz grade adds its spare cells after global placement.
 SPARE_STAGE ?=

@@ -2,7 +2,9 @@
 
 ROUTE_THREADS ?= 8
 ROUTE_SETTINGS_NAME ?= route_settings
-route_settings_files = flow/$(1)/route_settings.tcl $(if $(filter-out route_settings,$(ROUTE_SETTINGS_NAME)),flow/$(1)/$(ROUTE_SETTINGS_NAME).tcl)
+ROUTE_SETTINGS_BASE ?=
+route_settings_files = flow/$(1)/route_settings.tcl $(if $(filter-out route_settings,$(ROUTE_SETTINGS_NAME)),$(foreach base,$(ROUTE_SETTINGS_BASE),flow/$(1)/$(base).tcl) \
+  flow/$(1)/$(ROUTE_SETTINGS_NAME).tcl)
 KLAYOUT ?= klayout
 CHANNEL_SHIFT_SDC ?= constraints/mfe_channel.shift.sdc
 TOP_SHIFT_SDC ?= constraints/mfe_top.shift.sdc

@@ -11,19 +11,31 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
+# Name a pin for the timer
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far from the registers that feed and read them. They join a register leaf
-# once the tree stands.
+# once the tree stands. An SRAM behind a clock gate of its own leaves the tree
+# by the gate's clock pin, with the gate.
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [string match $sram_master_pattern [$master getName]]} {
     set iterm [$inst findITerm $sram_clock_pin]
     set net [$iterm getNet]
-    lappend srams [list $inst [$net getName]]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set iterm [[$driver getInst] findITerm CLK]
+        set net [$iterm getNet]
+      }
+    }
+    lappend srams [list $inst [$net getName] $iterm]
     $iterm disconnect
-    puts "sram [$inst getName] off [$net getName]"
+    puts "sram [$inst getName] off [$net getName] at [iterm_name $iterm]"
   }
 }
 
@@ -33,11 +45,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.rpt
-
-# Name a pin for the timer
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 # Clock the dividers straight from the port
 # A divided clock leaves its divider flop and clock mux behind the fold
@@ -337,8 +344,7 @@ proc tree_root {net} {
 # enough that the macro is clocked sram_clock_advance ahead of the registers
 # around it, which pays its hold time on the write side.
 foreach entry $srams {
-  lassign $entry inst root_name
-  set pin [$inst findITerm $sram_clock_pin]
+  lassign $entry inst root_name pin
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
@@ -369,6 +375,41 @@ foreach entry $srams {
     error "no register leaf of $root_name for [$inst getName]"
   }
   set parent [[$best findITerm A] getNet]
+  set clock [get_pins [$inst getName]/$sram_clock_pin]
+  set leaf [get_pins [$best getName]/Y]
+
+  # Hang a gated SRAM by its gate, on the level nearest the advance
+  # The gate drives the macro itself, so it takes no buffer of its own. Its
+  # delay makes the first level that reaches the advance overshoot by up to
+  # a buffer stage, which the registers behind the macro would pay in hold.
+  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    set levels {}
+    $pin connect $parent
+    while {1} {
+      estimate_parasitics -placement
+      set lead [expr {[late_arrival $leaf] - [late_arrival $clock]}]
+      lappend levels [list [expr {abs($lead - $sram_clock_advance)}] $parent $lead]
+      set driver ""
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+      $pin disconnect
+      $pin connect $parent
+    }
+    lassign [lindex [lsort -real -index 0 $levels] 0] gap parent lead
+    $pin disconnect
+    $pin connect $parent
+    puts [format "sram %s by %s from %s, %.1f ps ahead of its registers" [$inst getName] [iterm_name $pin] \
+      [$parent getName] $lead]
+    continue
+  }
+
   set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
   set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
@@ -382,8 +423,6 @@ foreach entry $srams {
   $buffer setPlacementStatus PLACED
 
   # Move the buffer up the tree until the macro leads its registers
-  set leaf [get_pins [$best getName]/Y]
-  set clock [get_pins [$inst getName]/$sram_clock_pin]
   while {1} {
     estimate_parasitics -placement
     set lead [expr {[late_arrival $leaf] - [late_arrival $clock]}]

@@ -70,10 +70,16 @@ proc mode_scenes {} {
 }
 
 # Load a stage
+# A level may set noise_cures 0, which leaves out the router's own buffering of
+# block inputs and wires over blocks against crosstalk, and then holds for
+# every later step.
 proc load_stage {stage} {
   global results
   read_db $results/$stage.odb
   puts "loaded $results/$stage.odb"
+  if {[info exists ::noise_cures]} {
+    set_noise_cures $::noise_cures
+  }
 }
 
 # Save a stage
