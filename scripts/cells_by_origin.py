@@ -12,6 +12,10 @@ parser.add_argument("level", help="layout folder of one level, holding the stage
 parser.add_argument("--netlist", required=True, help="synthesized netlist of the level")
 parser.add_argument("--name", help="level name for the titles (default: the folder name)")
 parser.add_argument("--rst", help="write the table as a list-table fragment to this file")
+parser.add_argument("--map", help="write one line per placed cell (instance, master, origin, detail, area) to this file")
+parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"),
+                    help="folder of the kit's cell and macro LEFs, for the cell sizes")
+parser.add_argument("--lef", action="append", default=[], help="another LEF with sizes, such as a hardened block's abstract")
 arguments = parser.parse_args()
 
 STAGES = ["1_floorplan", "2_pdn", "3_scan_swap", "4_global_place", "4_spares", "5_scan_stitch",
@@ -146,6 +150,24 @@ def read_netlist(path):
     return cells
 
 
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "MACRO":
+                    macro = fields[1]
+                elif macro and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                    size = (float(fields[1]), float(fields[3].rstrip(";")))
+                    if sizes.get(macro, size) != size:
+                        fail(f"origin input: {macro} has two sizes, {sizes[macro]} and {size}, in the LEFs")
+                    sizes[macro] = size
+                    macro = None
+    return sizes
+
+
 def vt_of(master):
     match = VT_SUFFIX.search(master)
     return match.group(1) if match else "-"
@@ -183,6 +205,15 @@ for stage in STAGES:
                 rules_of[stage].append((origin, detail, re.compile(pattern + "$")))
         pending = []
 
+# Read the cell sizes
+if not os.path.isdir(arguments.lef_dir):
+    fail(f"origin input: no LEF folder {arguments.lef_dir}")
+lefs = sorted(os.path.join(arguments.lef_dir, entry) for entry in os.listdir(arguments.lef_dir) if entry.endswith(".lef"))
+for path in arguments.lef:
+    if not os.path.exists(path):
+        fail(f"origin input: {path} is missing")
+sizes = read_sizes(lefs + arguments.lef)
+
 # Date every cell by the stage where it first appears
 synthesized = read_netlist(arguments.netlist)
 first_stage = {}
@@ -213,6 +244,9 @@ while todo:
 
 # Classify every placed cell of the final stage
 counts = collections.OrderedDict()
+areas = collections.Counter()
+placed_map = []
+unsized = set()
 unknown = []
 fill = 0
 resized = 0
@@ -251,9 +285,17 @@ for cell, master in final.items():
         origin, detail = "scan", "scan enable tree"
     row = counts.setdefault((origin, detail), collections.Counter())
     row[vt_of(master)] += 1
+    if master not in sizes:
+        unsized.add(master)
+        continue
+    area = sizes[master][0] * sizes[master][1]
+    areas[(origin, detail)] += area
+    placed_map.append((cell, master, origin, detail, area))
 
 if unknown:
     fail(f"origin unknown: {len(unknown)} cell(s) of {name} match no command of their stage", sorted(unknown))
+if unsized:
+    fail(f"origin input: {len(unsized)} master(s) of {name} have no size in the LEFs", sorted(unsized))
 
 # Check the total against the placed count
 placed = len(final) - fill
@@ -264,9 +306,9 @@ rows = []
 for origin in ORIGINS:
     details = [(detail, row) for (row_origin, detail), row in counts.items() if row_origin == origin]
     for detail, row in sorted(details, key=lambda entry: -sum(entry[1].values())):
-        rows.append([origin, detail, sum(row.values())] + [row[vt] for vt in VTS])
+        rows.append([origin, detail, sum(row.values())] + [row[vt] for vt in VTS] + [f"{areas[(origin, detail)]:.2f}"])
     if not details:
-        rows.append([origin, "", 0, 0, 0, 0])
+        rows.append([origin, "", 0, 0, 0, 0, "0.00"])
 taps = sum(row[2] for row in rows if row[0] == "tap")
 macros = sum(row[2] for row in rows if row[1] == "macros")
 netlist_cells = sum(1 for master in synthesized.values() if "_ASAP7_" in master)
@@ -280,10 +322,11 @@ figures = [
     ("of which with another Vt", vt_changed),
     ("flops swapped for scan flops", scan_swapped),
     ("fill cells left out", fill),
+    ("cell area in um2, fill left out", f"{sum(areas.values()):.2f}"),
 ]
 
 # Print the table
-header = ["Origin", "Detail", "Cells", "RVT", "LVT", "SLVT"]
+header = ["Origin", "Detail", "Cells", "RVT", "LVT", "SLVT", "Area (um2)"]
 widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
 print(f"{name}: placed cells by origin")
 for row in [header] + rows:
@@ -304,3 +347,11 @@ if arguments.rst:
         for label, value in figures:
             stream.write(f"* {label[0].upper() + label[1:]}: {value}\n")
     print(f"wrote {arguments.rst}")
+
+# Write the map of placed cells
+if arguments.map:
+    with open(arguments.map, "w") as stream:
+        stream.write("instance\tmaster\torigin\tdetail\tarea_um2\n")
+        for cell, master, origin, detail, area in sorted(placed_map):
+            stream.write(f"{cell}\t{master}\t{origin}\t{detail}\t{area:.6f}\n")
+    print(f"wrote {arguments.map} with {len(placed_map)} cells")
