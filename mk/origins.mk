@@ -10,7 +10,8 @@ ORIGINS_CASE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitc
 define cells_origin
 	@mkdir -p $(ORIGINS_BUILD)
 	@set -o pipefail; for level in $(ORIGINS_LEVELS); do \
-	  python3 scripts/cells_by_origin.py $(1)/$${level} --netlist $(2)/$${level}/synth.v --name $${level}$(3) \
+	  abstract=""; if [ $${level} = mfe_top ]; then abstract="--lef $(1)/mfe_channel/handoff/mfe_channel.lef"; fi; \
+	  python3 scripts/cells_by_origin.py $(1)/$${level} --netlist $(2)/$${level}/synth.v --name $${level}$(3) $${abstract} \
 	    --rst $(ORIGINS_BUILD)/$${level}$(3).rst | tee $(ORIGINS_BUILD)/$${level}$(3).txt || exit 1; \
 	done
 endef
