@@ -428,3 +428,140 @@ loads phase 0 at R+4 or E+4, so it is no trigger.
      - none needed
      - ``make review-eco2``, stage proof and bench, scan episodes of K3
      - in place
+
+Release 1.4
+===========
+
+Release 1.4 adds ECO 3 (``eco/03_sram_clock_gate.patch``) to ECO 2 to save
+power in the 1.333 GHz grade. A clock gate (``mfe_clock_gate``, cell ICGx2) is
+placed in front of the clock pin of every SRAM macro: the four bank macros of
+each channel (``mfe_sram_256x64`` in ``mfe_merge_bank``) and the two schedule
+store macros of the top (``mfe_sram_64x256``). Each gate is enabled by
+``gate_enable = clock_enable & ~scan_en & ~block``, and ``scan_en`` is its test
+enable. The macro's ``ce_in`` stays ``enable & ~scan_en & ~block``. In the bank,
+``clock_enable`` is ``read_edge ? slot_valid : write_pending``, which contains
+the macro's enable and keeps the late ``slot_forward`` out of the gate's
+enable path. In the schedule store, ``clock_enable`` is the macro's own
+``enable``. The change was reviewed independently of its writing, from the
+patch, the ECO 2 RTL around it and the macro models.
+
+The bank (``mfe_merge_bank`` with its SRAM wrapper) and the schedule store
+were each placed in a miter beside their ECO 2 copy (renamed), with both copies
+on the same macro model. Every input is free at every half cycle of
+``clk_fold``, including ``logic_reset``, ``warn``, ``scan_en`` and the phase, so
+the proofs cover reset, warn and scan shift as well as traffic. The gate cell is
+modelled as a latch that is transparent while its clock is low, followed by an
+AND with the clock, and a short bench runs that model beside the kit's
+simulation model of ICGx2. You rerun all of it with ``make review-eco3``, which
+fails on a failed or undecided proof, an unreached cover, a missing verdict or
+a time-out. ``make review-eco3-bad`` shows the checks failing on two wrong
+inputs. The first is ECO 3 with a clock enable that leaves out the reads in
+both blocks (``tests/cases/review_eco3/clock_for_writes_only.patch``), where
+the gate proof fails at ``enable_covered`` and the miter at ``read_data_equal``
+in both blocks. The second is a gate model without its latch
+(``tests/cases/review_eco3/clock_gate_no_latch.sv``), where the bench sees the
+gated clock change without a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The gate against the macro's enable, in both blocks, from every start
+       state and for any inputs: ``ce_in`` high implies ``gate_enable`` high at
+       every half cycle, the low half before each rising edge included, and
+       the macro clock rises at exactly those ``clk_fold`` edges at which the
+       gate was open (``gate_enable`` or ``scan_en``) in the half cycle before,
+       and at no other time. Proved by induction at depth 4, in under a
+       second for each block. No failing case.
+     - none
+     - none needed
+     - ``make review-eco3``, gate proofs
+     - in place
+   * - P2
+     - The miter against ECO 2, from every start state in which both copies
+       are equal and for any inputs: the macro read data, the addressed
+       memory words, the bank's pipeline registers and gate latch, its forward
+       and pre-step words, and the schedule store's hold registers and their
+       gate latches are equal at every half cycle. Proved by induction at
+       depth 4, in 2 s for the bank and about 5 minutes for the schedule
+       store. No failing case. The macro address is held at one arbitrary
+       word for a whole trace (one context, with both of its words, in the
+       schedule store). Comparing the whole array word by word left the
+       induction undecided after 20 minutes with the memories as arrays, and
+       after 4 minutes as bits, where the runs were stopped.
+     - minor
+     - None in ECO 3. Neither gate enable reads the address, so the held word
+       stands for every other, but a trace that moves between words is
+       covered by that argument and not by the proof.
+     - ``make review-eco3``, miter proofs
+     - in place, with the gap named
+   * - P3
+     - Lost edges and glitches at the gate. The latch holds the enable while
+       ``clk_fold`` is high, so an enable that changes in the high half can
+       neither cut a gated pulse short nor add one. The bench runs the kit's
+       model and the proofs' model side by side for 20,000 edges, with the
+       enables changing at random 0.1 ns steps (about 32,000 changes while the
+       clock is high, 15,000 edges passed and 5,000 blocked): no mismatch and
+       no change of the gated clock without a clock edge.
+     - none
+     - none needed in the RTL. In silicon this holds only while the enable
+       meets the gate's setup and hold at its CLK pin (P5).
+     - ``make review-eco3``, gate bench
+     - in place
+   * - P4
+     - Scan. In shift, ``scan_en`` opens every gate through SE while ``ce_in``
+       is 0, so each macro is clocked at every shift edge and does nothing,
+       as in ECO 2, where its clock was not gated. The proofs cover this,
+       because ``scan_en`` is free in them. The scan check watches ``ce_in``
+       at the macro pins, which ECO 3 leaves unchanged, so its watch still
+       holds, but it does not watch the gated clock. In capture the gates
+       follow their functional enables. The ``~scan_en`` term of
+       ``gate_enable`` changes no gated edge, because SE already opens the
+       gate whenever ``scan_en`` is 1.
+     - none
+     - none needed
+     - ``make review-eco3`` (``scan_en`` free, shift cover reached)
+     - in place
+   * - P5
+     - Timing that the layout must cover, not checked here. The gate's enable
+       must meet setup at the gate's CLK pin, which sees the edge earlier than
+       the macro by the gate's own delay, while the macro itself is clocked
+       ``sram_clock_advance`` ahead of the registers around it. In the bank
+       the enable path runs from the pair registers through the phase select
+       of ``slot_valid``, from ``write_pending`` and from ``warn``. In the
+       schedule store it runs from ``read_request``, ``write_enable`` and the
+       phase. ``slot_forward`` is out of the gate's path, and ``slot_valid``
+       is not. With the gate in the macro's clock path, the macro's input
+       hold (address, write data, ``we_in``, ``ce_in``) and its read data
+       into the ``bank_clock`` registers depend on where the clock tree hangs
+       each gate. The functional constraints hold ``scan_en`` at 0 and the
+       shift constraints at 1, so the gate's enable is timed in each mode's
+       steady state only, as ``ce_in`` was in ECO 2.
+     - moderate
+     - The clock gating checks of every ICGx2 and the hold of every macro
+       input must be read from the layout's timing at all corners.
+     - the layout's timing reports of release 1.4
+     - open
+   * - P6
+     - Port behaviour. ``make eco3-compare`` compares both levels with release
+       1.1 with ``scan_en`` held at 0, so the ports in shift and capture rest
+       on P1, P2 and P4 at the two blocks. This review did not repeat that
+       comparison.
+     - minor
+     - none needed
+     - ``make eco3-compare``, ``make review-eco3``
+     - in place, with the gap named
+
+This review did not check the synthesized or routed netlists, the layout,
+timing, the power saved, the ATPG coverage of the gates' enable logic (the
+gate latches and their enables are observed only through the macros), the
+behaviour of the gates from an unknown start state in four-state simulation,
+or the real macros' behaviour at an edge where ``ce_in`` is low, which rests
+on the macro models.
