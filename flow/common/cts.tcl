@@ -466,6 +466,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Buffer outputs that a block drives directly
+# A level may set buffer_block_outputs 1. Where the router's crosstalk cures
+# are left out, no other step puts a cell between a channel's scan output and
+# the top's port, and sign-off wants one there.
+if {[info exists buffer_block_outputs] && $buffer_block_outputs} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] isBlock]} {
+      set name [string map {[ _ ] _} [$bterm getName]]
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer -net_name ${name}_port
+      puts "cts buffer ahead of output [$bterm getName]"
+    }
+  }
+}
+
 # Legalize the new cells
 detailed_placement
 

@@ -45,8 +45,13 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex 
 # Hold at the fast corner moves by up to 20 ps from the global routes to the
 # extracted wires, most on port paths, so it is mended once more here.
 use_extraction_rules $platform/rcx_patterns.rules
+# A level may set extracted_hold_margin above hold_margin where sign-off's
+# extraction reads hold a few picoseconds worse than the router's own.
+if {![info exists extracted_hold_margin]} {
+  set extracted_hold_margin $hold_margin
+}
 unset_dont_use $hold_cells
-repair_extracted_timing 0 $hold_margin \
+repair_extracted_timing 0 $extracted_hold_margin \
   [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
 set_dont_use $dont_use_cells
 report_clocks_slack route_extracted

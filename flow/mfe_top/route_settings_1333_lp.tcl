@@ -16,3 +16,12 @@ set noise_cures 0
 # of the fold tree, clk_step's chain then stopping short of clk_half's, which
 # setup can afford at the top.
 set clock_balance -12
+
+# Ports
+set buffer_block_outputs 1
+
+# Hold on extracted wires
+# Sign-off read hold in shift at the fast corner up to 4.9 ps worse than the
+# router's extraction on scan input paths of this release's first top run,
+# so ends within 8 ps are padded once more after detailed routing.
+set extracted_hold_margin 8
