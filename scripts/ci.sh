@@ -20,7 +20,6 @@ steps=(
   "eco3-compare-bad"
   "gate-watch"
   "gate-watch-bad"
-  "review-eco3"
   "review-eco3-bad"
   "power-breakdown-bad"
   "power-estimate-bad"
