@@ -41,6 +41,20 @@ mfe_channel_1333_eco2,setup_slack_ns,0.049668
 mfe_channel_1333_eco2,synth_cells,11655
 mfe_channel_1333_eco2,timed_endpoints,9042
 mfe_channel_1333_eco2,wire_length_um,131199
+mfe_channel_1333_lp,bench_ops_per_step,8
+mfe_channel_1333_lp,bench_read_latency_steps,2
+mfe_channel_1333_lp,cell_area_um2,2002.05
+mfe_channel_1333_lp,core_area_um2,8595.96
+mfe_channel_1333_lp,die_area_um2,9223.25
+mfe_channel_1333_lp,excepted_endpoints,0
+mfe_channel_1333_lp,exceptions,4
+mfe_channel_1333_lp,hold_slack_ns,0.004487
+mfe_channel_1333_lp,period_ns,0.75
+mfe_channel_1333_lp,power_mw,32.3427
+mfe_channel_1333_lp,setup_slack_ns,0.04267
+mfe_channel_1333_lp,synth_cells,11601
+mfe_channel_1333_lp,timed_endpoints,8754
+mfe_channel_1333_lp,wire_length_um,133279
 mfe_channel_eco1,bench_ops_per_step,8
 mfe_channel_eco1,bench_read_latency_steps,2
 mfe_channel_eco1,cell_area_um2,2058.05
@@ -97,6 +111,20 @@ mfe_top_1333_eco2,setup_slack_ns,0.049662
 mfe_top_1333_eco2,synth_cells,18875
 mfe_top_1333_eco2,timed_endpoints,46348
 mfe_top_1333_eco2,wire_length_um,391571
+mfe_top_1333_lp,bench_ops_per_step,32
+mfe_top_1333_lp,bench_read_latency_steps,3
+mfe_top_1333_lp,cell_area_um2,4891.53
+mfe_top_1333_lp,core_area_um2,21369.6
+mfe_top_1333_lp,die_area_um2,62355.7
+mfe_top_1333_lp,excepted_endpoints,0
+mfe_top_1333_lp,exceptions,4
+mfe_top_1333_lp,hold_slack_ns,0.001096
+mfe_top_1333_lp,period_ns,0.75
+mfe_top_1333_lp,power_mw,149.324
+mfe_top_1333_lp,setup_slack_ns,0.087809
+mfe_top_1333_lp,synth_cells,18875
+mfe_top_1333_lp,timed_endpoints,44800
+mfe_top_1333_lp,wire_length_um,405888
 mfe_top_eco1,bench_ops_per_step,32
 mfe_top_eco1,bench_read_latency_steps,3
 mfe_top_eco1,cell_area_um2,5607.35
