@@ -155,6 +155,18 @@ The wrappers hold the chip enable low while ``scan_en`` is set and while the
 level's ``warn`` is set, so a scan shift, a reset or an out-of-phase align
 never writes a bank or the schedule store. Contents are kept over reset.
 
+From release 1.4 (ECO 3) each wrapper also gates its macro's clock with an
+integrated clock gate. The macro's clock pin draws the same energy at every
+edge, whether or not the chip enable is set, so the gate passes only the edges
+at which the macro may be enabled. Its enable is the wrapper's
+``clock_enable`` with the same ``scan_en`` and ``warn`` terms as the chip
+enable, and ``scan_en`` is its test enable. ``clock_enable`` is set wherever
+the chip enable's own term is: in a bank it is ``slot_valid`` at a read edge
+and ``write_pending`` at a write edge, which leaves out the late
+``slot_forward`` and lets a forwarded slot clock the macro with its chip
+enable low. In the schedule store it is the macro's enable itself. The chip
+enable is unchanged, so every port keeps its cycle behaviour.
+
 Clocks, resets and modes
 ========================
 
@@ -1301,3 +1313,22 @@ pins, pin order and outline against the base, and hold ``cells_added``,
 ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 as goals. Setup
 and hold must be met in every mode and corner and in the flat check, as for
 the base.
+
+ECO 3 targets
+=============
+
+ECO 3 (``eco/03_sram_clock_gate.patch``) puts the SRAM clock gates of the
+section *Memories* into ECO 2's RTL, and release 1.4 lays it out anew from
+synthesis in release 1.3's outline, with its pins, pin order and macro places.
+Every port must keep release 1.1's behaviour at every edge, as for ECO 2, and
+the layout must meet every target of release 1.3 at 1.333 GHz. Its own goals
+are power at most 33.5 mW in the channel and 156.5 mW for the whole block at
+the top, and at most 5,000 um2 of the top's own standard cells, on the same
+workload test, mode, corner and clock as release 1.3.
+
+At the top the layout leaves out the router's own buffering of block inputs
+and wires over blocks against crosstalk, which no limit asks for. The
+remaining repairs hold every net to the slew and capacitance limits with the
+flow's margins. Sign-off times no crosstalk, so release 1.4's top, unlike
+release 1.3's, carries no margin against it beyond those limits.
+

@@ -93,3 +93,8 @@ power-breakdown-lp:
 	  FLOW_DIR=$(LP_FLOW)/mfe_top SYNTH=$(LP_SYNTH)/mfe_top/synth.v
 	$(MAKE) --no-print-directory strip-nets POWER_LEVEL=mfe_top NAME=mfe_top_$(GRADE)_lp \
 	  FLOW_DIR=$(LP_FLOW)/mfe_top SYNTH=$(LP_SYNTH)/mfe_top/synth.v
+
+# Picture of the top for the README, from the merged GDS
+.PHONY: picture-lp
+picture-lp:
+	$(MAKE) --no-print-directory picture $(lp_settings) README_PICTURE=doc/images/mfe_top_1333_lp.png
