@@ -558,6 +558,21 @@ gated clock change without a clock edge.
      - none needed
      - ``make eco3-compare``, ``make review-eco3``
      - in place, with the gap named
+   * - P7
+     - A gate that opens wider than its enable allows. Sign-off's draw of the
+       channel's control mutants holds one that sets ``clock_enable &
+       ~scan_en`` to 1 in a bank wrapper: the macro is clocked at every edge
+       outside ``warn``, where ``ce_in`` is low it does nothing, and no port
+       changes. The locked benches cannot see it, sign-off's proof compares
+       the macro at its pins and keeps it, and a watch bound into sign-off's
+       bench is refused as reaching inside the design. The channel then
+       catches 13 of 20 control mutants against a bar of 14.
+     - moderate
+     - The project's watch (``tb/power_intent``), bound to every SRAM
+       wrapper in its own runs, requires the macro clock to pulse exactly
+       where the gate's enable allows. It fails on that mutant.
+     - ``make gate-watch``, ``make gate-watch-bad``
+     - open in sign-off (``signoff/pending``), in place in the project
 
 This review did not check the synthesized or routed netlists, the layout,
 timing, the power saved, the ATPG coverage of the gates' enable logic (the
