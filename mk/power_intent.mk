@@ -13,10 +13,12 @@ GATE_WATCH_SECONDS ?= 600
 # ECO 3 with its bank gates open at every edge outside warn
 $(eval $(call eco_copy,$(GATE_WATCH_DIR)/open,$(ECO3_PATCHES) $(GATE_WATCH_BAD_PATCH)))
 
+GATE_WATCH := tb/power_intent/mfe_sram_gate_watch.sv
+
 # List the channel's RTL of one copy, the macro model, the watch and the bench: $(call gate_watch_list,RTL_DIR)
 gate_watch_list = python3 -c 'import json, sys; d = json.load(open("designs/mfe_channel_$(GRADE)_lp.json")); \
   print("\n".join([sys.argv[1] + "/macros/fakeram_256x64.sv"] + [f.replace("build/eco3/rtl", sys.argv[1]) for f in d["files"]] \
-  + d["bench"]["files"]))' $(1)
+  + [sys.argv[2]] + d["bench"]["files"]))' $(1) $(GATE_WATCH)
 
 # Run the channel's workload on ECO 3, where the watch must stay quiet
 gate-watch: eco3-rtl
@@ -24,8 +26,11 @@ gate-watch: eco3-rtl
 	@$(call gate_watch_list,$(ECO3_DIR)/rtl) > $(GATE_WATCH_DIR)/eco3.f
 	@echo "gate watch on ECO 3's channel workload, must pass"
 	@timeout $(GATE_WATCH_SECONDS) $(SIM_RUN) +test=workload > $(GATE_WATCH_DIR)/eco3.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(GATE_WATCH_DIR)/eco3.log && ! grep -q 'SRAM clock gate at' $(GATE_WATCH_DIR)/eco3.log; \
-	  then echo "  pass"; else grep -m5 -E 'SRAM clock gate|Error|FAIL' $(GATE_WATCH_DIR)/eco3.log; echo "  FAIL (exit $$status), see $(GATE_WATCH_DIR)/eco3.log"; exit 1; fi
+	  watches=$$(grep -c '^gate watch at ' $(GATE_WATCH_DIR)/eco3.log); \
+	  if [ $$status -eq 0 ] && [ $$watches -eq 4 ] && grep -qx 'BENCH PASS' $(GATE_WATCH_DIR)/eco3.log \
+	    && ! grep -q 'SRAM clock gate at' $(GATE_WATCH_DIR)/eco3.log; \
+	  then echo "  pass, $$watches SRAM wrappers watched"; else grep -m5 -E 'SRAM clock gate|Error|FAIL' $(GATE_WATCH_DIR)/eco3.log; \
+	    echo "  FAIL (exit $$status, $$watches of 4 wrappers watched), see $(GATE_WATCH_DIR)/eco3.log"; exit 1; fi
 gate-watch: SIM_FILES = $(GATE_WATCH_DIR)/eco3.f
 gate-watch: SIM_TOP = mfe_channel_tb
 

@@ -11,6 +11,9 @@ module mfe_sram_gate_watch (
   logic intended;
   logic pulsed = 1'b0;
 
+  // Announce the watch, so that a run without it is seen
+  initial $display("gate watch at %m");
+
   // Take the intent at each rising edge, before any register of that edge has moved
   // The gate passes the edge while its enable is set, and always in scan shift.
   always @(posedge clk) begin
