@@ -118,6 +118,7 @@ review-eco3:
 # check and the miter fail in each
 review-eco3-bad:
 	@echo "review-eco3-bad: $(REVIEW3_BAD_GATE) in the bench, the models must differ"
+	@mkdir -p $(REVIEW3_DIR)
 	@log=$(REVIEW3_DIR)/bad_gate.log; \
 	$(MAKE) --no-print-directory -s review-eco3-gate-bench REVIEW3_GATE_MODEL=$(REVIEW3_BAD_GATE) REVIEW3_GATE_EDGES=2000 \
 	  > $$log 2>&1; \

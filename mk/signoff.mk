@@ -72,10 +72,10 @@ layout-release: layout
 #
 # Release 1.4 is laid out after release 1.1, beside the grade, and its two configurations run
 # last in the sign-off lane. Each release's power breakdown follows its runs there, since it
-# reads them. Release 1.4's project checks take a third lane, but for its spare check and
+# reads them, and so does the power estimate's bad input, which reads release 1.3's activity. Release 1.4's project checks take a third lane, but for its spare check and
 # cells-by-origin table, which share folders with the grade's and stay in theirs.
 SIGNOFF_RUNS := signoff-channel-eco signoff-top-eco $(GRADE_SIGNOFF_RUNS) signoff-channel-eco2 signoff-top-eco2 power-breakdown-release \
-  signoff-channel-lp signoff-top-lp power-breakdown-lp
+  power-estimate-bad signoff-channel-lp signoff-top-lp power-breakdown-lp
 RELEASE_PROJECT_CHECKS := handoff-eco checks-eco check-flat-eco handoff-check-eco pin-tables-check checks-bad-eco \
   check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad crossing-order crossing-order-sim \
   crossing-order-sim-release crossing-order-bad
@@ -84,8 +84,7 @@ ECO2_PROJECT_CHECKS := handoff-eco2 checks-eco2 check-flat-eco2 handoff-check-ec
 # The checks run in two lanes. The crossing order checks share one folder, and so do the
 # spare checks, so each of those groups stays in one lane.
 LP_PROJECT_CHECKS := reports-lp checks-lp check-flat-lp handoff-check-lp handoff-compare-lp lp-macros eco3-compare gate-watch \
-  review-eco3 checks-bad-lp check-flat-bad-lp handoff-check-bad-lp eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad \
-  power-estimate-bad
+  review-eco3 checks-bad-lp check-flat-bad-lp handoff-check-bad-lp eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad
 PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) crossing-order-sim-eco2 $(GRADE_PROJECT_CHECKS) check-spares-eco2 \
   check-spares-lp cells-origin-lp
 PROJECT_CHECKS_ECO2 := $(ECO2_PROJECT_CHECKS)

@@ -22,7 +22,6 @@ steps=(
   "gate-watch-bad"
   "review-eco3-bad"
   "power-breakdown-bad"
-  "power-estimate-bad"
   "crossing-order"
   "crossing-order-sim"
   "crossing-order-sim-release"
