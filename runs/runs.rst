@@ -542,6 +542,56 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - LP1
+     - 2146630 and the first ECO 3
+     - both, release 1.4
+     - gates on the chip enable, no crosstalk cures at the top: gate enables -118.4 ps after the tree, repaired with 10,044 resizes; top 5,127 um2, 1,587 hold ends at the step dispatch
+     - +11.4 ps channel after the tree
+     - 0
+     - n/a
+     - 0
+     - 0
+     - top 5,127 um2
+   * - LP2
+     - 16ff301, balance 0
+     - both, release 1.4
+     - ECO 3's early gate enable, gated SRAMs hung by their gates; channel 32.34 mW (PS1); 1,756 hold ends at the step dispatch
+     - +30.7 ps channel (flow)
+     - 0
+     - +8.7 ps channel (flow)
+     - 0
+     - 0
+     - top 5,128 um2
+   * - LP3
+     - 16ff301
+     - top, release 1.4
+     - divided trees aimed 12 ps ahead of the fold tree: 885 hold ends at the step dispatch
+     - +88.0 ps (flow)
+     - 0
+     - +4.1 ps (flow)
+     - 0
+     - 0
+     - top 5,005 um2
+   * - LP4
+     - 4583e43
+     - top, release 1.4
+     - no repairs kept from timing-driven placement; PS5 fails hold in shift (-0.8 ps) and 16 output port buffers; upper layers judged at placement, not taken
+     - +62.3 ps (flow)
+     - 0
+     - +4.1 ps (flow), -0.8 ps (PS5)
+     - 0
+     - 0
+     - top 4,981.7 um2, 149.51 mW
+   * - LP5
+     - 0bda1cf
+     - top, release 1.4
+     - outputs driven by a channel buffered, hold padded to 8 ps on extracted wires; channel rebuilt byte for byte; PS6 and PS7 SIGNOFF OPEN (channel control mutants 13 of 20)
+     - +42.7 / +87.8 ps
+     - 0
+     - +4.5 / +1.1 ps
+     - 0
+     - 0
+     - 32.34 / 149.32 mW, top 4,891.5 um2
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
