@@ -497,6 +497,46 @@ ties, ``dont_touch``, the chains and the reach. Release 1.2's spare-free
 layout of the grade is built by ``make layout-grade`` at its release commit,
 69395d5.
 
+
+Release 1.4: SRAM clock gates and power recovery
+================================================
+
+Release 1.4 is ECO 3's RTL laid out anew at 1.333 GHz. It replaces release
+1.3 as a drop-in: ``make signoff`` writes its views into
+``build/handoff_1333_lp/LEVEL/``, with the same files as the views above, and
+``make handoff-check-lp`` and ``make handoff-compare-lp`` check them.
+
+These are the same as in release 1.3:
+
+- the outline of both levels, every pin's name, shape, layer and place, the
+  pin order, the bank and schedule store macro places and the channel row
+  (sign-off's frozen check against release 1.3's base, and
+  ``make lp-macros``)
+- the cycle behaviour of every port, edge for edge, against release 1.1
+  (``make eco3-compare``), and the reset and align sequence
+- the periods, budgets, supply pins and power grid, and the spare plan with
+  its regions and reach
+
+These differ:
+
+- Every SRAM macro is clocked through its own clock gate, which passes only
+  the edges at which the macro may be enabled. In a bank that is every valid
+  slot, forwarded or not, and every write edge.
+- Power in the workload run at 750 ps, TT: 32.34 mW for the channel and
+  149.32 mW for the whole block (release 1.3: 35.73 and 167.91 mW). By group,
+  the channel is 1.37 mW clock, 3.46 sequential, 2.47 combinational and
+  25.04 macro; the top's own share is 19.95 mW, of it 2.79 clock, 4.91
+  sequential, 3.60 combinational and 8.66 macro.
+- The netlists, routed layouts and timing views belong to the new layout.
+  Sign-off's setup slack is +42.7 ps in the channel and +87.8 ps at the top,
+  hold +4.5 ps and +1.1 ps (shift, fast corner).
+- The channel holds 229 spare cells (release 1.3: 215), placed by the same
+  plan on the new netlist; the top's 583 are unchanged in count.
+- The nets into the channels and over the schedule store SRAMs carry no
+  crosstalk cure buffers. Every net meets the slew and capacitance limits,
+  but sign-off times no crosstalk, so include these nets in the chip's own
+  noise analysis.
+
 What is open
 ============
 
@@ -530,6 +570,11 @@ the chip team:
   counts. To stay clear of it, do not let ``rst_n`` fall so that it is first
   sampled low exactly 12 fold cycles after the previous release or
   out-of-phase align.
+- Release 1.4 stands at SIGNOFF OPEN: sign-off's benches catch 13 of the
+  channel's 20 control mutants against a bar of 14. One survivor only opens
+  an SRAM clock gate wider, which no port shows; the project's gate watch
+  catches it (review row P7). Release 1.4's top carries no crosstalk cure
+  buffers, so include its strip nets in the chip's noise analysis.
 
 Pin order
 =========

@@ -364,6 +364,64 @@ buffers (207 cells, 16 of them the new output buffers). The channel gained
      - +10.7 / +9.9 / +6.2
      - +7.4 / +3.0 / +1.1
 
+Release 1.4 from a clean checkout
+---------------------------------
+
+Run E9 is ``make signoff`` at commit 9c71184, in a fresh clone with
+``build/`` an empty folder, on 15 cores. It wrote the three patched copies of
+the RTL, laid out release 1.1 and then release 1.4 in one lane beside the
+grade's base and ECO 2 in another (both done after 1,714 s), and then ran the
+eight sign-off configurations one whole run at a time, with release 1.3's
+power breakdown and the estimate's bad input after release 1.3's runs and
+release 1.4's breakdown after its own. The project checks ran in three lanes
+beside it: release 1.1's and the base's with release 1.4's spare check and
+cells-by-origin table (32 checks), ECO 2's (13) and release 1.4's (16). The
+whole run took 6,897 s (115 minutes) and exited 0, against E8's 4,176 s for
+six configurations. Release 1.4's two sign-off runs came last and took 6
+and 13 minutes, and the sign-off lane ended four minutes before the first
+check lane, the longest.
+
+::
+
+   SIGNOFF PASS mfe_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_1333: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_1333_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN mfe_channel_1333_lp (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mfe_top_1333_lp (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
+   PASS  goals        5 of 5 items passed       (mfe_top_1333_lp: power 149.32 mW, cells 4,891.5 um2)
+   PASS  frozen       3 of 3 items passed       (both release 1.4 configurations: pins, pin_order, outline)
+   PASS  record       16 of 16 items passed     (both release 1.4 configurations)
+   signoff: 6897 s, exit 0
+
+Every project check passed, each on its own log in ``build/signoff_logs``,
+and every bad input was rejected. Release 1.4's lane ran its routed reports
+(four turn loops with no write-data pin behind a buffer, slack 307.1 ps or
+more), checks, flat timing, hand-off check and comparison, macro places
+against release 1.3's base, the port comparison with release 1.1, the gate
+watch, the review's proofs and their bad inputs; its spare check passed in
+the first lane.
+
+The synthesized netlists, routed DEFs and GDS files of releases 1.1 and 1.3
+are byte for byte those of E8, and release 1.4's those of LP5 (md5 of
+``synth.v``, ``9_final.def`` and the GDS at both levels of each), so the
+figures of PS6 and PS7 hold for E9.
+
+Continuous integration
+----------------------
+
+Run CI12 is ``bash .ci/run`` in a fresh clone at commit 9c71184, with an
+empty ``HOME``, beside E9's layouts: 38 steps passed in 1,445 s. The new
+steps are release 1.4's benches on ECO 3's RTL (``bench-lp``), the port
+comparison with its bad input, the gate watch with its bad input, the bad
+inputs of ECO 3's review and the power breakdown's bad inputs; together they
+take about three minutes. The review's proofs (about five minutes) and the
+power estimate's bad input, which reads a sign-off run's activity, run in
+``make signoff`` only. An earlier clone of the same steps at 8457637 found
+both of those failing in a clean build, which commit 9c71184 mended.
+
 Control mutants of release 1.3's channel between runs
 -----------------------------------------------------
 

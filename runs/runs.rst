@@ -592,6 +592,26 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 32.34 / 149.32 mW, top 4,891.5 um2
+   * - E9
+     - 9c71184
+     - releases 1.1, 1.3 and 1.4, clean checkout
+     - make signoff: SIGNOFF PASS for the six configurations of releases 1.1 and 1.3, SIGNOFF OPEN for mfe_channel_1333_lp (control mutants 13 of 20) and mfe_top_1333_lp (levels); every project check passes on the four databases; 6,897 s
+     - +39.7 / +85.4 ps (1.1), +49.7 / +49.7 ps (1.3), +42.7 / +87.8 ps (1.4)
+     - 0
+     - +1.1 / +6.3 ps, +7.4 / +5.3 ps, +4.5 / +1.1 ps
+     - 0
+     - 0
+     - releases 1.1 and 1.3 byte for byte as E8, release 1.4 as LP5
+   * - CI12
+     - 9c71184
+     - both, clean checkout
+     - make ci: 38 steps passed in 1,445 s, beside run E9's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -617,6 +637,11 @@ G2 to G5 lay the 1.333 GHz grade out again with spare cells, and G5 is release
 1.3's base (run record *Spare cells in the 1.333 GHz grade*). EC2 is ECO 2 on
 G5's base (run record *ECO 2 from spare cells*). E8 is ``make signoff`` for
 release 1.3: release 1.1, the base and ECO 2 from a clean checkout.
+
+LP1 to LP5 lay release 1.4 out, and PS1 to PS7 are its development sign-off
+runs (run records *Release 1.4: baseline and plan* and *Release 1.4: power
+and area recovery*); where two figures stand, the first is the channel's and
+the second the top's. E9 is ``make signoff`` for releases 1.1, 1.3 and 1.4.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
