@@ -18,6 +18,7 @@ REVIEW3_UNDER_TEST ?= eco3
 $(eval $(call eco_copy,$(REVIEW3_DIR)/eco2,$(ECO2_PATCHES)))
 $(eval $(call eco_copy,$(REVIEW3_DIR)/eco3,$(ECO3_PATCHES)))
 $(eval $(call eco_copy,$(REVIEW3_DIR)/wrong,$(ECO3_PATCHES) $(REVIEW3_WRONG_PATCH)))
+$(eval $(call eco_copy,$(REVIEW3_DIR)/open,$(ECO3_PATCHES) $(GATE_WATCH_BAD_PATCH)))
 
 # Rename every module of ECO 2, so that it elaborates beside the copy under review
 $(REVIEW3_DIR)/renamed.done: $(REVIEW3_DIR)/eco2/rtl.applied
@@ -143,3 +144,16 @@ review-eco3-bad:
 	  fi; \
 	done; \
 	exit $$status
+
+# Prove the bank miter on the copy whose bank gates open at every edge outside warn, the
+# channel's surviving control mutant 94: the macro's data, the addressed word and the bank's
+# registers must stay equal to ECO 2's, which shows that no port can see the mutant
+.PHONY: review-eco3-open-gate
+review-eco3-open-gate:
+	@$(MAKE) --no-print-directory -s $(REVIEW3_DIR)/open/formal/bank.sby REVIEW3_UNDER_TEST=open
+	@echo "review-eco3: bank, task miter, the gates open at every edge outside warn"
+	@log=$(REVIEW3_DIR)/open/formal/bank_miter.log; \
+	timeout $(REVIEW3_SECONDS) sby -f $(REVIEW3_DIR)/open/formal/bank.sby miter > $$log 2>&1; code=$$?; \
+	grep -E 'summary: +(successful|failed assertion|Elapsed clock)|DONE' $$log | sed -E 's/^SBY +[0-9:]+ +\[[^]]*\] +//; s/^/  /' | head -n 6; \
+	if [ $$code -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; then echo "  pass: the open gates leave the bank equal to ECO 2's"; \
+	else echo "  FAIL (exit $$code), see $$log"; exit 1; fi
