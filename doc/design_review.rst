@@ -571,7 +571,9 @@ gated clock change without a clock edge.
      - The project's watch (``tb/power_intent``), bound to every SRAM
        wrapper in its own runs, requires the macro clock to pulse exactly
        where the gate's enable allows. It fails on that mutant.
-     - ``make gate-watch``, ``make gate-watch-bad``
+     - ``make gate-watch``, ``make gate-watch-bad``; the review's bank miter
+       on that mutant proves the bank equal to ECO 2's
+       (``make review-eco3-open-gate``)
      - open in sign-off (``signoff/pending``), in place in the project
 
 This review did not check the synthesized or routed netlists, the layout,

@@ -172,8 +172,17 @@ of 14. Two survivors are new against release 1.3's draw:
   channel. On ECO 2's netlists it had finished in 14.4, 14.3 and 16.1 s (E8R),
   and then it is replaced by a new draw.
 
-The miss stands in ``signoff/pending`` with a reason that starts with
-``tool:``. Neither the design nor the draw was changed for it.
+Three ways to close the miss were tried. A watch bound into the
+configuration's bench was refused by the design check. The project's own
+watch catches mutant 94 in the channel's workload (``make gate-watch`` and
+``gate-watch-bad``). The review's bank miter, run on the copy with that
+mutant (``make review-eco3-open-gate``), proves the macro's data, the
+addressed word and the bank's registers equal to ECO 2's at every half cycle
+in about a second, so the mutant is one that no bench at the ports can catch,
+and sign-off's own proof, which compares the macro at its pins, cannot set it
+aside. The testbench is locked, and neither the design nor the draw may be
+changed to remove a survivor. The miss stands in ``signoff/pending`` with a
+reason that starts with ``tool:``.
 
 Before and after
 ----------------
