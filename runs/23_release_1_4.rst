@@ -434,9 +434,10 @@ both of those failing in a clean build, which commit 9c71184 mended.
 Control mutants of release 1.3's channel between runs
 -----------------------------------------------------
 
-Review item R1 asked which of the channel's control mutants change verdict
-between sign-off runs of the same commit. The release runs below judged the
-same RTL for each configuration, and each drew the same 20 control mutants.
+The channel's control mutants have stood at 14 or 15 of 20 between sign-off
+runs of the same commit, where 14 is the bar. The release runs below judged
+the same RTL for each configuration, and each drew the same 20 control
+mutants.
 Their survivors, from the runs' logs and, for E8R, ``mutants/mutants.csv``:
 
 .. list-table::
