@@ -2,6 +2,82 @@
 Martinique-MFE release notes
 ============================
 
+Release 1.4
+===========
+
+Release 1.4 is the 1.333 GHz grade with less power at both levels and fewer
+cells at the top. It is a drop-in replacement for release 1.3: the same
+function at every port, outline, pins, pin order and macro places, with the
+spare plan. Releases 1.1 and 1.3 are rebuilt unchanged. The run records
+*Release 1.4: baseline and plan* and *Release 1.4: power and area recovery*
+hold the figures.
+
+What changed since 1.3
+----------------------
+
+- ECO 3 (``eco/03_sram_clock_gate.patch``) gates the clock of every SRAM
+  macro, so that a macro is clocked only where it may be enabled
+  (specification, section *Memories*). The channel draws 32.34 mW against
+  35.73 mW, the whole block 149.32 mW against 167.91 mW.
+- Release 1.4 is laid out anew from synthesis (``make layout-lp``). At the top
+  the router's crosstalk cures are left out, the divided clock trees are aimed
+  12 ps ahead of the fold tree, timing-driven placement keeps none of its
+  repairs, outputs driven by a channel get a buffer, and hold is padded to
+  8 ps on extracted wires. The top's own cells fall from 5,570 to 4,892 um2.
+- The clock tree hangs a gated SRAM by its gate, on the tree level whose lead
+  is nearest the macro's advance.
+- New tests and tools: the port comparison of ECO 3 with release 1.1
+  (``make eco3-compare``), an independent review with induction proofs of
+  both gated blocks (``make review-eco3``), a watch of the gates in the
+  project's simulations (``make gate-watch``), each with its bad input; the
+  power breakdown by group, unit and origin of a sign-off run
+  (``make power-breakdown``), the strip net report and a power estimate at a
+  layout stage (``make power-estimate``).
+- ``make signoff`` builds releases 1.1, 1.3 and 1.4 and runs the sign-off
+  command on eight configurations.
+
+Open in 1.4
+-----------
+
+- The channel's control mutants: 13 of 20 caught against a bar of 14, which
+  leaves the channel and, through its levels check, the top at SIGNOFF OPEN.
+  One survivor opens a bank's SRAM gate wider, which no port shows; the
+  project's gate watch catches it. The other is the mutant whose equivalence
+  proof ends at its CPU limit in some runs (review row P7,
+  ``signoff/pending``).
+- Release 1.4's top carries no margin against crosstalk beyond the slew and
+  capacitance limits, which sign-off does not time.
+- Hold at the top in shift at the fast corner is +1.1 ps at sign-off.
+
+Verdicts of 1.4
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - E9, ``mfe_channel_1333_lp``
+     - SIGNOFF OPEN: 29 checks pass, with the power goal, pins, pin order
+       and outline frozen against release 1.3's base, and the record; the
+       control mutants stand open in ``signoff/pending``
+   * - E9, ``mfe_top_1333_lp``
+     - SIGNOFF OPEN: 30 checks pass, with the power and cell area goals,
+       the frozen check and the record; its levels check is open because
+       the channel's run is
+   * - E9, the six configurations of releases 1.1 and 1.3
+     - SIGNOFF PASS, on layouts equal to E8's byte for byte
+   * - E9, project checks
+     - every check passes on the four databases and rejects its bad input:
+       release 1.4's checks, flat timing, hand-off check and comparison,
+       macro places, spare check, port comparison, gate watch and review
+   * - E9R, ``signoff --release``
+     - SIGNOFF PASS at the six configurations of releases 1.1 and 1.3;
+       SIGNOFF FAIL at both of release 1.4, where the open control mutants,
+       and through them the top's levels check, may not stand at a release
+
+
 Release 1.3
 ===========
 

@@ -418,6 +418,32 @@ are byte for byte those of E8, and release 1.4's those of LP5 (md5 of
 ``synth.v``, ``9_final.def`` and the GDS at both levels of each), so the
 figures of PS6 and PS7 hold for E9.
 
+Release runs
+------------
+
+Run E9R is ``signoff run signoff/NAME.toml --release`` on E9's build for each
+configuration, one at a time, each into a folder of its own, release 1.4's
+first:
+
+::
+
+   mfe_channel_1333_lp     329 s  SIGNOFF FAIL mfe_channel_1333_lp (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+   mfe_top_1333_lp         785 s  SIGNOFF FAIL mfe_top_1333_lp (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+   mfe_channel_eco1        348 s  SIGNOFF PASS mfe_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mfe_top_eco1            799 s  SIGNOFF PASS mfe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   mfe_channel_1333        309 s  SIGNOFF PASS mfe_channel_1333: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mfe_top_1333            817 s  SIGNOFF PASS mfe_top_1333: 31 passed; not applicable: antenna, rebuilt, faults
+   mfe_channel_1333_eco2   306 s  SIGNOFF PASS mfe_channel_1333_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mfe_top_1333_eco2       755 s  SIGNOFF PASS mfe_top_1333_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+At a release nothing may be open, so release 1.4's channel fails on its
+control mutants (13 of 20, as in E9) and its top on its levels check; every
+other check passes at both, and the top's benches catch 29 of 30 drawn and
+19 of 20 control mutants. Releases 1.1 and 1.3 give SIGNOFF PASS:
+channels 30 of 30 drawn and control 15, 14 and 15 of 20 (``eco1``, ``1333``,
+``1333_eco2``), tops 28 of 30 and 19 of 20. Lines and branches were 100% at
+every configuration.
+
 Continuous integration
 ----------------------
 
@@ -475,14 +501,24 @@ Their survivors, from the runs' logs and, for E8R, ``mutants/mutants.csv``:
      - 15 of 20
      - 92, 98, 101, 102, 105
      - equivalent in 16.1 s
+   * - E9R, ``mfe_channel_eco1``
+     - 15 of 20
+     - 92, 98, 102, 103, 105
+     - equivalent, redrawn
+   * - E9R, ``mfe_channel_1333``
+     - 14 of 20
+     - 92, 94, 98, 102, 103, 105
+     - survived; its proof log ends with no verdict
 
 Only mutant 94 changes verdict. Sign-off first tries to prove each
 surviving mutant equivalent, with 20 s of CPU time for the proof
 (``prlimit --cpu=20`` in ``mutants/proofs/proof94.log.cmd``). In E8R the
-proof finished in 14 to 16 s and the mutant was set aside and redrawn; in
-E5R and in E7R's run of ``mfe_channel_eco1`` it is listed as a survivor,
-which is what a proof stopped at its limit gives. The margin is a few seconds
-of CPU time, which load on the machine can take. The other five survivors
+proof finished in 14 to 16 s and the mutant was set aside and redrawn. In
+E9R's run of ``mfe_channel_1333``, on databases equal to E8's byte for byte,
+the proof log stops after its first five frames with no verdict, which is
+what the CPU limit gives, and the mutant stands as a survivor; E5R and E7R's
+run of ``mfe_channel_eco1`` show the same. The margin is a few seconds of CPU
+time, and the runs that lost it were not all under load. The other five survivors
 are stable; ECO 2's draw gives two of them one number lower (101 and 102 for
 102 and 103). Nothing was changed for this
 record: the testbench is the locked one, and no setting of the runs moved.

@@ -602,6 +602,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - releases 1.1 and 1.3 byte for byte as E8, release 1.4 as LP5
+   * - E9R
+     - 9c71184
+     - the eight configurations
+     - signoff --release on E9's build, one at a time: SIGNOFF PASS at the six of releases 1.1 and 1.3 (channels control 15, 14 and 15 of 20, tops 19 of 20); SIGNOFF FAIL at mfe_channel_1333_lp (control mutants 13 of 20) and mfe_top_1333_lp (levels)
+     - as E9
+     - 0
+     - as E9
+     - 0
+     - 0
+     - n/a
    * - CI12
      - 9c71184
      - both, clean checkout
@@ -641,7 +651,7 @@ release 1.3: release 1.1, the base and ECO 2 from a clean checkout.
 LP1 to LP5 lay release 1.4 out, and PS1 to PS7 are its development sign-off
 runs (run records *Release 1.4: baseline and plan* and *Release 1.4: power
 and area recovery*); where two figures stand, the first is the channel's and
-the second the top's. E9 is ``make signoff`` for releases 1.1, 1.3 and 1.4.
+the second the top's. E9 is ``make signoff`` for releases 1.1, 1.3 and 1.4, and E9R its release runs.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
