@@ -21,3 +21,35 @@ proc set_noise_cures {on} {
   set_signoff_parts -noise_cures $on
   puts "noise cures: $on"
 }
+
+# Time at the sign-off aim without its fitted terms, with the crosstalk terms on or off
+# The aim is kept in the database and steers later repairs, so a session that calls this
+# must write no database, DEF or netlist.
+proc coupling_aim {crosstalk} {
+  if {[get_signoff_aim] eq ""} {
+    set_signoff_aim
+  }
+  set_signoff_parts -fitted_terms 0 -crosstalk_terms $crosstalk
+  puts "coupling aim: [get_signoff_aim] parts [get_signoff_parts]"
+}
+
+# Time repairs with the sign-off aim's crosstalk terms
+# Its fitted terms and its layout parts stay off, so that repairs answer the
+# coupling that the crosstalk measure reads and nothing else; ports keep their
+# buffers and the trees their builder's shape.
+proc crosstalk_repairs {} {
+  if {[get_signoff_aim] eq ""} {
+    set_signoff_aim
+  }
+  set_signoff_parts -layout 0 -timecheck_fences 0 -fitted_terms 0 -crosstalk_terms 1
+  puts "crosstalk repairs: [get_signoff_aim] parts [get_signoff_parts]"
+}
+
+# End an aim that a stage kept in its database
+proc plain_timing {} {
+  if {[get_signoff_aim] ne ""} {
+    set_signoff_aim -off
+    set_signoff_parts -reset
+    puts "aim ended for plain timing"
+  }
+}
