@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Crosstalk judgement of one release."""
+
+import argparse
+import json
+import math
+import os
+import sys
+
+QUIET_GROUPS = ["reset", "scan_en", "scan_mode", "align", "tick_enables", "sram_enables", "clock_gate_enables"]
+MODES = ["func", "shift"]
+CORNERS = ["SS", "TT", "FF"]
+CHECKS = ["setup", "hold"]
+ROW_NUMBERS = ["signoff_worst_ns", "worst_loss_ns", "worst_slack_less_loss_ns"]
+
+
+class Verdict:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        print(f"FAIL {message}", flush=True)
+
+
+def load(path, verdict):
+    if not os.path.isfile(path):
+        verdict.fail(f"{path} is missing")
+        return None
+    try:
+        with open(path) as stream:
+            data = json.load(stream)
+    except (OSError, ValueError) as error:
+        verdict.fail(f"{path} is not readable JSON: {error}")
+        return None
+    if not isinstance(data, dict):
+        verdict.fail(f"{path} holds no JSON object")
+        return None
+    return data
+
+
+def number(value, where, verdict, integer=False):
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or (integer and not isinstance(value, int)):
+        verdict.fail(f"{where} is {value!r}, not a {'count' if integer else 'number'}")
+        return None
+    if not math.isfinite(value):
+        verdict.fail(f"{where} is {value}, not a finite number")
+        return None
+    return value
+
+
+def judge_delay(delay, verdict):
+    rows = delay.get("rows")
+    if not isinstance(rows, list):
+        verdict.fail("delay summary has no rows list")
+        return []
+    seen = {}
+    table = []
+    for position, row in enumerate(rows):
+        if not isinstance(row, dict):
+            verdict.fail(f"delay row {position} is not an object")
+            continue
+        key = (row.get("mode"), row.get("corner"), row.get("check"))
+        if key[0] not in MODES or key[1] not in CORNERS or key[2] not in CHECKS:
+            verdict.fail(f"delay row {position} has mode/corner/check {'/'.join(map(str, key))}")
+            continue
+        if key in seen:
+            verdict.fail(f"delay row {'/'.join(key)} is given twice")
+            continue
+        where = f"delay row {'/'.join(key)}"
+        values = {field: number(row.get(field), f"{where} {field}", verdict) for field in ROW_NUMBERS}
+        endpoints = number(row.get("endpoints"), f"{where} endpoints", verdict, integer=True)
+        seen[key] = True
+        if None in values.values() or endpoints is None:
+            continue
+        margin = values["worst_slack_less_loss_ns"]
+        if margin < 0.0:
+            verdict.fail(f"{where}: slack less crosstalk loss is {margin:.4f} ns at {row.get('worst_endpoint', '?')}")
+        table.append([*key, endpoints, *(f"{values[field]:.4f}" for field in ROW_NUMBERS), row.get("worst_endpoint", "")])
+    for key in [(mode, corner, check) for mode in MODES for corner in CORNERS for check in CHECKS]:
+        if key not in seen:
+            verdict.fail(f"delay row {'/'.join(key)} is missing")
+    return table
+
+
+def judge_glitch(glitch, verdict):
+    bound = number(glitch.get("bound"), "glitch bound", verdict)
+    number(glitch.get("aggressor_ps"), "glitch aggressor_ps", verdict)
+    if bound is not None and bound <= 0.0:
+        verdict.fail(f"glitch bound {bound} is not positive")
+        bound = None
+    groups = glitch.get("groups")
+    if not isinstance(groups, dict):
+        verdict.fail("glitch summary has no groups object")
+        return []
+    table = []
+    for group in QUIET_GROUPS:
+        figures = groups.get(group)
+        if not isinstance(figures, dict):
+            verdict.fail(f"glitch group {group} is missing")
+            continue
+        nets = number(figures.get("nets"), f"glitch group {group} nets", verdict, integer=True)
+        worst = number(figures.get("worst"), f"glitch group {group} worst", verdict)
+        over = number(figures.get("over"), f"glitch group {group} over", verdict, integer=True)
+        if nets is not None and nets < 1:
+            verdict.fail(f"glitch group {group} has no net")
+        if over:
+            verdict.fail(f"glitch group {group}: {over} nets over the bound, worst {worst} on {figures.get('worst_net')}")
+        elif worst is not None and bound is not None and worst > bound:
+            verdict.fail(f"glitch group {group}: worst {worst} on {figures.get('worst_net')} is over the bound {bound}")
+        table.append([group, nets, worst, figures.get("worst_net", ""), over])
+    listed = glitch.get("over")
+    if not isinstance(listed, list):
+        verdict.fail("glitch summary has no over list")
+    elif listed:
+        verdict.fail(f"{len(listed)} quiet nets over the bound, such as {listed[0]}")
+    return table
+
+
+def show(headers, rows):
+    cells = [[str(cell) for cell in row] for row in [headers] + rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
+    for row in cells:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="folder with glitch_summary.json and delay_summary.json")
+    args = parser.parse_args()
+    verdict = Verdict()
+
+    # Read both summaries
+    glitch = load(os.path.join(args.folder, "glitch_summary.json"), verdict)
+    delay = load(os.path.join(args.folder, "delay_summary.json"), verdict)
+    if glitch and delay:
+        for field in ("level", "name"):
+            if glitch.get(field) != delay.get(field):
+                verdict.fail(f"the summaries differ in {field}: {glitch.get(field)} and {delay.get(field)}")
+
+    # Judge delay and glitch
+    if delay is not None:
+        rows = judge_delay(delay, verdict)
+        print(f"xtalk-judge {delay.get('name', '?')}: delay with crosstalk loss")
+        show(["Mode", "Corner", "Check", "Endpoints", "Sign-off ns", "Loss ns", "Less loss ns", "Endpoint"], rows)
+    if glitch is not None:
+        rows = judge_glitch(glitch, verdict)
+        print(f"xtalk-judge {glitch.get('name', '?')}: glitch of the quiet nets, bound {glitch.get('bound')} of VDD")
+        show(["Group", "Nets", "Worst", "Worst net", "Over"], rows)
+
+    if verdict.failures:
+        print(f"XTALK FAIL ({len(verdict.failures)} findings)")
+        sys.exit(1)
+    print("XTALK PASS")
+
+
+if __name__ == "__main__":
+    main()
