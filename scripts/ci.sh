@@ -4,16 +4,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# The frozen releases' benches run within make signoff's sign-off runs, and release
+# 1.3's review proofs in its check lanes.
 steps=(
   "bench-ci"
   "misses"
-  "bench-eco"
-  "bench-grade"
-  "bench-eco2"
   "reset-hold"
   "eco2-compare"
   "eco2-compare-bad"
-  "review-eco2"
   "review-eco2-bad"
   "bench-lp"
   "eco3-compare"
@@ -22,6 +20,7 @@ steps=(
   "gate-watch-bad"
   "review-eco3-bad"
   "power-breakdown-bad"
+  "xtalk-judge-bad"
   "crossing-order"
   "crossing-order-sim"
   "crossing-order-sim-release"
