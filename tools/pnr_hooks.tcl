@@ -53,3 +53,8 @@ proc plain_timing {} {
     puts "aim ended for plain timing"
   }
 }
+
+# Keep nets to a range of routing layers
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets [lmap net $nets { string map {[ \\[ ] \\]} $net }]]
+}
