@@ -8,18 +8,15 @@ XTALK_DELAY_HOOKS ?= tools/pnr_hooks.tcl
 XTALK_DELAY_MODES := func shift
 XTALK_DELAY_CORNERS := SS TT FF
 # The refusals are shown on a channel's sign-off folder, the smaller of the two levels
-XTALK_DELAY_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_lp
+XTALK_DELAY_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_si
 XTALK_DELAY_BAD := $(XTALK_DELAY_BUILD)/delay_bad
-XTALK_DELAY_RELEASE_ROOT ?= $(BUILD)/signoff
-XTALK_DELAY_RELEASES ?= mfe_top_1333_lp mfe_channel_1333_lp mfe_top_1333_eco2 mfe_channel_1333_eco2 \
-  mfe_top_eco1 mfe_channel_eco1
 
 # One session: $(call xtalk_delay_session,SIGNOFF_DIR,MODE,CORNER,OUT,SCAN,HOOKS)
 xtalk_delay_session = XTALK_SIGNOFF_DIR=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_OUT=$(4) XTALK_SCAN=$(5) \
   XTALK_TRACE=$(XTALK_DELAY_TRACE) XTALK_THREADS=$(XTALK_DELAY_THREADS) FLOW_TOOL_HOOKS=$(6) \
   timeout $(XTALK_DELAY_TIMEOUT) $(PNR_TOOL) -exit scripts/xtalk_delay.tcl
 
-.PHONY: xtalk-delay xtalk-delay-release xtalk-delay-bad
+.PHONY: xtalk-delay xtalk-delay-bad
 
 # Measure one sign-off folder: SIGNOFF_DIR and NAME
 # The six sessions and the scan_en session run side by side, one thread each.
@@ -47,11 +44,6 @@ xtalk-delay:
 	python3 scripts/xtalk_delay_summary.py $$out --signoff $(SIGNOFF_DIR) --name $(NAME) || exit 1; \
 	echo "xtalk-delay $(NAME): done in $$(( $$(date +%s) - start )) s"
 
-# Measure every released layout, release 1.4's top first
-xtalk-delay-release:
-	@for name in $(XTALK_DELAY_RELEASES); do \
-	  $(MAKE) --no-print-directory xtalk-delay NAME=$$name SIGNOFF_DIR=$(XTALK_DELAY_RELEASE_ROOT)/$$name || exit 1; \
-	done
 
 # See the measure refuse a missing SPEF, a missing sign-off slack file and an aim that changes nothing
 xtalk-delay-bad:

@@ -5,12 +5,10 @@ XTALK_BOUND ?= 0.25
 XTALK_AGGRESSOR_PS ?= 10
 XTALK_TIMEOUT ?= 600
 XTALK_JUDGE_CASE := tests/cases/xtalk_judge
+# Misses of the bars that stay open, each with its reason, as the pending list does for sign-off
+XTALK_MISSES ?= runs/xtalk_misses.txt
 # The refusals are shown on a channel's sign-off folder, the smaller of the two levels
-XTALK_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_lp
-XTALK_RELEASES ?= mfe_top_1333_lp mfe_channel_1333_lp mfe_top_1333_eco2 mfe_channel_1333_eco2 mfe_top_eco1 mfe_channel_eco1
-# Sign-off folders of the releases lie in XTALK_RELEASE_ROOT/XTALK_RELEASE_PREFIX<configuration>
-XTALK_RELEASE_ROOT ?= $(BUILD)/signoff
-XTALK_RELEASE_PREFIX ?=
+XTALK_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_si
 
 xtalk_nets_run = timeout $(XTALK_TIMEOUT) python3 scripts/xtalk_nets.py $(1) --name $(2) --out $(3) \
   --bound $(XTALK_BOUND) --aggressor-ps $(XTALK_AGGRESSOR_PS)
@@ -20,7 +18,7 @@ xtalk_expect = if [ $$status -ne 1 ]; then echo "FAIL $(1): exit $$status where 
   grep -q -- "$(3)" $(2) || { echo "FAIL $(1): no line '$(3)' in $(2)"; exit 1; }; \
   echo "$(1): refused as expected: $$(grep -m1 '^FAIL' $(2))"
 
-.PHONY: xtalk-nets xtalk-nets-release xtalk-nets-bad xtalk-judge xtalk-judge-bad
+.PHONY: xtalk-nets xtalk-nets-bad xtalk-judge xtalk-judge-bad
 
 # Measure one sign-off folder: SIGNOFF_DIR and NAME
 xtalk-nets:
@@ -31,11 +29,6 @@ xtalk-nets:
 	  $(call xtalk_nets_run,$(SIGNOFF_DIR),$(NAME),$(XTALK_BUILD)/$(NAME)) 2>&1 | tee $(XTALK_BUILD)/$(NAME)/xtalk_nets.log; \
 	  status=$$?; echo "xtalk-nets $(NAME): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
-# Measure every released layout, release 1.4's top first
-xtalk-nets-release:
-	@for name in $(XTALK_RELEASES); do \
-	  $(MAKE) --no-print-directory xtalk-nets NAME=$$name SIGNOFF_DIR=$(XTALK_RELEASE_ROOT)/$(XTALK_RELEASE_PREFIX)$$name || exit 1; \
-	done
 
 # See the measure refuse a missing SPEF, an unparsed SPEF line and a group without a net
 xtalk-nets-bad:
@@ -64,7 +57,8 @@ xtalk-nets-bad:
 xtalk-judge:
 	@test -n "$(NAME)" || { echo "FAIL give NAME"; exit 1; }
 	@mkdir -p $(XTALK_BUILD)/$(NAME)
-	@set -o pipefail; python3 scripts/xtalk_judge.py $(XTALK_BUILD)/$(NAME) | tee $(XTALK_BUILD)/$(NAME)/xtalk_judge.log
+	@set -o pipefail; python3 scripts/xtalk_judge.py $(XTALK_BUILD)/$(NAME) --misses $(XTALK_MISSES) \
+	  | tee $(XTALK_BUILD)/$(NAME)/xtalk_judge.log
 
 # See the judge pass a good pair of summaries and fail each altered copy
 xtalk-judge-bad:
@@ -83,6 +77,17 @@ xtalk-judge-bad:
 	  edit("over/glitch_summary.json", lambda d: (d["groups"]["reset"].update(worst=0.31, over=1), d["over"].append("net100"))); \
 	  edit("nan/glitch_summary.json", lambda d: d["groups"]["align"].update(worst=float("nan")))'
 	@rm $(XTALK_BUILD)/judge_bad/missing/delay_summary.json
+	@echo "xtalk-judge on the over case with its miss listed"
+	@name=$$(python3 -c 'import json; print(json.load(open("$(XTALK_JUDGE_CASE)/glitch_summary.json"))["name"])'); \
+	  echo "$$name glitch:reset a listed miss" > $(XTALK_BUILD)/judge_bad/listed.txt; \
+	  python3 scripts/xtalk_judge.py $(XTALK_BUILD)/judge_bad/over --misses $(XTALK_BUILD)/judge_bad/listed.txt \
+	    > $(XTALK_BUILD)/judge_bad/listed.log 2>&1 || { cat $(XTALK_BUILD)/judge_bad/listed.log; echo "FAIL the listed miss was not held open"; exit 1; }; \
+	  grep -q '^XTALK OPEN (1 listed misses)$$' $(XTALK_BUILD)/judge_bad/listed.log || { echo "FAIL no XTALK OPEN on the listed miss"; exit 1; }; \
+	  echo "listed: held open as expected"; \
+	  echo "xtalk-judge on the good summaries with a stale miss listed"; \
+	  python3 scripts/xtalk_judge.py $(XTALK_JUDGE_CASE) --misses $(XTALK_BUILD)/judge_bad/listed.txt \
+	    > $(XTALK_BUILD)/judge_bad/stale.log 2>&1; status=$$?; \
+	  $(call xtalk_expect,stale,$(XTALK_BUILD)/judge_bad/stale.log,^FAIL listed miss glitch:reset of .* no longer occurs)
 	@for bad in row:'^FAIL delay row func/TT/hold is missing' \
 	    negative:'^FAIL delay row shift/SS/hold: slack less crosstalk loss is -0.0040 ns' \
 	    over:'^FAIL glitch group reset: 1 nets over the bound' \

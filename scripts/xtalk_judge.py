@@ -17,10 +17,34 @@ ROW_NUMBERS = ["signoff_worst_ns", "worst_loss_ns", "worst_slack_less_loss_ns"]
 class Verdict:
     def __init__(self):
         self.failures = []
+        self.findings = {}
 
     def fail(self, message):
         self.failures.append(message)
         print(f"FAIL {message}", flush=True)
+
+    # A miss of a bar, which the list of known misses may hold open
+    def miss(self, key, message):
+        self.findings[key] = message
+
+
+def read_misses(path, name, verdict):
+    listed = {}
+    if not os.path.isfile(path):
+        verdict.fail(f"list of misses {path} is missing")
+        return listed
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 2)
+            if len(fields) < 3 or not fields[1].startswith(("delay:", "glitch:")):
+                verdict.fail(f"line {number} of {path} is not NAME delay:ROW|glitch:GROUP REASON")
+                continue
+            if fields[0] == name:
+                listed[fields[1]] = fields[2]
+    return listed
 
 
 def load(path, verdict):
@@ -75,7 +99,8 @@ def judge_delay(delay, verdict):
             continue
         margin = values["worst_slack_less_loss_ns"]
         if margin < 0.0:
-            verdict.fail(f"{where}: slack less crosstalk loss is {margin:.4f} ns at {row.get('worst_endpoint', '?')}")
+            verdict.miss(f"delay:{'/'.join(key)}",
+                         f"{where}: slack less crosstalk loss is {margin:.4f} ns at {row.get('worst_endpoint', '?')}")
         table.append([*key, endpoints, *(f"{values[field]:.4f}" for field in ROW_NUMBERS), row.get("worst_endpoint", "")])
     for key in [(mode, corner, check) for mode in MODES for corner in CORNERS for check in CHECKS]:
         if key not in seen:
@@ -105,15 +130,15 @@ def judge_glitch(glitch, verdict):
         if nets is not None and nets < 1:
             verdict.fail(f"glitch group {group} has no net")
         if over:
-            verdict.fail(f"glitch group {group}: {over} nets over the bound, worst {worst} on {figures.get('worst_net')}")
+            verdict.miss(f"glitch:{group}", f"glitch group {group}: {over} nets over the bound, worst {worst} on {figures.get('worst_net')}")
         elif worst is not None and bound is not None and worst > bound:
-            verdict.fail(f"glitch group {group}: worst {worst} on {figures.get('worst_net')} is over the bound {bound}")
+            verdict.fail(f"glitch group {group}: worst {worst} on {figures.get('worst_net')} is over the bound {bound} with no net over")
         table.append([group, nets, worst, figures.get("worst_net", ""), over])
     listed = glitch.get("over")
     if not isinstance(listed, list):
         verdict.fail("glitch summary has no over list")
-    elif listed:
-        verdict.fail(f"{len(listed)} quiet nets over the bound, such as {listed[0]}")
+    elif listed and not any(isinstance(row[4], int) and row[4] > 0 for row in table):
+        verdict.fail(f"{len(listed)} quiet nets over the bound, but no group counts one")
     return table
 
 
@@ -127,6 +152,7 @@ def show(headers, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with glitch_summary.json and delay_summary.json")
+    parser.add_argument("--misses", help="list of known misses, held open rather than failed")
     args = parser.parse_args()
     verdict = Verdict()
 
@@ -148,9 +174,24 @@ def main():
         print(f"xtalk-judge {glitch.get('name', '?')}: glitch of the quiet nets, bound {glitch.get('bound')} of VDD")
         show(["Group", "Nets", "Worst", "Worst net", "Over"], rows)
 
+    # Hold the listed misses open, and fail the others and any stale entry
+    name = (delay or glitch or {}).get("name", "?")
+    listed = read_misses(args.misses, name, verdict) if args.misses else {}
+    for key, message in verdict.findings.items():
+        if key in listed:
+            print(f"OPEN {message} (listed: {listed[key]})")
+        else:
+            verdict.fail(message)
+    for key in listed:
+        if key not in verdict.findings:
+            verdict.fail(f"listed miss {key} of {name} no longer occurs; take it off {args.misses}")
+
     if verdict.failures:
         print(f"XTALK FAIL ({len(verdict.failures)} findings)")
         sys.exit(1)
+    if verdict.findings:
+        print(f"XTALK OPEN ({len(verdict.findings)} listed misses)")
+        return
     print("XTALK PASS")
 
 

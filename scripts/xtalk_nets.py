@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import heapq
 import json
 import math
 import os
@@ -89,7 +90,7 @@ def unit_factor(fields, line_number, base):
 
 class Net:
     __slots__ = ("key", "name", "ground", "coupling", "resistance", "pins", "spef_total",
-                 "neighbours", "length", "over_blocks", "routed")
+                 "neighbours", "length", "over_blocks", "routed", "resistors", "driver_node", "load_nodes")
 
     def __init__(self, key, name, spef_total):
         self.key = key
@@ -98,6 +99,9 @@ class Net:
         self.ground = 0.0
         self.coupling = []
         self.resistance = 0.0
+        self.resistors = []
+        self.driver_node = None
+        self.load_nodes = []
         self.pins = []
         self.neighbours = {}
         self.length = 0.0
@@ -135,6 +139,35 @@ HEADER_KEYWORDS = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION
                    "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*L_UNIT", "*POWER_NETS", "*GROUND_NETS"}
 
 
+# Resistance from the driver to its farthest load, or the sum of all resistors where the
+# network does not join them
+def path_resistance(net):
+    resistors, net.resistors = net.resistors, []
+    total = sum(value for _, _, value in resistors)
+    if net.driver_node is None or not net.load_nodes or not resistors:
+        return total
+    neighbours = {}
+    for first, second, value in resistors:
+        neighbours.setdefault(first, []).append((second, value))
+        neighbours.setdefault(second, []).append((first, value))
+    if net.driver_node not in neighbours:
+        return total
+    distance = {net.driver_node: 0.0}
+    heap = [(0.0, net.driver_node)]
+    while heap:
+        reached, node = heapq.heappop(heap)
+        if reached > distance[node]:
+            continue
+        for other, value in neighbours[node]:
+            if reached + value < distance.get(other, float("inf")):
+                distance[other] = reached + value
+                heapq.heappush(heap, (reached + value, other))
+    loads = [distance[node] for node in net.load_nodes if node in distance]
+    if len(loads) < len(net.load_nodes):
+        return total
+    return max(loads)
+
+
 def read_spef(path):
     require_file(path, "SPEF")
     design = Design()
@@ -150,6 +183,7 @@ def read_spef(path):
             head = fields[0]
             try:
                 if head == "*END" and section in ("conn", "cap", "res"):
+                    net.resistance = path_resistance(net)
                     section = "nets"
                     net = None
                     continue
@@ -167,7 +201,7 @@ def read_spef(path):
                         continue
                 elif section == "res":
                     if len(fields) == 4:
-                        net.resistance += float(fields[3])
+                        net.resistors.append((fields[1], fields[2], float(fields[3])))
                         continue
                 elif section == "conn":
                     if head == "*CAP":
@@ -177,6 +211,11 @@ def read_spef(path):
                         cell = None
                         if "*D" in fields:
                             cell = fields[fields.index("*D") + 1]
+                        # An input port or an output pin drives the net
+                        if (head == "*P") == (fields[2] == "I"):
+                            net.driver_node = fields[1]
+                        else:
+                            net.load_nodes.append(fields[1])
                         if head == "*P":
                             port = plain(design.names.get(fields[1], fields[1]))
                             design.ports[port] = net.key
