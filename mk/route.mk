@@ -24,7 +24,7 @@ endef
 define route_level
 $(1)_route_env := $$($(1)_env) FLOW_THREADS=$(ROUTE_THREADS) FLOW_ROUTE_SETTINGS=flow/$(1)/$(ROUTE_SETTINGS_NAME).tcl \
   FLOW_SHIFT_SDC=$(3) $(5)
-$(1)_route_inputs := flow/common/route_setup.tcl $(call level_configs,$(1)) $(call route_settings_files,$(1)) $(2) $(3) $(4)
+$(1)_route_inputs := flow/common/route_setup.tcl flow/common/protect_nets.tcl $(PNR_HOOKS) $(call level_configs,$(1)) $(call route_settings_files,$(1)) $(2) $(3) $(4)
 
 $$(eval $$(call route_stage,$(1),7_cts_func,cts,6_place))
 $$(eval $$(call route_stage,$(1),7_cts,cts_repair,7_cts_func))

@@ -1,5 +1,6 @@
 # Clock tree and repair
 
+set stage_repairs 1
 source [file join [file dirname [info script]] route_setup.tcl]
 load_stage 6_place
 set block [ord::get_db_block]
@@ -20,7 +21,8 @@ proc iterm_name {iterm} {
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far from the registers that feed and read them. They join a register leaf
 # once the tree stands. An SRAM behind a clock gate of its own leaves the tree
-# by the gate's clock pin, with the gate.
+# by the gate's clock pin, with the gate. A level may give these gates a
+# stronger cell (sram_clock_gate_master) for the macro's heavy clock pin.
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,6 +31,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        if {[info exists sram_clock_gate_master]} {
+          [$driver getInst] swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+        }
         set iterm [[$driver getInst] findITerm CLK]
         set net [$iterm getNet]
       }

@@ -1,5 +1,6 @@
 # Hold repair in both modes
 
+set stage_repairs 1
 source [file join [file dirname [info script]] route_setup.tcl]
 load_stage 7_cts_func
 read_timing {func shift}

@@ -1,9 +1,11 @@
 # Global and detailed routing
 
+set stage_repairs 1
 source [file join [file dirname [info script]] route_setup.tcl]
 load_stage 7_cts
 read_timing {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join [file dirname [info script]] protect_nets.tcl]
 
 # Route globally
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -46,12 +48,16 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex 
 # extracted wires, most on port paths, so it is mended once more here.
 use_extraction_rules $platform/rcx_patterns.rules
 # A level may set extracted_hold_margin above hold_margin where sign-off's
-# extraction reads hold a few picoseconds worse than the router's own.
+# extraction reads hold a few picoseconds worse than the router's own, and
+# extracted_setup_margin above 0 where it reads setup so.
 if {![info exists extracted_hold_margin]} {
   set extracted_hold_margin $hold_margin
 }
+if {![info exists extracted_setup_margin]} {
+  set extracted_setup_margin 0
+}
 unset_dont_use $hold_cells
-repair_extracted_timing 0 $extracted_hold_margin \
+repair_extracted_timing $extracted_setup_margin $extracted_hold_margin \
   [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
 set_dont_use $dont_use_cells
 report_clocks_slack route_extracted

@@ -72,11 +72,17 @@ proc mode_scenes {} {
 # Load a stage
 # A level may set noise_cures 0, which leaves out the router's own buffering of
 # block inputs and wires over blocks against crosstalk, and then holds for
-# every later step.
+# every later step. A level may also set coupling_repairs 1: the stages that
+# repair (stage_repairs) then time with the router's crosstalk terms, which
+# the database keeps, and every other session ends them on loading, so that
+# reports and views time as sign-off does.
 proc load_stage {stage} {
   global results
   read_db $results/$stage.odb
   puts "loaded $results/$stage.odb"
+  if {![info exists ::stage_repairs]} {
+    plain_timing
+  }
   if {[info exists ::noise_cures]} {
     set_noise_cures $::noise_cures
   }
@@ -105,6 +111,9 @@ proc read_timing {{modes func}} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
+  if {[info exists ::stage_repairs] && [info exists ::coupling_repairs] && $::coupling_repairs} {
+    crosstalk_repairs
+  }
 }
 
 # Count the router's violations on the routed design
