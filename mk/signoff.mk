@@ -70,12 +70,16 @@ layout-release: layout
 # databases (build/handoff_eco1), the base's from its layout (build/handoff_1333) and
 # release 1.3's from ECO 2's databases (build/handoff_eco2). The logs lie in the build folder.
 #
-# Release 1.4 is laid out after release 1.1, beside the grade, and its two configurations run
+# Release 1.5 is laid out after release 1.1, beside the grade, and its two configurations run
 # last in the sign-off lane. Each release's power breakdown follows its runs there, since it
-# reads them, and so does the power estimate's bad input, which reads release 1.3's activity. Release 1.4's project checks take a third lane, but for its spare check and
-# cells-by-origin table, which share folders with the grade's and stay in theirs.
+# reads them, and so does the power estimate's bad input, which reads release 1.3's activity.
+# The crosstalk measure reads the sign-off folders too: releases 1.1 and 1.3 are reported after
+# release 1.3's runs, and release 1.5 is judged after its own, followed by the measure's bad
+# inputs on its channel. Release 1.5's project checks take a third lane, but for its spare check
+# and cells-by-origin table, which share folders with the grade's and stay in theirs. Release
+# 1.4 is built by make layout-lp and judged by make signoff-channel-lp signoff-top-lp.
 SIGNOFF_RUNS := signoff-channel-eco signoff-top-eco $(GRADE_SIGNOFF_RUNS) signoff-channel-eco2 signoff-top-eco2 power-breakdown-release \
-  power-estimate-bad signoff-channel-lp signoff-top-lp power-breakdown-lp
+  power-estimate-bad xtalk-releases signoff-channel-si signoff-top-si power-breakdown-si xtalk-si xtalk-nets-bad xtalk-delay-bad
 RELEASE_PROJECT_CHECKS := handoff-eco checks-eco check-flat-eco handoff-check-eco pin-tables-check checks-bad-eco \
   check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad crossing-order crossing-order-sim \
   crossing-order-sim-release crossing-order-bad
@@ -83,10 +87,10 @@ ECO2_PROJECT_CHECKS := handoff-eco2 checks-eco2 check-flat-eco2 handoff-check-ec
   eco2-compare review-eco2 checks-bad-eco2 check-flat-bad-eco2 handoff-check-bad-eco2 review-eco2-bad eco2-compare-bad
 # The checks run in two lanes. The crossing order checks share one folder, and so do the
 # spare checks, so each of those groups stays in one lane.
-LP_PROJECT_CHECKS := reports-lp checks-lp check-flat-lp handoff-check-lp handoff-compare-lp lp-macros eco3-compare gate-watch \
-  review-eco3 checks-bad-lp check-flat-bad-lp handoff-check-bad-lp eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad
+SI_PROJECT_CHECKS := reports-si checks-si check-flat-si handoff-check-si handoff-compare-si si-macros eco3-compare gate-watch \
+  review-eco3 checks-bad-si check-flat-bad-si handoff-check-bad-si eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad
 PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) crossing-order-sim-eco2 $(GRADE_PROJECT_CHECKS) check-spares-eco2 \
-  check-spares-lp cells-origin-lp
+  check-spares-si cells-origin-si
 PROJECT_CHECKS_ECO2 := $(ECO2_PROJECT_CHECKS)
 
 # Run a list of targets in order, each even where an earlier one failed: $(call run_lane,NAME,TARGETS)
@@ -100,7 +104,7 @@ done; \
 exit $$status
 endef
 
-.PHONY: signoff-runs project-checks project-checks-eco2 project-checks-lp layout-grade-eco2 layout-release-lp
+.PHONY: signoff-runs project-checks project-checks-eco2 project-checks-si layout-grade-eco2 layout-release-lp layout-release-si
 signoff-runs:
 	@mkdir -p $(BUILD)/signoff_logs
 	@$(call run_lane,sign-off,$(SIGNOFF_RUNS))
@@ -113,9 +117,9 @@ project-checks-eco2:
 	@mkdir -p $(BUILD)/signoff_logs
 	@$(call run_lane,check,$(PROJECT_CHECKS_ECO2))
 
-project-checks-lp:
+project-checks-si:
 	@mkdir -p $(BUILD)/signoff_logs
-	@$(call run_lane,check,$(LP_PROJECT_CHECKS))
+	@$(call run_lane,check,$(SI_PROJECT_CHECKS))
 
 layout-grade-eco2:
 	$(MAKE) --no-print-directory layout-grade
@@ -125,11 +129,15 @@ layout-release-lp:
 	$(MAKE) --no-print-directory layout-release
 	$(MAKE) --no-print-directory layout-lp
 
+layout-release-si:
+	$(MAKE) --no-print-directory layout-release
+	$(MAKE) --no-print-directory layout-si
+
 signoff:
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff_logs; \
 	$(MAKE) --no-print-directory eco-rtl eco2-rtl eco3-rtl || exit 1; \
-	echo "== layout of release 1.1 then release 1.4, and of the 1.333 GHz grade with ECO 2, side by side"; \
-	$(MAKE) --no-print-directory layout-release-lp > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
+	echo "== layout of release 1.1 then release 1.5, and of the 1.333 GHz grade with ECO 2, side by side"; \
+	$(MAKE) --no-print-directory layout-release-si > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory layout-grade-eco2 > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
 	status=0; \
 	wait $$release || { tail -30 $(BUILD)/layout_release.log; echo "signoff: the release's layout failed"; status=1; }; \
@@ -139,13 +147,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-runs > $(BUILD)/signoff_runs.log 2>&1 & runs=$$!; \
 	$(MAKE) --no-print-directory project-checks > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory project-checks-eco2 > $(BUILD)/project_checks_eco2.log 2>&1 & checks_eco2=$$!; \
-	$(MAKE) --no-print-directory project-checks-lp > $(BUILD)/project_checks_lp.log 2>&1 & checks_lp=$$!; \
+	$(MAKE) --no-print-directory project-checks-si > $(BUILD)/project_checks_si.log 2>&1 & checks_si=$$!; \
 	wait $$runs || status=1; \
 	wait $$checks || status=1; \
 	wait $$checks_eco2 || status=1; \
-	wait $$checks_lp || status=1; \
+	wait $$checks_si || status=1; \
 	cat $(BUILD)/signoff_runs.log $(BUILD)/project_checks.log $(BUILD)/project_checks_eco2.log \
-	  $(BUILD)/project_checks_lp.log | grep -E '^(==|   )'; \
+	  $(BUILD)/project_checks_si.log | grep -E '^(==|   )'; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff_logs/signoff-*.log; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
