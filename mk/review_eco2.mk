@@ -144,6 +144,7 @@ review-eco2:
 # Show that the checks fail where they must: the hold checks on release 1.1, and the
 # comparisons on a hold term that also reads the stage-1 reset
 review-eco2-bad:
+	@mkdir -p $(REVIEW_DIR)
 	@status=0; \
 	echo "review-eco2-bad: release 1.1 under review, the hold checks must fail"; \
 	$(MAKE) --no-print-directory -s review-eco2 REVIEW_UNDER_TEST=release_1_1 REVIEW_SEEDS=1 REVIEW_EDGES=10000 \
