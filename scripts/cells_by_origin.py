@@ -25,7 +25,8 @@ OPTIONAL_STAGES = {"4_spares", "7_cts_tree", "8_global_route"}
 FINAL = "9_final"
 
 ORIGINS = ["synthesis", "tie", "scan", "spare", "tap", "clock tree", "port buffers",
-           "repair of slew and capacitance", "timing repair", "hold repair", "antenna repair"]
+           "repair of slew and capacitance", "timing repair", "hold repair", "antenna repair",
+           "crosstalk protection"]
 
 # Name rules of each stage's commands: (stage, origin, detail, name pattern)
 # In the stages that run both repair_design and repair_timing, rebuffer cells
@@ -56,6 +57,7 @@ RULES = [
     ("7_cts_tree", "hold repair", "clock tree stage, with setup repair", r"hold\d+"),
     ("7_cts_func", "hold repair", "clock tree stage", r"hold\d+"),
     ("7_cts", "hold repair", "both modes after the tree", r"hold\d+"),
+    ("8_global_route", "crosstalk protection", "quiet net repeaters", r"quiet_repeater_\d+"),
     ("8_global_route", "repair of slew and capacitance", "global routes", DESIGN_REPAIR),
     ("8_global_route", "timing repair", "global routes", TIMING_REPAIR),
     ("8_global_route", "hold repair", "global routes", r"hold\d+"),
