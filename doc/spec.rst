@@ -1332,3 +1332,60 @@ remaining repairs hold every net to the slew and capacitance limits with the
 flow's margins. Sign-off times no crosstalk, so release 1.4's top, unlike
 release 1.3's, carries no margin against it beyond those limits.
 
+
+Crosstalk targets
+=================
+
+Sign-off times no crosstalk, so the project estimates it on every released
+layout from sign-off's own layout, parasitics and slacks, and release 1.5 is
+laid out to meet the two bars below. Releases 1.1, 1.3 and 1.4 are measured
+the same way and reported, not judged, because their databases are frozen.
+
+Delay. At each timing endpoint the loss is the change in slack that the
+router's coupling term makes, read from the router's sign-off aim with its
+crosstalk terms on against the same aim with them off, both with its fitted
+terms off so that the aim's other factors cancel. The aim is set only in a
+session of its own on a copy of the layout that writes nothing. Sign-off's
+slack less that loss must be at least 0 for setup and hold at every endpoint,
+in both modes and at all three corners (``make xtalk-delay``).
+
+Glitch. The nets that must stay quiet are the resets (``rst_n``, the reset
+stages and ``logic_reset``), ``scan_en`` and ``scan_mode``, ``align``, the tick
+enables, the SRAM chip and write enables and the clock-gate enables, each
+traced through its buffers and inverters. For a quiet net with capacitance
+C (wire, coupling and load pins) the peak coupled from each aggressor with
+coupling capacitance Cc is estimated as
+
+   V / VDD = (Cc / C) (tau / t) (1 - exp(-t / tau)),  tau = R C,
+
+where R is the holding resistance of the driver plus the wire's resistance
+from the driver to its farthest load, and the peaks of all aggressors are
+added (``make xtalk-nets``). The kit's Liberty has no noise data, so the
+following are assumptions of this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Quantity
+     - Assumed value
+     - Reasoning
+   * - aggressor edge t
+     - 10 ps, all together
+     - about the fastest output edge of the library, and no timing window
+       keeps an aggressor apart
+   * - holding resistance
+     - slope of delay against load at the slow corner, smallest input slew
+     - the weakest drive of the cell; a net driven from a port is held by
+       the constraints' driving cell (BUFx2, 3.2 kohm)
+   * - bound
+     - 0.25 VDD
+     - clear of a static CMOS receiver's switching threshold near half VDD,
+       with room for supply drop and model error
+
+``scan_en`` and ``scan_mode`` are constant in each mode and are not timed, so
+their glitch figures stand for both modes. ``scan_en`` must also settle at
+every scan flop and clock gate before the capture edge that follows its fall,
+which comes at least one ``clk_scan`` period (10 ns) later. Its settling is
+estimated as the latest arrival at its sinks from the port with the crosstalk
+terms on, in the shift constraints with ``scan_en`` freed.
