@@ -582,3 +582,121 @@ gate latches and their enables are observed only through the macros), the
 behaviour of the gates from an unknown start state in four-state simulation,
 or the real macros' behaviour at an edge where ``ce_in`` is low, which rests
 on the macro models.
+
+Release 1.5
+===========
+
+Release 1.5 lays release 1.4's RTL out again with protection against
+crosstalk. The plan's review raised five findings, X1 to X5, which the
+release answers as below; S1 is the finding against release 1.4 that started
+it, and R3 the record of release 1.4's mutant miss. The measures are defined
+in *Martinique-MFE specification*, section *Crosstalk targets*, and their
+figures are in the run record *Release 1.5: crosstalk of the recovered
+grade*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - X1
+     - The router's sign-off aim is not comparable with sign-off: its fitted
+       factors move the channel's setup by tens of ps with no coupling, and
+       it read the top's ``scan_in[3]`` hold path 4.9 ps better than
+       sign-off. A bar on the aim's own slack would fail every release on
+       setup and could hide a hold miss.
+     - serious
+     - The loss is the change at each endpoint from the aim's crosstalk
+       terms on against off, both with its fitted terms off; the bar is
+       sign-off's slack less that loss. Without its crosstalk terms the aim
+       agrees with sign-off (median difference 0 in run XM1).
+     - ``make xtalk-delay`` on releases 1.1, 1.3 and 1.4 (run XM1) and on
+       release 1.5 in ``make signoff``
+     - in place
+   * - X2
+     - The aim is kept in the database and steers later repairs and port
+       buffering, so a stage saved with it changes every later step and the
+       rebuild of the released layouts.
+     - serious
+     - The measure sets the aim in a session of its own on sign-off's
+       layout, which writes nothing, and ``make xtalk-delay-bad`` shows it
+       refusing an aim that changes nothing. Release 1.5's flow sets the aim
+       for its repairs from the clock tree on, because its loss is the
+       aim's own figure, with the aim's layout parts off so that ports keep
+       their buffers; every session that does not repair ends the aim
+       before it times, so views and reports time as sign-off does.
+     - byte-for-byte rebuild of releases 1.1 and 1.3 in ``make signoff``
+     - in place
+   * - X3
+     - The kit's Liberty holds no noise data, so a glitch bound has nothing
+       behind it, and gating the frozen releases on it would fail them.
+     - serious
+     - The bound (0.25 of VDD) and the estimate's assumptions stand in the
+       specification. Releases 1.1, 1.3 and 1.4 are measured and reported;
+       release 1.5 alone is judged (``make xtalk-judge``), and its misses
+       stand in ``runs/xtalk_misses.txt`` with their reasons.
+     - ``make xtalk-judge-bad``, which fails altered summaries and a stale
+       listed miss
+     - in place
+   * - X4
+     - ``scan_en`` is held constant in both modes, so no timing check says
+       anything about it.
+     - serious
+     - The glitch table covers ``scan_en`` and ``scan_mode`` for both modes,
+       and a session with ``scan_en`` freed gives its settling at the sinks.
+     - the glitch table's static nets and the ``scan_en`` session of
+       ``make xtalk-delay``
+     - in place
+   * - X5
+     - A longer proof time on the new configurations alone would move the
+       channel's mutant verdict by a setting, on the same RTL.
+     - serious
+     - No time or other setting changes. The pending row is worded from
+       run E9R's logs, naming the step that kept each survivor.
+     - the survivors' table in the run record
+     - in place
+   * - S1
+     - Release 1.4's top leaves out the router's crosstalk cures with no
+       measure of what that gives up. Run XM1 shows it: 184 of its 754 quiet
+       nets over the glitch bound (worst 0.71 of VDD), the strip nets at a
+       median coupling share of 0.253 (release 1.3: 0.171) with up to 76 um
+       over the channels, and sign-off's slack less the coupling loss at
+       -195 ps for setup at the slow corner and -36 ps for hold in shift.
+     - serious
+     - Release 1.5: repairs from the clock tree on timed with the crosstalk
+       terms, quiet nets at three times the spacing with stronger drivers,
+       upper layers and repeaters on the untimed ones, clock nets at twice
+       the spacing, and stronger gates on the schedule store SRAMs. The
+       channel meets the delay bar and leaves 2 quiet nets over the glitch
+       bound; the top leaves 63 setup ends at the slow corner below 0 (worst
+       -76 ps) and 89 quiet nets over the bound (worst 0.37), listed with
+       their reasons. Hold repaired with the crosstalk terms takes 10.3% of
+       the channel's cells and 17.5% of the top's as hold buffers, over the
+       tenth that the specification allows, and the top's cells exceed their
+       area goal.
+     - the crosstalk measure of releases 1.4 and 1.5 (runs XM1 and E10)
+     - in place at the channel; open at the top, listed in
+       ``runs/xtalk_misses.txt``
+   * - R3
+     - The channel's benches catch 13 of 20 control mutants against 14 on
+       release 1.4's RTL, and the pending row gave no evidence for its
+       reading.
+     - moderate
+     - The run record gives, for each of the seven survivors of run E9R,
+       the verdict of sign-off's output proof and of its RAM set-aside, or
+       where each stopped. The pending rows are worded from it; no setting
+       was changed.
+     - the survivors' table in the run record *Release 1.5: crosstalk of
+       the recovered grade*
+     - recorded; 14 of 20 in runs E10 and E10R, where mutant 96's proof
+       settled in time, 13 of 20 in E9R
+
+This review did not check whether the router's coupling term matches a
+sign-off crosstalk analysis, since no such tool runs here; both measures are
+the project's estimates, and the glitch estimate's bound and edge are
+assumptions of the specification.
