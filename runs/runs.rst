@@ -622,6 +622,136 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - XM1
+     - 6102567
+     - the six layouts of E9
+     - crosstalk measure of releases 1.1, 1.3 and 1.4 on E9's sign-off folders; worst setup less loss at SS -122.8 / -112.9, -78.0 / -203.8, -135.0 / -195.4 ps; quiet nets over the glitch bound 34 / 293, 19 / 310, 26 / 184
+     - as E9
+     - n/a
+     - as E9
+     - n/a
+     - n/a
+     - n/a
+   * - SI1
+     - b907709, settings uncommitted
+     - both, release 1.5
+     - repairs timed with the crosstalk terms from the tree on, quiet nets spaced 3x, clocks 2x; every delay row held in the channel (+1.8 ps), top -7.1 ps at func SS setup; 4 and 84 quiet nets over the bound
+     - +61.6 / +70.1 ps
+     - 0
+     - +8.2 / +7.9 ps
+     - 0
+     - 0
+     - channel estimate 31.99 mW
+   * - SI2
+     - b907709, settings uncommitted
+     - both, release 1.5
+     - quiet drivers of size 3, long quiet nets on upper layers, the top's first reset and align stages protected; -2.0 / -9.9 ps at func SS setup; 3 and 89 quiet nets over; top fails electrical (scan_mode slew 0.47 ns)
+     - +59.6 / +84.4 ps
+     - 0
+     - +7.9 / +8.8 ps
+     - 0
+     - 0
+     - n/a
+   * - SI3
+     - b907709, settings uncommitted
+     - both, release 1.5
+     - repeaters on every quiet net over 40 um, drivers of size 4 and 8, 10 ps extracted setup margin; channel holds every delay row (+1.9 ps), 4 quiet nets over; top flow ends at -114.5 / -148.3 ps, not signed off
+     - +56.6 ps channel
+     - 0
+     - +7.2 ps channel
+     - 0
+     - 0
+     - n/a
+   * - SI4
+     - b907709, settings uncommitted
+     - both, release 1.5
+     - repeaters on the scan enables and ticks (and the top's resets and align), kept drivers of size 3; channel holds every delay row (+3.3 ps), 2 quiet nets over; top flow -93.8 ps
+     - +65.5 ps channel
+     - 0
+     - +8.7 ps channel
+     - 0
+     - 0
+     - channel 2,138.1 um2, estimate 31.81 mW; top 5,155.6 um2
+   * - SI5
+     - b907709, settings uncommitted
+     - top, release 1.5
+     - repeaters on the scan enables only, no kept drivers; tree -95.7 ps on SI4's channel views, flow -92.1 ps
+     - flow -92.1 ps
+     - n/a
+     - flow
+     - 0
+     - 0
+     - top 5,115.7 um2
+   * - SI6
+     - b907709, settings uncommitted
+     - top, release 1.5
+     - SRAM inputs spaced 2x, SRAMs aimed 12 ps ahead; global route -706.9 ps, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - SI7
+     - b907709, settings uncommitted
+     - top, release 1.5
+     - SRAMs aimed 12 ps ahead; -70.9 ps at func SS setup on 113 ends; 100 quiet nets over
+     - +62.4 ps
+     - n/a
+     - +7.5 ps
+     - 0
+     - 0
+     - top 5,348.5 um2
+   * - SI8
+     - 2a6f2cc
+     - top, release 1.5
+     - ICGx5 gates on the schedule store SRAMs; -76.4 ps at func SS setup on 63 ends, every other row above 0; 89 quiet nets over
+     - +51.6 ps
+     - n/a
+     - +7.7 ps
+     - 0
+     - 0
+     - top 5,200.3 um2
+   * - SO1
+     - 2a6f2cc
+     - channel, release 1.5
+     - whole sign-off of SI4 with --record: SIGNOFF OPEN, 28 passed, control mutants 13 of 20 pending
+     - +65.5 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - 32.751 mW, 2,138.1 um2
+   * - SO2
+     - 2a6f2cc
+     - top, release 1.5
+     - whole sign-off of SI8 with --record: every check passed but goals (cell area 5,200.3 um2) and levels (the channel's)
+     - +51.6 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 151.81 mW, 5,200.3 um2
+   * - E10
+     - a19b972
+     - releases 1.1, 1.3 and 1.5, clean checkout
+     - make signoff: SIGNOFF PASS for the six configurations of releases 1.1 and 1.3 and for mfe_channel_1333_si (control mutants 14 of 20), SIGNOFF OPEN for mfe_top_1333_si (cell area goal); 58 project checks pass, checks-si (hold buffer share) and check-flat-si (clk_half skew 100.3 ps) fail, cells-origin-si and power-breakdown-si failed on the quiet repeaters and pass at dada447; 5,917 s
+     - +39.7 / +85.4 ps (1.1), +49.7 / +49.7 ps (1.3), +65.5 / +51.6 ps (1.5)
+     - 0
+     - +1.1 / +6.3 ps, +7.4 / +5.3 ps, +8.7 / +7.7 ps
+     - 0
+     - 0
+     - releases 1.1 and 1.3 byte for byte as E9, release 1.5 as SI4 and SI8; 32.75 / 151.81 mW, top 5,200.3 um2
+   * - CI13
+     - a19b972
+     - both, clean checkout
+     - make ci: 34 of 35 steps passed in 757 s beside run E10; review-eco2-bad failed, which had relied on review-eco2 making its folder (fixed at b0aa05f)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -652,6 +782,11 @@ LP1 to LP5 lay release 1.4 out, and PS1 to PS7 are its development sign-off
 runs (run records *Release 1.4: baseline and plan* and *Release 1.4: power
 and area recovery*); where two figures stand, the first is the channel's and
 the second the top's. E9 is ``make signoff`` for releases 1.1, 1.3 and 1.4, and E9R its release runs.
+
+XM1 measures the crosstalk of the three released layouts, SI1 to SI8 lay
+release 1.5 out, and SO1 and SO2 are its development sign-off runs (run
+record *Release 1.5: crosstalk of the recovered grade*). E10 is ``make
+signoff`` for releases 1.1, 1.3 and 1.5, and E10R its release runs.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while

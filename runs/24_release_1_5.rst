@@ -1,0 +1,588 @@
+Release 1.5: crosstalk of the recovered grade
+=============================================
+
+Release 1.5 is release 1.4's RTL and synthesis (ECO 3 on ECO 2's copy) laid
+out again from placement on with protection against crosstalk, in release
+1.3's outline with its pins, pin order and macro places and the grade's spare
+plan. It is built by ``make layout-si`` (``mk/si.mk``), whose settings files
+source release 1.4's, and judged by ``signoff/mfe_channel_1333_si.toml`` and
+``signoff/mfe_top_1333_si.toml``, whose limits are release 1.4's unchanged.
+The two measures and their bounds are defined in *Martinique-MFE
+specification*, section *Crosstalk targets*.
+
+Measure of the released layouts (run XM1)
+-----------------------------------------
+
+Run XM1 measured the six sign-off layouts of run E9 (commit 9c71184): release
+1.1 (``mfe_*_eco1``), release 1.3 (``mfe_*_1333_eco2``) and release 1.4
+(``mfe_*_1333_lp``), with ``make xtalk-nets`` and ``make xtalk-delay`` on each
+sign-off folder. A top takes about 10 s for each measure. These figures are
+estimates of frozen releases and gate nothing.
+
+Coupling of the strip nets, the 3,646 to 3,648 nets between the top's south
+strip and the channel pins. Share is coupling over total capacitance, length
+over blocks is routed wire above a channel or SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Release
+     - Coupling share, median / 90% / 99% / max
+     - Over blocks, 99% / max (um)
+     - Mean routed length (um)
+   * - 1.1
+     - 0.181 / 0.500 / 0.658 / 0.802
+     - 18.8 / 57.3
+     - 7.8
+   * - 1.3
+     - 0.171 / 0.510 / 0.668 / 0.762
+     - 26.9 / 51.6
+     - 8.4
+   * - 1.4
+     - 0.253 / 0.562 / 0.720 / 0.794
+     - 48.8 / 75.9
+     - 19.5
+
+Glitch, worst peak in each group as a fraction of VDD, with the count of nets
+over the bound of 0.25 in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 10 10 10 11 11 11 14
+
+   * - Layout
+     - resets
+     - scan_en
+     - scan_mode
+     - align
+     - ticks
+     - SRAM enables
+     - gate enables
+     - over / quiet nets
+   * - 1.1 channel
+     - 0.41 (9)
+     - 0.27 (2)
+     - 0.53 (2)
+     - 0.45 (1)
+     - 0.55 (16)
+     - 0.40 (2)
+     - 0.32 (3)
+     - 34 / 224
+   * - 1.1 top
+     - 0.53 (7)
+     - 0.62 (34)
+     - 0.51 (7)
+     - 0.41 (7)
+     - 0.63 (177)
+     - 0.51 (4)
+     - 0.62 (79)
+     - 293 / 1,663
+   * - 1.3 channel
+     - 0.44 (6)
+     - 0.37 (1)
+     - 0.36 (1)
+     - 0.38 (3)
+     - 0.39 (2)
+     - 0.44 (5)
+     - 0.37 (2)
+     - 19 / 222
+   * - 1.3 top
+     - 0.53 (11)
+     - 0.54 (32)
+     - 0.56 (10)
+     - 0.54 (7)
+     - 0.63 (185)
+     - 0.45 (4)
+     - 0.62 (82)
+     - 310 / 1,769
+   * - 1.4 channel
+     - 0.40 (4)
+     - 0.47 (3)
+     - 0.39 (2)
+     - 0.07 (0)
+     - 0.49 (12)
+     - 0.55 (3)
+     - 0.47 (3)
+     - 26 / 223
+   * - 1.4 top
+     - 0.67 (5)
+     - 0.65 (19)
+     - 0.59 (4)
+     - 0.66 (5)
+     - 0.71 (104)
+     - 0.33 (3)
+     - 0.71 (65)
+     - 184 / 754
+
+A quiet net's holding time constant is 20 to 85 ps on the tops, well above
+the 10 ps edge, so its peak comes close to its whole coupling share, and any
+long quiet net above about 0.28 of coupling goes over the bound. The groups
+count nets, so release 1.4's top, whose scan enable and tick trees carry far
+fewer buffers, has fewer quiet nets and fewer over the bound than the older
+tops, with higher peaks. 41 of its 184 nets over the bound have a strip net
+as their largest aggressor.
+
+Delay, in ps: sign-off's worst slack, the worst loss from coupling, and the
+worst of sign-off's slack less the loss at one endpoint, with the count of
+endpoints below 0. Shift setup keeps over 5.9 ns at every layout and is left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Check
+     - 1.1 channel / top
+     - 1.3 channel / top
+     - 1.4 channel / top
+     - endpoints below 0 (1.1, 1.3, 1.4)
+   * - func SS setup
+     - -122.8 / -112.9
+     - -78.0 / -203.8
+     - -135.0 / -195.4
+     - 645+250, 533+848, 771+1,417
+   * - func SS hold
+     - +4.1 / +1.8
+     - +26.1 / +6.5
+     - -3.4 / -10.6
+     - 0, 0, 2+22
+   * - func TT setup
+     - +43.6 / +151.2
+     - +79.1 / +64.3
+     - +76.7 / +89.2
+     - 0, 0, 0
+   * - func TT hold
+     - +1.4 / +0.8
+     - +11.7 / +7.0
+     - -2.9 / -10.1
+     - 0, 0, 3+63
+   * - func FF setup
+     - +98.9 / +265.5
+     - +127.3 / +187.3
+     - +122.9 / +192.0
+     - 0, 0, 0
+   * - func FF hold
+     - -8.4 / -7.3
+     - -8.1 / -1.7
+     - -4.7 / -12.7
+     - 74+9, 72+3, 11+123
+   * - shift SS hold
+     - -29.9 / +2.5
+     - +13.4 / +2.8
+     - -31.4 / -35.9
+     - 66+0, 0, 34+141
+   * - shift TT hold
+     - -19.9 / -2.9
+     - +4.3 / +0.9
+     - -20.0 / -27.2
+     - 89+2, 0, 85+191
+   * - shift FF hold
+     - -17.0 / -11.4
+     - -8.1 / -1.8
+     - -17.6 / -23.3
+     - 240+54, 78+4, 108+237
+
+Setup at the slow corner loses most. Of the loss on the worst setup paths,
+the launch clock and clock-to-output carry 20 to 170 ps and the data path the
+rest; the capture clock never changes, so the clock's coupling gets no credit
+on the common path. At the tops the worst setup ends are the schedule store
+SRAMs' write data, behind slew repair buffers that lose 100 to 160 ps each;
+at the channels they are the read unpack registers. Hold loses on port paths
+and scan shift paths. The aim without its crosstalk terms agrees with
+sign-off (median difference 0, worst 65 ps on the top), and ``scan_en``
+settles at the sinks at 0.86 ns on release 1.4's top with crosstalk and
+0.32 ns in its channel, against the 10 ns of ``clk_scan``.
+
+What the cures bought in release 1.3 against release 1.4: strip nets ran a
+third of the length and a median coupling share of 0.171 rather than 0.253,
+and every hold row but the fast corner's stayed above 0 with coupling, where
+release 1.4's top misses hold by up to 36 ps in shift. They bought nothing on
+setup at the slow corner (-204 against -195 ps) or on the glitch peaks of the
+quiet nets (0.63 against 0.71), since the cures buffer block inputs and wires
+over blocks, not the quiet trees.
+
+Plan
+----
+
+Release 1.4 leaves 108.5 um2 of the top's own cells and 7.18 mW of the whole
+block under the goals, and 1.16 mW in the channel. The measures point at
+three causes, each answered where it arises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Measure
+     - Nets it answers
+     - Expected cost
+   * - repairs from the clock tree on timed with the router's crosstalk terms
+       (``coupling_repairs``), fitted terms and layout parts off
+     - every endpoint whose slack less loss is below 0, setup and hold
+     - resizing and buffers on the failing paths; release 1.4's repairs after
+       the tree were about 250 um2 at the top, and a share of that again
+   * - three times the spacing for quiet nets, twice for clock nets
+     - every quiet net; the launch clock's loss
+     - no cells; routing tracks
+   * - stronger drivers on quiet nets, repeaters and upper layers on long ones
+     - quiet nets that spacing leaves over the bound
+     - tens of cells, a few um2
+
+Attempts
+--------
+
+Each attempt was laid out on the development build at 8 threads from
+release 1.4's placement, which it shares byte for byte (the settings differ
+from the clock tree on), then judged by sign-off's slack and electrical
+checks (``signoff run ... --only slack,electrical``) and the two measures on
+that run's folder. Figures in ps unless named; *flow* is the router's own
+timing with the crosstalk terms after its extracted repair.
+
+SI1: repairs that see coupling, quiet nets and clocks spaced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the clock tree on, repairs timed with the router's crosstalk terms
+(``coupling_repairs``, fitted terms and layout parts off). Before global
+routing, quiet nets took three times the spacing and clock nets twice
+(``flow/common/protect_nets.tcl``).
+
+- Channel: the tree's repair started from -187.1 with the crosstalk terms and
+  ended at -11.5 on one end in the flow. Sign-off setup +61.6, hold +8.2.
+  Every delay row held: the worst slack less loss was +1.8 (func, SS, setup).
+  4 quiet nets over the bound, worst 0.32 (release 1.4: 26, worst 0.55).
+  Power estimate 31.99 mW routed (release 1.4's layout: 31.40 by the same
+  estimate).
+- Top: sign-off setup +70.1, hold +7.9; slack less loss -7.1 at func, SS,
+  setup, every other row above 0. 84 quiet nets over, worst 0.61, on the
+  resets and align into the channels, which the protection had missed: the
+  top's first reset and align stages lie outside ``u_reset_align``.
+
+SI2: drivers and layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Quiet drivers of size 3 at least, quiet nets spanning over 40 um kept to
+M4-M6 (channel) or M4-M7 (top), and the top's first reset and align stages
+added to the quiet trees.
+
+- Channel: sign-off setup +59.6, hold +7.9; slack less loss -2.0 at func, SS,
+  setup on a scan input; 3 quiet nets over, worst 0.31.
+- Top: sign-off setup +84.4, hold +8.8; slack less loss -9.9 at func, SS,
+  setup on the schedule store's write data; 89 quiet nets over, worst 0.36.
+  Sign-off's electrical check failed on 9 pins: ``scan_mode`` reached the
+  channels with a 0.47 ns slew at SS, since it is constant in both modes and
+  no repair touches it.
+
+SI3: repeaters on every long quiet net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repeaters (BUFx8) halfway along every quiet net spanning over 40 um, drivers
+of size 4 (8 on long nets), and 10 ps of setup margin in the extracted repair,
+where the flow read the worst end up to 12 ps better than the measure.
+
+- Channel: sign-off setup +56.6, hold +7.2; every delay row held (worst
+  +1.9); 4 quiet nets over, worst 0.29. Two of them had been strengthened and
+  were sized down again by later repairs.
+- Top: the flow ended at -114.5 (clk_fold) and -148.3 (clk_half). A clock
+  gate's enable from the fabric port ran through three repeaters, 150 ps on a
+  clk_fold to clk_half gating check. Not signed off.
+
+SI4: repeaters on the untimed and roomy trees, kept drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repeaters (SLVT BUFx8) only on the scan enable trees, the ticks and, at the
+top, the resets and align; strengthened drivers kept from later resizing
+(``quiet_driver_kept``); drivers of size 3.
+
+- Channel: sign-off setup +65.5, hold +8.7; every delay row held, worst slack
+  less loss +3.3 ps (shift, FF, hold) and +9.3 at func, SS, setup. 2 quiet
+  nets over the bound: an SRAM enable at 0.31 (63 um, 35% coupling behind its
+  own strengthened BUFx8) and a tick port net at 0.26, whose driver is a hold
+  buffer. Power estimate 31.81 mW, cells 2,138.1 um2 (release 1.4: 2,002.1).
+  This is release 1.5's channel.
+- Top: the flow ended at -93.8 (clk_fold). The top's tree on this channel's
+  views started at -95.7 on the schedule store's write data, where hold
+  buffers for the SRAM's 50 ps input hold meet the crosstalk terms, and the
+  kept drivers left the extracted repair no room. Cells 5,155.6 um2.
+
+SI5: no kept drivers at the top, repeaters on the scan enables only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel stayed as SI4. At the top, repeaters went on the scan enable
+trees only, which are not timed, and strengthened drivers stayed free for
+later repairs.
+
+- Top: the tree on SI4's channel views started at -95.7, the same as SI4,
+  and the flow ended at -92.1 (clk_fold) and -42.3 (clk_half). Cells
+  5,115.7 um2. The tree itself, not the protection, set the start: the top's
+  tree spends its skew differently on each channel's views, and on SI4's it
+  hung both schedule store SRAMs 34 ps ahead of their registers (SI1: 14 and
+  31 ps).
+
+SI6: spacing for the SRAMs' inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SI5 with the 526 nets into the schedule store SRAMs at twice the spacing, and
+the gated SRAMs aimed 12 ps ahead of their registers rather than 25 ps.
+
+- The tree started at -61.2 with the nearer SRAM clocks. Global routing
+  ended at -706.9 ps: the macros' pins all lie on one edge, and spaced nets
+  could not reach them without long detours. The run was stopped there and
+  the spacing of SRAM inputs left out.
+
+SI7: SRAMs nearer their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SI5 with the gated SRAMs aimed 12 ps ahead.
+
+- Top: global routing -93.0, flow -75.4 after the extracted repair. Sign-off
+  setup +62.4, hold +7.5, electrical checks passed (the repeaters had
+  mended ``scan_mode``'s slew). Slack less loss -70.9 at func, SS, setup on
+  113 ends (align's first stage, the schedule store's write data, scan
+  inputs), every other row above 0. 100 quiet nets over the bound, worst
+  0.36. Cells 5,348.5 um2.
+
+SI8: a stronger gate for each schedule store SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On SI7's worst paths each SRAM's ICGx2 gate drove the macro's 26 fF clock pin
+with a 200 ps edge and 113 ps of delay at the slow corner, which puts the
+hold window of the write data late, so that hold buffers meet the crosstalk
+terms on both ends. SI7 with the two gates swapped to ICGx5 at the tree
+(``sram_clock_gate_master``).
+
+- Top: tree -64.0, global routing -147.6, flow -93.1 on fewer ends (TNS
+  -2,837 against SI7's -4,567). Sign-off setup +51.6, hold +7.7, electrical
+  checks passed. Slack less loss -76.4 at func, SS, setup on 63 ends, every
+  other row above 0. 89 quiet nets over the bound, worst 0.37. Cells
+  5,200.3 um2. This is release 1.5's top: fewer ends below 0 and less area
+  than SI7.
+
+SI9: one more repair round on the routed top (not released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of SI8's routed top, a second extracted repair with the crosstalk
+terms and 15 ps of setup margin, then fill. The router's own timing rose
+from -93.1 to +32.6 ps with 0.4 um2 more cells, while the measure on
+sign-off's parasitics rose only from -76.4 to -46.7 ps at func, SS, setup.
+The two disagree most on the schedule store's write data, so a scripted ECO
+round alone does not close the bar; it came after run E10 had started and is
+not part of release 1.5.
+
+Whole sign-off runs on the development build, which record the figures for
+sign-off's record check: SO1, ``signoff/mfe_channel_1333_si.toml`` on SI4,
+SIGNOFF OPEN (28 passed, the mutant row pending) at 32.751 mW, setup
++65.5 ps, hold +8.7 ps; SO2, ``signoff/mfe_top_1333_si.toml`` on SI8, every
+check passed but the goals (5,200.3 um2 of cells against 5,000; 151.81 mW
+against 156.5) and the levels check, which follows the channel.
+
+Release 1.5 against the goals
+-----------------------------
+
+The channel meets its power goal (32.751 mW against 33.5). The whole block
+draws 151.81 mW against 156.5. The top's own cells take 5,200.3 um2 against
+5,000 um2, which stands in ``signoff/pending`` with the three layouts before
+it that also missed with the protection in place (SI4 5,155.6, SI5 5,115.7
+and SI7 5,348.5 um2). What limits it is the repair timed with the crosstalk
+terms, which pads hold and resizes against both ends of the crosstalk
+window, on top of release 1.4's 4,891.5 um2, which carried no protection.
+
+Two of release 1.4's targets also miss, both found by the project checks of
+run E10. Hold buffers take 1,603 of the channel's 15,535 placed cells
+(10.3%) and 5,142 of the top's 29,324 (17.5%) against a tenth (release 1.4:
+4.8% and 8.4%): hold repair with the crosstalk terms pads every end whose
+hold, less the early edge that coupling gives, is short, and at the top that
+loss reaches 119 ps at the slow corner. The top's HB delay cells grow from
+182.2 to 352.6 um2, 170 of its 309 um2 over release 1.4. In flat timing,
+clk_half's skew in the functional mode at the slow corner is 100.3 ps against
+100 ps.
+
+The bars of the crosstalk measures are met in the channel for delay, with 2
+of its quiet nets over the glitch bound. At the top one delay row and
+six glitch groups miss; each stands in ``runs/xtalk_misses.txt`` with its
+reason, which ``make xtalk-judge`` holds open.
+
+The channel's control mutants (R3)
+----------------------------------
+
+The channel's benches catch 13 of 20 drawn control mutants on release 1.4's
+RTL against a bar of 14 (run E9R, ``mfe_channel_1333_lp``). Before a survivor
+counts, sign-off tries two steps: a proof that the mutant changes no output,
+with instances cut out (log ``proofN.log``, 20 s of CPU), and a set-aside
+for changes that reach only a kit RAM's pins while idle, reads that no output
+uses, or one inverted address bit (log ``spreadN.log``, 11 s of CPU). Both
+ran on all seven survivors; the logs give these verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 25 25
+
+   * - Mutant
+     - Change
+     - Proof
+     - Set-aside
+   * - 92
+     - ``slot_select & bundle_write`` stuck at 1 (bank 0 slot write)
+     - outputs differ at frame 2
+     - reaches past idle RAM pins at frame 20
+   * - 94
+     - ``clock_enable & ~scan_en`` stuck at 1 in a bank's SRAM clock gate
+     - outputs differ at frame 0 (the macro's clock pin, an output once the
+       macro is cut out)
+     - reaches past idle RAM pins at frame 20
+   * - 96
+     - ``hold_count[0]`` inverted in the reset stage
+     - no verdict: the log stops after the conflict limit of its first
+       engine (CPU limit)
+     - no verdict: the log stops at 1.9 s of search (CPU limit)
+   * - 100
+     - ``logic_reset`` stuck at 0 in the read unpack
+     - outputs differ at frame 23
+     - reaches past idle RAM pins at frame 22
+   * - 103
+     - ``pair1_valid[0]`` stuck at 1 in the phase select
+     - no verdict (CPU limit)
+     - reaches past idle RAM pins at frame 37
+   * - 104
+     - ``bundle_write[0]`` stuck at 1 (bank 1 slot write)
+     - outputs differ at frame 2
+     - reaches past idle RAM pins at frame 18
+   * - 107
+     - ``|(first_op & same_as_last)`` stuck at 0 (pair 0 forward)
+     - no verdict (CPU limit)
+     - reaches past idle RAM pins at frame 23
+
+The set-aside ran on every survivor, so the macros were recognised, and no
+log shows a time-out. Mutant 94 is the one whose effect no port shows, and
+the set-aside, the only step that could take it, found it reaching past idle
+RAM pins: an extra macro clock edge is not an idle pin to it. Mutant 96 is
+the one that the proof settles as equivalent on ECO 2's RTL (release 1.3)
+within its CPU limit and not on ECO 3's. No time
+or other setting was changed, and the pending row of ``mfe_channel_1333_lp``
+is worded from this table. Release 1.5's channel draws the same mutants from
+the same RTL. In run E10 mutant 96's proof settled as equivalent at 18.5 s of
+its 20 s, and in E10R at 15.4 s, so the benches' count reached 14 of 20 and
+``mfe_channel_1333_si`` passed; its pending row, under which nothing failed,
+came off. The count rests on that one proof's CPU time, which ran out in
+E9R, so a loaded machine can bring the channel back to 13 of 20.
+
+Continuous integration
+----------------------
+
+Run CI12 took 1,445 s for 38 steps beside run E9. The benches of the frozen
+releases (``bench-eco``, ``bench-grade``, ``bench-eco2``, 175 s together)
+repeat what ``make signoff``'s sign-off runs do on those configurations, and
+release 1.3's review proofs (``review-eco2``, 80 s) run in its check lanes,
+so they left CI; every bad input stayed, and the crosstalk judge's bad inputs
+(``xtalk-judge-bad``) joined. The measures' own bad inputs need sign-off's
+folders and run in ``make signoff``.
+
+Release 1.5 against release 1.4
+--------------------------------
+
+Release 1.4's figures are from runs E9 and XM1, release 1.5's from run E10,
+whose layouts equal SI4 and SI8 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - strip nets' coupling share, median / 99% / max
+     - 0.253 / 0.720 / 0.794
+     - 0.290 / 0.696 / 0.803
+   * - quiet nets over the glitch bound, channel / top (worst)
+     - 26 (0.55) / 184 (0.71)
+     - 2 (0.31) / 89 (0.37)
+   * - func SS setup: sign-off, loss, slack less loss, channel / top (ps)
+     - +42.7, 226.9, -135.0 / +87.8, 392.4, -195.4
+     - +65.5, 207.3, +9.3 / +51.6, 303.8, -76.4
+   * - func TT setup
+     - +115.9, 133.5, +76.7 / +201.3, 279.0, +89.2
+     - +121.7, 123.0, +89.6 / +144.6, 200.0, +78.7
+   * - func FF setup
+     - +153.7, 94.4, +122.9 / +246.8, 212.2, +192.0
+     - +151.9, 87.7, +127.9 / +197.0, 148.4, +144.7
+   * - func SS hold
+     - +19.3, 69.3, -3.4 / +15.7, 186.8, -10.6
+     - +19.0, 66.2, +9.1 / +27.4, 119.2, +22.2
+   * - func TT hold
+     - +12.0, 47.1, -2.9 / +14.3, 124.7, -10.1
+     - +16.3, 44.4, +9.5 / +14.9, 75.1, +13.2
+   * - func FF hold
+     - +6.0, 36.2, -4.7 / +6.8, 89.9, -12.7
+     - +9.4, 32.8, +6.7 / +7.7, 52.2, +5.3
+   * - shift SS hold
+     - +18.8, 67.1, -31.4 / +7.4, 186.8, -35.9
+     - +30.1, 63.1, +23.2 / +22.1, 119.2, +17.5
+   * - shift TT hold
+     - +10.2, 47.0, -20.0 / +3.0, 124.7, -27.2
+     - +17.4, 42.4, +12.8 / +12.0, 75.1, +10.6
+   * - shift FF hold
+     - +4.5, 36.2, -17.6 / +1.1, 89.9, -23.3
+     - +8.7, 30.3, +3.3 / +8.7, 52.2, +5.3
+   * - power, channel / whole block (mW)
+     - 32.34 / 149.32
+     - 32.75 / 151.81
+   * - power by group, channel: clock, sequential, combinational, macro (mW)
+     - 1.37, 3.46, 2.47, 25.04
+     - 1.36, 3.42, 2.93, 25.04
+   * - top's own share: total, clock, sequential, combinational, macro (mW)
+     - 19.95: 2.79, 4.91, 3.60, 8.66
+     - 20.81: 2.73, 4.93, 4.51, 8.64
+   * - top's cells by origin: netlist, scan, clock tree, port buffers, slew
+       and capacitance repair, timing repair, hold repair, crosstalk
+       protection (um2)
+     - 4,281.0, 40.5, 151.8, 56.9, 101.9, 28.7, 174.2, 0
+     - 4,298.1, 53.6, 151.2, 54.9, 116.2, 97.2, 362.5, 10.0
+   * - standard cell area, channel / top (um2)
+     - 2,002.1 / 4,891.5
+     - 2,138.1 / 5,200.3
+   * - hold buffers, channel / top
+     - 682 (4.8%) / 2,131 (8.4%)
+     - 1,603 (10.3%) / 5,142 (17.5%)
+   * - wire length, channel / top (um)
+     - 133,279 / 405,888
+     - 135,923 / 426,225
+
+The protection cost 136 um2 in the channel and 309 um2 at the top, 0.41 mW in
+each channel and 2.49 mW for the whole block. Of the top's 309 um2, hold
+repair takes 188, timing repair 69, slew and capacitance repair 14, the scan
+enable tree 13 and the quiet repeaters 10; resizing with other Vt cells takes
+the rest, and the top's SLVT share rises from 1.9% to 11.8%. At the top the strip nets,
+which carry no protection of their own, route a little more of their length
+beside switching neighbours (median share 0.290 against 0.253), while the
+quiet nets' worst peak fell from 0.71 to 0.37 of VDD.
+
+Run E10: make signoff
+---------------------
+
+``make signoff`` at commit a19b972 from a clean clone with an empty build
+folder took 5,917 s (99 minutes) on 15 cores. Releases 1.1 and 1.3 came out
+byte for byte as in run E9 (every DEF and GDS of both levels and both
+ECOs), and release 1.5 byte for byte as SI4 and SI8.
+
+::
+
+   SIGNOFF PASS mfe_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_1333_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_1333: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_1333_si: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_top_1333_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_top_1333: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN mfe_top_1333_si (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+
+The crosstalk measures of releases 1.1 and 1.3 equal run XM1's, and
+release 1.5's judge holds its listed misses open::
+
+   xtalk-judge mfe_channel_1333_si: XTALK OPEN (2 listed misses)
+   xtalk-judge mfe_top_1333_si: XTALK OPEN (7 listed misses)
+
+Of the project checks, 58 passed and rejected their bad inputs, the measures'
+own bad inputs among them. Four failed. ``checks-si`` failed on the hold
+buffer share of both levels and ``check-flat-si`` on clk_half's skew, the
+misses stated above. ``cells-origin-si`` and ``power-breakdown-si`` refused
+the quiet repeaters as cells of no known origin; commit dada447 names them,
+and both pass on E10's build with it.
