@@ -537,6 +537,82 @@ These differ:
   but sign-off times no crosstalk, so include these nets in the chip's own
   noise analysis.
 
+Release 1.5: crosstalk protection
+=================================
+
+Release 1.5 is release 1.4's RTL laid out again with protection against
+crosstalk. It replaces release 1.4 as a drop-in: ``make signoff`` writes its
+views into ``build/handoff_1333_si/LEVEL/``, and ``make handoff-check-si`` and
+``make handoff-compare-si`` check them.
+
+These are the same as in release 1.4: the function at every port, the
+outline of both levels, every pin's name, shape, layer and place, the pin
+order, the macro places (``make si-macros``), the periods, budgets, supply
+pins and power grid, and the spare plan.
+
+These differ:
+
+- Repairs from the clock tree on were timed with the router's crosstalk
+  terms. Resets, scan enables, align, tick enables and the enables of the
+  SRAMs and clock gates are routed at three times the spacing with stronger
+  drivers, the long ones on M4 and above, the scan enables with repeaters;
+  clock nets are routed at twice the spacing, and the schedule store SRAMs
+  are clocked through ICGx5 gates.
+- Sign-off's setup slack is +65.5 ps in the channel and +51.6 ps at the top,
+  hold +8.7 ps and +7.7 ps.
+- Power in the workload run at 750 ps, TT: 32.75 mW for the channel and
+  151.81 mW for the whole block (release 1.4: 32.34 and 149.32 mW). The
+  top's own cells take 5,200 um2 (4,892).
+- The netlists, routed layouts and timing views belong to the new layout.
+
+Crosstalk estimates
+-------------------
+
+The project measures crosstalk on each sign-off layout as an estimate, by the
+method of *Martinique-MFE specification*, section *Crosstalk targets*: the
+delay loss at each endpoint from the router's coupling term, and a glitch
+peak on each quiet net against 0.25 of VDD, with all aggressors switching
+together on a 10 ps edge. Neither is a sign-off crosstalk analysis, so keep
+the block's nets in the chip's own noise and crosstalk timing analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - worst setup less loss, slow corner (channel / top)
+     - worst hold less loss (channel / top)
+     - quiet nets over the bound (channel / top)
+   * - 1.1
+     - -122.8 / -112.9 ps
+     - -29.9 / -11.4 ps
+     - 34 / 293
+   * - 1.3
+     - -78.0 / -203.8 ps
+     - -8.1 / -1.8 ps
+     - 19 / 310
+   * - 1.4
+     - -135.0 / -195.4 ps
+     - -31.4 / -35.9 ps
+     - 26 / 184
+   * - 1.5
+     - +9.3 / -76.4 ps
+     - +3.3 / +5.3 ps
+     - 2 / 89
+
+Releases 1.1, 1.3 and 1.4 are frozen, and their figures are reported, not
+met: with these estimates each of them carries setup paths at the slow
+corner that coupling would take below 0, hold paths at the fast corner and in
+shift, and quiet nets over the bound, mostly the tick enables, clock-gate
+enables and scan enables of the top. Release 1.5's channel meets the delay
+bar in every mode and corner and leaves 2 quiet nets over the bound. Its top
+leaves 63 setup ends at the slow corner below 0, on the schedule store's
+write data, scan inputs and align, and 89 quiet nets over the bound, listed
+with their reasons in ``runs/xtalk_misses.txt``. ``scan_en`` settles at the top's
+sinks 0.88 ns after a change at its port, reaches the channel pins after
+0.61 ns and the channel's sinks 0.34 ns after their pin, against the 10 ns of
+``clk_scan``.
+
 What is open
 ============
 
@@ -575,6 +651,15 @@ the chip team:
   an SRAM clock gate wider, which no port shows; the project's gate watch
   catches it (review row P7). Release 1.4's top carries no crosstalk cure
   buffers, so include its strip nets in the chip's noise analysis.
+- Release 1.5's channel passes sign-off in runs E10 and E10R, with 14 of 20
+  control mutants caught, one of them by a proof that settles close to its
+  CPU limit. Its top stands at SIGNOFF OPEN: its cells miss their area goal
+  (5,200 against 5,000 um2), which is listed in ``signoff/pending``. Its top misses the crosstalk delay bar at the slow
+  corner by up to 76 ps on 63 ends and leaves 89 quiet nets over the glitch
+  bound, estimates that the chip's own crosstalk analysis must confirm or
+  clear. Its hold buffers exceed a tenth of the placed cells (10.3% in the
+  channel, 17.5% at the top), and clk_half's skew in flat timing at the slow
+  corner is 100.3 ps, 0.3 ps over the 100 ps that the crossings assume.
 
 Pin order
 =========

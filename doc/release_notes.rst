@@ -2,6 +2,56 @@
 Martinique-MFE release notes
 ============================
 
+Release 1.5
+===========
+
+Release 1.5 is the 1.333 GHz grade laid out again with protection against
+crosstalk. It is a drop-in replacement for release 1.4: the same function at
+every port, outline, pins, pin order and macro places, with the spare plan.
+Releases 1.1 and 1.3 are rebuilt unchanged, and release 1.4 stays buildable
+(``make layout-lp``). The run record *Release 1.5: crosstalk of the
+recovered grade* holds the figures.
+
+What changed since 1.4
+----------------------
+
+- The project measures crosstalk on every sign-off layout as its own
+  estimate (``make xtalk-nets``, ``make xtalk-delay``): coupling of every net,
+  a glitch peak on each quiet net against a bound of 0.25 of VDD, and the
+  change that the router's coupling term makes to each endpoint's slack.
+  Releases 1.1, 1.3 and 1.4 are reported; release 1.5 is judged
+  (``make xtalk-judge``), with its misses listed in ``runs/xtalk_misses.txt``.
+- Release 1.5 is laid out from release 1.4's placement with repairs timed
+  with the router's crosstalk terms from the clock tree on, quiet nets at
+  three times the spacing with stronger drivers, upper layers and, for the
+  scan enables, repeaters, clock nets at twice the spacing, and ICGx5 gates
+  on the schedule store SRAMs (``make layout-si``).
+- The channel meets the delay bar in every mode and corner (worst +3.3 ps)
+  and draws 32.75 mW; the whole block draws 151.81 mW.
+- CI leaves the frozen releases' benches and release 1.3's review proofs to
+  ``make signoff`` and adds the crosstalk judge's bad inputs.
+- ``make signoff`` builds releases 1.1, 1.3 and 1.5, runs the sign-off
+  command on eight configurations and measures the crosstalk of all three
+  releases.
+
+Open in 1.5
+-----------
+
+- The channel's control mutants stand at the bar: 14 of 20 in runs E10 and
+  E10R, where one survivor's proof settled within its CPU limit, and 13 of 20
+  on the same RTL in run E9R, where it did not. Each survivor's verdicts are
+  recorded.
+- The top's own cells take 5,200.3 um2 against a goal of 5,000 um2, after
+  four layouts with the protection in place (``signoff/pending``).
+- The top's crosstalk delay bar at the slow corner: 63 setup ends below 0,
+  worst -76.4 ps. Quiet nets over the glitch bound: 2 in the channel, 89 at
+  the top (``runs/xtalk_misses.txt``).
+- Two of release 1.4's targets: hold buffers take 10.3% of the channel's
+  placed cells and 17.5% of the top's against a tenth, because hold is
+  repaired against the early edge that coupling gives, and clk_half's skew
+  in flat timing at the slow corner is 100.3 ps against 100 ps
+  (``make checks-si`` and ``make check-flat-si`` fail on them).
+
 Release 1.4
 ===========
 
