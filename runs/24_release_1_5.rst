@@ -474,7 +474,10 @@ repeat what ``make signoff``'s sign-off runs do on those configurations, and
 release 1.3's review proofs (``review-eco2``, 80 s) run in its check lanes,
 so they left CI; every bad input stayed, and the crosstalk judge's bad inputs
 (``xtalk-judge-bad``) joined. The measures' own bad inputs need sign-off's
-folders and run in ``make signoff``.
+folders and run in ``make signoff``. Run CI13 (commit a19b972, beside E10)
+failed one step: ``review-eco2-bad`` had relied on ``review-eco2`` making its
+folder; with that fixed, run CI14 (commit dada447, beside E10R) passed all 35
+steps in 782 s.
 
 Release 1.5 against release 1.4
 --------------------------------
