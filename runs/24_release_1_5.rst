@@ -220,7 +220,7 @@ three causes, each answered where it arises.
        (``coupling_repairs``), fitted terms and layout parts off
      - every endpoint whose slack less loss is below 0, setup and hold
      - resizing and buffers on the failing paths; release 1.4's repairs after
-       the tree were about 250 um2 at the top, and a share of that again
+       the tree were about 200 um2 at the top, and a share of that again
    * - three times the spacing for quiet nets, twice for clock nets
      - every quiet net; the launch clock's loss
      - no cells; routing tracks
@@ -301,8 +301,8 @@ top, the resets and align; strengthened drivers kept from later resizing
   This is release 1.5's channel.
 - Top: the flow ended at -93.8 (clk_fold). The top's tree on this channel's
   views started at -95.7 on the schedule store's write data, where hold
-  buffers for the SRAM's 50 ps input hold meet the crosstalk terms, and the
-  kept drivers left the extracted repair no room. Cells 5,155.6 um2.
+  buffers for the SRAM's 50 ps input hold meet the crosstalk terms. Cells
+  5,155.6 um2.
 
 SI5: no kept drivers at the top, repeaters on the scan enables only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,9 +18,8 @@ set extracted_setup_margin 10
 # size 3 at least, which holds short nets. Nets that span over 40 um keep to
 # M4-M7, whose lower resistance holds long wires. Only the scan enables,
 # which are not timed, are split by SLVT repeaters of size 8. On the clock-gate
-# enables three repeaters cost 150 ps on one gating check, and drivers kept
-# from resizing left the extracted repair at -94 ps, so at the top neither is
-# used.
+# enables three repeaters cost 150 ps on one gating check, so at the top the
+# timed trees take none, and strengthened drivers stay free for later repairs.
 set quiet_ports {rst_n align scan_en scan_mode fab_req_ticks*}
 set quiet_registers {u_reset_align.* rst_n_first* align_first* *first_ticks*}
 set quiet_pins {fakeram*:ce_in fakeram*:we_in ICG*:ENA ICG*:SE mfe_channel:step_ticks*}
