@@ -52,6 +52,34 @@ Open in 1.5
   in flat timing at the slow corner is 100.3 ps against 100 ps
   (``make checks-si`` and ``make check-flat-si`` fail on them).
 
+Verdicts of 1.5
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - E10, the six configurations of releases 1.1 and 1.3
+     - SIGNOFF PASS, on layouts equal to E9's byte for byte
+   * - E10, ``mfe_channel_1333_si``
+     - SIGNOFF PASS: 30 checks pass, with the power goal, the frozen check
+       and the record; control mutants 14 of 20
+   * - E10, ``mfe_top_1333_si``
+     - SIGNOFF OPEN: 30 checks pass; the cell area goal stands open in
+       ``signoff/pending``
+   * - E10, project checks
+     - 58 pass and reject their bad inputs; ``checks-si`` (hold buffer
+       share) and ``check-flat-si`` (clk_half skew) fail on release 1.5;
+       ``cells-origin-si`` and ``power-breakdown-si`` failed on the quiet
+       repeaters and pass at commit dada447; the crosstalk judge holds 2 and
+       7 listed misses open
+   * - E10R, ``signoff --release``
+     - SIGNOFF PASS at the six configurations of releases 1.1 and 1.3 and at
+       ``mfe_channel_1333_si``; SIGNOFF FAIL at ``mfe_top_1333_si``, where
+       the open area goal may not stand at a release
+
 Release 1.4
 ===========
 

@@ -589,3 +589,13 @@ buffer share of both levels and ``check-flat-si`` on clk_half's skew, the
 misses stated above. ``cells-origin-si`` and ``power-breakdown-si`` refused
 the quiet repeaters as cells of no known origin; commit dada447 names them,
 and both pass on E10's build with it.
+
+Run E10R: release runs
+----------------------
+
+``signoff run --release`` on E10's build, one configuration at a time, gave
+SIGNOFF PASS at the six configurations of releases 1.1 and 1.3 (channels control 15 of 20, tops 19
+of 20, lines and branches 100%) and at ``mfe_channel_1333_si`` (control 14
+of 20, mutant 96 proved equivalent at 15.4 s), and SIGNOFF FAIL at
+``mfe_top_1333_si``, whose only failing check is the cell area goal, which
+may not stay open at a release.

@@ -742,6 +742,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - releases 1.1 and 1.3 byte for byte as E9, release 1.5 as SI4 and SI8; 32.75 / 151.81 mW, top 5,200.3 um2
+   * - E10R
+     - a19b972
+     - the eight configurations
+     - signoff --release on E10's build, one at a time: SIGNOFF PASS at the six of releases 1.1 and 1.3 (channels control 15 of 20, tops 19 of 20) and at mfe_channel_1333_si (control 14 of 20); SIGNOFF FAIL at mfe_top_1333_si (cell area goal)
+     - as E10
+     - 0
+     - as E10
+     - 0
+     - 0
+     - n/a
    * - CI13
      - a19b972
      - both, clean checkout
