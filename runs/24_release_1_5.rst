@@ -368,6 +368,161 @@ The two disagree most on the schedule store's write data, so a scripted ECO
 round alone does not close the bar; it came after run E10 had started and is
 not part of release 1.5.
 
+Attempts at the top after run E10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run E10 released SI8's top with the delay bar missed by 76.4 ps and 89 quiet
+nets over the glitch bound. The attempts below start again from release
+1.4's placement and SI4's channel views, one top at a time or two side by
+side, each at 8 threads; the tree is the same as SI8's wherever the SRAM
+clock setting is. Glitch counts are the quiet nets over the bound; area is
+the top's standard cells from the routed DEF, by the figure that sign-off's
+goal reads; hold buffers are a share of the placed cells.
+
+A path of SI11's func SS setup misses shows the cause that most of them
+share. The write data of a schedule store SRAM are launched by clk_half
+registers of the fabric port, clocked 407 ps after the edge at the slow
+corner and 200 ps at the fast one, while the SRAM is clocked 377 and 240 ps
+after it: the macro is 30 ps earlier at the slow corner and 40 ps later at
+the fast one, where its 50 ps input hold asks for padding. Hold repair adds
+two or three hold buffers (HB3 and HB4, about 390 ps at the slow corner) and
+also sizes down the single inverter behind the launching register, which
+drives 25 to 100 um of wire. With the crosstalk terms that inverter's edge
+slows by 60 to 85 ps and the hold buffers behind it pass the slower edge on,
+70 to 85 ps more at the last one, whose own wire carries little coupling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 12 12 12
+
+   * - Run
+     - Change against the attempt named
+     - Sign-off setup / hold
+     - func SS setup less loss
+     - Glitch over
+     - Area, hold buffers
+   * - SI10
+     - SI8 with the 1,126 nets of the SRAMs' input cones (six levels back,
+       over 40 um, short of the macro pins) at twice the spacing on M4-M7,
+       and the repeaters of SI11. Global routing before repair: -474.7 ps
+       (clk_fold) and -688.6 ps (clk_half), 2,526 overflow, wire 565 mm
+       against 486 mm: the strip nets detoured round the spaced nets. Stopped.
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - SI11
+     - SI8 with SLVT BUFx8 repeaters on the trees of the resets, align and
+       ticks as well as the scan enables (209), and quiet nets over 40 um on
+       M6-M7 behind size 8 drivers. Flow -129.1 (clk_fold).
+     - +79.4 / +4.3
+     - -105.3 (func FF hold -0.2)
+     - 52
+     - 5,202.6 um2, 15.9%
+   * - SI12
+     - SI11 with the drivers of the SRAMs' input cone nets over 25 um made
+       size 4 (1,435). Hold repair sized most back down: the worst path's
+       inverter was INVx1 again. Flow -125.8.
+     - +83.1 / +5.7
+     - -107.1
+     - 54
+     - n/a
+   * - SI13
+     - SI8 with the gated SRAMs aimed 40 ps ahead (one tree level up). Global
+       routing -185.1 (clk_fold) against SI8's -147.6. Stopped there; SI14
+       carries the setting with the rest.
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - SI14
+     - SI13's SRAM clocks, drivers of size 6 on quiet nets, repeaters at
+       30 um (313), quiet nets over 30 um on M6-M7 behind size 8. Flow
+       -108.2 (clk_fold), -41.0 (clk_half).
+     - +77.2 / +7.7
+     - -72.8 on 122 ends
+     - 24
+     - 5,151.0 um2, 14.5%
+   * - SI15
+     - SI14 with the SRAMs 12 ps ahead and a second extracted repair in the
+       same session: flow -137.9 after both rounds, the second changing
+       nothing. Not signed off.
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - SI16
+     - SI14 with repeaters on the clock-gate and SRAM enable trees where the
+       driver had 50 ps of slack at placement, three rounds. Global routing
+       -280.0 (clk_half): nine repeaters in a chain on a response group's
+       output gate enable. Stopped.
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - SI17
+     - SI14 with the SRAMs' input cone drivers over 25 um of size 4 at least
+       and kept from resizing (1,400 strengthened). Flow +0.9 (clk_fold),
+       -13.8 (clk_half, one end). Flat timing passes, clk_half's skew 99.5 ps.
+     - +84.7 / +8.8
+     - -13.1 on 1 end
+     - 29
+     - 5,213.6 um2, 15.0%
+   * - SI18
+     - SI14 with the SRAMs 75 ps ahead (two levels up). Flow -87.7.
+     - n/a
+     - n/a
+     - n/a
+     - 5,142.7 um2, 13.5%
+   * - SI19
+     - SI17 with the SRAMs 75 ps ahead. Flow -19.7, -35.2.
+     - +63.5 / +8.7
+     - -39.8 (a scan input)
+     - 31
+     - n/a
+   * - SI20
+     - SI17 with long quiet nets split by groups of loads, four rounds (547
+       repeaters). Flow +6.8, -11.4.
+     - +85.1 / +9.5
+     - -7.8 on 1 end
+     - 56
+     - 5,318.9 um2, 15.8%
+   * - SI21
+     - SI20 with the divided trees aimed 30 ps ahead of the fold tree rather
+       than 12. Flow -11.1, -26.3. Hold buffers rose.
+     - n/a
+     - n/a
+     - n/a
+     - 22.2%
+   * - SI22
+     - SI17 with three rounds of repeaters. Flow -7.8, -22.9.
+     - +80.8 / +9.0
+     - -18.2
+     - 45
+     - 5,243.3 um2, 15.6%
+   * - SI23
+     - SI17 with the divided trees aimed level with the fold tree. Flow
+       +3.6, -5.7. Hold buffers rose; stopped before sign-off.
+     - n/a
+     - n/a
+     - n/a
+     - 5,434.1 um2, 19.2%
+
+A timing ECO on SI17's routed database, one more extracted repair with 15 ps
+of setup margin in a session of its own, changed nothing: the router, reading
+the database again, timed every clock 69 to 86 ps above 0 with its
+crosstalk terms, where the route stage had read +0.9 and -13.8 ps. The
+router's own figure after routing is therefore no guide to the measure, and
+no routed ECO stage was kept.
+
+SI17 is release 1.5's top: one delay end short by 13.1 ps against SI8's 63
+ends and 76.4 ps, 29 quiet nets over the bound against 89, flat timing
+passing, at 13 um2 more than SI8. SI20 came closer on delay (-7.8 ps) for
+105 um2 more and 56 nets over the bound, most on the scan enable and
+clock-gate test enable trees. The hold buffer share
+moves with the divided trees' aim in both directions from release 1.4's
+-12 ps (SI21, SI23); it stays over a tenth.
+
 Whole sign-off runs on the development build, which record the figures for
 sign-off's record check: SO1, ``signoff/mfe_channel_1333_si.toml`` on SI4,
 SIGNOFF OPEN (28 passed, the mutant row pending) at 32.751 mW, setup
@@ -464,6 +619,15 @@ its 20 s, and in E10R at 15.4 s, so the benches' count reached 14 of 20 and
 ``mfe_channel_1333_si`` passed; its pending row, under which nothing failed,
 came off. The count rests on that one proof's CPU time, which ran out in
 E9R, so a loaded machine can bring the channel back to 13 of 20.
+
+Run MT1 tried release 1.4's pending row again: ``signoff run
+signoff/mfe_channel_1333_lp.toml --only lock,design,bench,mutants`` on the
+development build of release 1.4's channel, with sign-off 1.6d. Mutant 96's
+proof settled as equivalent at 16.2 s of its 20 s, the benches caught 14 of
+20 control mutants, and sign-off reported that nothing failed under the row,
+so the row came off as release 1.5's had. The six survivors are those of the table
+above less mutant 96. The count still rests on that one proof's CPU time,
+which is listed as a weakness of both channel configurations.
 
 Continuous integration
 ----------------------

@@ -141,18 +141,18 @@ mfe_top_1333_lp,timed_endpoints,44800
 mfe_top_1333_lp,wire_length_um,405888
 mfe_top_1333_si,bench_ops_per_step,32
 mfe_top_1333_si,bench_read_latency_steps,3
-mfe_top_1333_si,cell_area_um2,5200.32
+mfe_top_1333_si,cell_area_um2,5213.59
 mfe_top_1333_si,core_area_um2,21369.6
 mfe_top_1333_si,die_area_um2,62355.7
 mfe_top_1333_si,excepted_endpoints,0
 mfe_top_1333_si,exceptions,4
-mfe_top_1333_si,hold_slack_ns,0.007733
+mfe_top_1333_si,hold_slack_ns,0.008774
 mfe_top_1333_si,period_ns,0.75
-mfe_top_1333_si,power_mw,151.812
-mfe_top_1333_si,setup_slack_ns,0.051583
+mfe_top_1333_si,power_mw,151.531
+mfe_top_1333_si,setup_slack_ns,0.084679
 mfe_top_1333_si,synth_cells,18875
 mfe_top_1333_si,timed_endpoints,44800
-mfe_top_1333_si,wire_length_um,426225
+mfe_top_1333_si,wire_length_um,428037
 mfe_top_eco1,bench_ops_per_step,32
 mfe_top_eco1,bench_read_latency_steps,3
 mfe_top_eco1,cell_area_um2,5607.35

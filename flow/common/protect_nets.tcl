@@ -237,6 +237,84 @@ if {[info exists quiet_net_spacing]} {
   }
 }
 
+# Strengthen the drivers of the long nets that feed the SRAMs
+# The SRAMs' inputs carry hold buffers for the macros' input hold, and
+# their delay follows the edge that they are given. Single inverters behind
+# the scan flops drive the long wires ahead of them, and the coupling of
+# those wires slows that edge most, which the hold buffers pass on. Drivers
+# of the nets in the SRAMs' input cones, traced back through logic to the
+# given depth, that span over the given length are made of the given size at
+# least, and where the fifth value is 1 they are kept from later resizing:
+# hold repair otherwise makes them small again for the delay. The nets stay
+# on the default rule: spacing over a thousand of them crowded the strip's
+# layers into detours.
+proc input_cone {seeds depth} {
+  set found [dict create]
+  set queue {}
+  foreach net $seeds {
+    lappend queue [list $net 0]
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net level
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set found [$net getName] [list $net $level]
+    if {$level >= $depth} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      foreach input [input_nets $inst] {
+        lappend queue [list $input [expr {$level + 1}]]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+if {[info exists sram_cone_driver]} {
+  lassign $sram_cone_driver masters depth length size kept
+  set seeds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend seeds [$iterm getNet]
+      }
+    }
+  }
+  set long 0
+  set strengthened 0
+  foreach entry [input_cone $seeds $depth] {
+    lassign $entry net level
+    if {[span $net] <= $length} {
+      continue
+    }
+    incr long
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        incr strengthened [strengthen_driver $inst $size]
+        if {$kept ne "" && $kept && ![[$inst getMaster] isSequential]} {
+          set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+        }
+      }
+    }
+  }
+  puts "protect: $long nets of [llength $seeds] SRAM input cones over $length um, $strengthened drivers strengthened to size $size"
+  if {$strengthened} {
+    detailed_placement
+    check_placement
+  }
+}
+
 # Give every clock net wider spacing
 if {[info exists clock_net_spacing]} {
   create_ndr -name clock_spacing -spacing $clock_net_spacing
