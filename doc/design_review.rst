@@ -671,15 +671,20 @@ grade*.
      - Release 1.5: repairs from the clock tree on timed with the crosstalk
        terms, quiet nets at three times the spacing with stronger drivers,
        upper layers and repeaters on the untimed ones, clock nets at twice
-       the spacing, and stronger gates on the schedule store SRAMs. The
-       channel meets the delay bar and leaves 2 quiet nets over the glitch
-       bound; the top leaves 63 setup ends at the slow corner below 0 (worst
-       -76 ps) and 89 quiet nets over the bound (worst 0.37), listed with
-       their reasons. Hold repaired with the crosstalk terms takes 10.3% of
-       the channel's cells and 17.5% of the top's as hold buffers, over the
-       tenth that the specification allows, and the top's cells exceed their
-       area goal.
-     - the crosstalk measure of releases 1.4 and 1.5 (runs XM1 and E10)
+       the spacing, and stronger gates on the schedule store SRAMs. At the
+       top (run SI17) the resets, align and ticks take repeaters too, quiet
+       drivers are of size 6 at least, the drivers of the long nets feeding
+       the schedule store SRAMs are of size 4 and kept from resizing, and the
+       SRAMs are clocked 40 ps ahead. The channel meets the delay bar and
+       leaves 2 quiet nets over the glitch bound; the top leaves one setup
+       end at the slow corner below 0 (-13.1 ps, a clock gate's enable) and
+       29 quiet nets over the bound (worst 0.55, 21 of them clock-gate
+       enables), listed with their reasons. Hold repaired with the
+       crosstalk terms takes 10.3% of the channel's cells and 15.1% of the
+       top's as hold buffers, over the tenth that the specification allows,
+       and the top's cells exceed their area goal.
+     - the crosstalk measure of releases 1.4 and 1.5 (runs XM1, E10 and
+       E11)
      - in place at the channel; open at the top, listed in
        ``runs/xtalk_misses.txt``
    * - R3
@@ -694,7 +699,8 @@ grade*.
      - the survivors' table in the run record *Release 1.5: crosstalk of
        the recovered grade*
      - recorded; 14 of 20 in runs E10 and E10R, where mutant 96's proof
-       settled in time, 13 of 20 in E9R
+       settled in time, 13 of 20 in E9R; run MT1 caught 14 of 20 on
+       ``mfe_channel_1333_lp`` and its pending row came off
 
 This review did not check whether the router's coupling term matches a
 sign-off crosstalk analysis, since no such tool runs here; both measures are

@@ -555,14 +555,17 @@ These differ:
 - Repairs from the clock tree on were timed with the router's crosstalk
   terms. Resets, scan enables, align, tick enables and the enables of the
   SRAMs and clock gates are routed at three times the spacing with stronger
-  drivers, the long ones on M4 and above, the scan enables with repeaters;
-  clock nets are routed at twice the spacing, and the schedule store SRAMs
-  are clocked through ICGx5 gates.
-- Sign-off's setup slack is +65.5 ps in the channel and +51.6 ps at the top,
-  hold +8.7 ps and +7.7 ps.
+  drivers, the long ones on M4 and above (M6-M7 at the top), and clock nets
+  at twice the spacing. The scan enables take repeaters in the channel; at
+  the top the scan enables, resets, align and ticks do. At the top the
+  drivers of the long nets feeding the schedule store SRAMs are of size 4 at
+  least, and those SRAMs are clocked through ICGx5 gates 40 ps ahead of
+  their registers.
+- Sign-off's setup slack is +65.5 ps in the channel and +84.7 ps at the top,
+  hold +8.7 ps and +8.8 ps.
 - Power in the workload run at 750 ps, TT: 32.75 mW for the channel and
-  151.81 mW for the whole block (release 1.4: 32.34 and 149.32 mW). The
-  top's own cells take 5,200 um2 (4,892).
+  151.53 mW for the whole block (release 1.4: 32.34 and 149.32 mW). The
+  top's own cells take 5,214 um2 (4,892).
 - The netlists, routed layouts and timing views belong to the new layout.
 
 Crosstalk estimates
@@ -596,9 +599,9 @@ the block's nets in the chip's own noise and crosstalk timing analysis.
      - -31.4 / -35.9 ps
      - 26 / 184
    * - 1.5
-     - +9.3 / -76.4 ps
-     - +3.3 / +5.3 ps
-     - 2 / 89
+     - +9.3 / -13.1 ps
+     - +3.3 / +5.6 ps
+     - 2 / 29
 
 Releases 1.1, 1.3 and 1.4 are frozen, and their figures are reported, not
 met: with these estimates each of them carries setup paths at the slow
@@ -606,12 +609,14 @@ corner that coupling would take below 0, hold paths at the fast corner and in
 shift, and quiet nets over the bound, mostly the tick enables, clock-gate
 enables and scan enables of the top. Release 1.5's channel meets the delay
 bar in every mode and corner and leaves 2 quiet nets over the bound. Its top
-leaves 63 setup ends at the slow corner below 0, on the schedule store's
-write data, scan inputs and align, and 89 quiet nets over the bound, listed
-with their reasons in ``runs/xtalk_misses.txt``. ``scan_en`` settles at the top's
-sinks 0.88 ns after a change at its port, reaches the channel pins after
-0.61 ns and the channel's sinks 0.34 ns after their pin, against the 10 ns of
-``clk_scan``.
+leaves one setup end at the slow corner below 0, the gating check of a
+fabric port output gate (-13.1 ps), and 29 quiet nets over the bound, 21 of
+them enables of clock gates, listed with their reasons in
+``runs/xtalk_misses.txt``. ``scan_en`` settles at the top's sinks 0.88 ns
+after a change at its port, reaches the channel pins after 0.84 ns and the
+channel's sinks 0.34 ns after their pin, against the 10 ns of ``clk_scan``.
+Run E10's top (run SI8), not released, left 63 ends below 0 (worst -76.4 ps)
+and 89 quiet nets over the bound.
 
 What is open
 ============
@@ -651,15 +656,16 @@ the chip team:
   an SRAM clock gate wider, which no port shows; the project's gate watch
   catches it (review row P7). Release 1.4's top carries no crosstalk cure
   buffers, so include its strip nets in the chip's noise analysis.
-- Release 1.5's channel passes sign-off in runs E10 and E10R, with 14 of 20
+- Release 1.5's channel passes sign-off in runs E10 and E11, with 14 of 20
   control mutants caught, one of them by a proof that settles close to its
   CPU limit. Its top stands at SIGNOFF OPEN: its cells miss their area goal
-  (5,200 against 5,000 um2), which is listed in ``signoff/pending``. Its top misses the crosstalk delay bar at the slow
-  corner by up to 76 ps on 63 ends and leaves 89 quiet nets over the glitch
-  bound, estimates that the chip's own crosstalk analysis must confirm or
-  clear. Its hold buffers exceed a tenth of the placed cells (10.3% in the
-  channel, 17.5% at the top), and clk_half's skew in flat timing at the slow
-  corner is 100.3 ps, 0.3 ps over the 100 ps that the crossings assume.
+  (5,214 against 5,000 um2), which is listed in ``signoff/pending``. The top
+  misses the crosstalk delay bar at the slow corner by 13.1 ps on one clock
+  gate's enable and leaves 29 quiet nets over the glitch bound, estimates
+  that the chip's own crosstalk analysis must confirm or clear. Its hold
+  buffers exceed a tenth of the placed cells (10.3% in the channel, 15.1% at
+  the top). clk_half's skew in flat timing at the slow corner is 99.5 ps,
+  within the 100 ps that the crossings assume by half a picosecond.
 
 Pin order
 =========

@@ -354,8 +354,8 @@ terms on both ends. SI7 with the two gates swapped to ICGx5 at the tree
   -2,837 against SI7's -4,567). Sign-off setup +51.6, hold +7.7, electrical
   checks passed. Slack less loss -76.4 at func, SS, setup on 63 ends, every
   other row above 0. 89 quiet nets over the bound, worst 0.37. Cells
-  5,200.3 um2. This is release 1.5's top: fewer ends below 0 and less area
-  than SI7.
+  5,200.3 um2. Run E10 released this top, with fewer ends below 0 and less
+  area than SI7; SI17 below replaced it.
 
 SI9: one more repair round on the routed top (not released)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,33 +528,40 @@ sign-off's record check: SO1, ``signoff/mfe_channel_1333_si.toml`` on SI4,
 SIGNOFF OPEN (28 passed, the mutant row pending) at 32.751 mW, setup
 +65.5 ps, hold +8.7 ps; SO2, ``signoff/mfe_top_1333_si.toml`` on SI8, every
 check passed but the goals (5,200.3 um2 of cells against 5,000; 151.81 mW
-against 156.5) and the levels check, which follows the channel.
+against 156.5) and the levels check, which follows the channel; SO3, the
+same on SI17, every check passed but the cell area goal (5,213.6 um2;
+151.53 mW) and the levels check.
 
 Release 1.5 against the goals
 -----------------------------
 
-The channel meets its power goal (32.751 mW against 33.5). The whole block
-draws 151.81 mW against 156.5. The top's own cells take 5,200.3 um2 against
-5,000 um2, which stands in ``signoff/pending`` with the three layouts before
-it that also missed with the protection in place (SI4 5,155.6, SI5 5,115.7
-and SI7 5,348.5 um2). What limits it is the repair timed with the crosstalk
-terms, which pads hold and resizes against both ends of the crosstalk
-window, on top of release 1.4's 4,891.5 um2, which carried no protection.
+Figures are run E11's, on SI4's channel and SI17's top.
 
-Two of release 1.4's targets also miss, both found by the project checks of
-run E10. Hold buffers take 1,603 of the channel's 15,535 placed cells
-(10.3%) and 5,142 of the top's 29,324 (17.5%) against a tenth (release 1.4:
-4.8% and 8.4%): hold repair with the crosstalk terms pads every end whose
-hold, less the early edge that coupling gives, is short, and at the top that
-loss reaches 119 ps at the slow corner. The top's HB delay cells grow from
-182.2 to 352.6 um2, 170 of its 309 um2 over release 1.4. In flat timing,
-clk_half's skew in the functional mode at the slow corner is 100.3 ps against
-100 ps.
+The channel meets its power goal (32.751 mW against 33.5). The whole block
+draws 151.53 mW against 156.5. The top's own cells take 5,213.6 um2 against
+5,000 um2, which stands in ``signoff/pending`` with the layouts before it
+that also missed with the protection in place (SI4 5,155.6, SI5 5,115.7,
+SI7 5,348.5, SI8 5,200.3, SI14 5,151.0 and SI20 5,318.9 um2). What limits it
+is hold repair timed with the crosstalk terms, 4,206 cells and 330 um2 that
+pad hold against both ends of the crosstalk window, with the protection's own
+cells, on top of release 1.4's 4,891.5 um2, which carried no protection.
+
+One of release 1.4's targets also misses, found by ``make checks-si``: hold
+buffers take 1,603 of the channel's 15,535 placed cells (10.3%) and 4,242 of
+the top's 28,115 (15.1%) against a tenth (release 1.4: 4.8% and 8.4%). Hold
+repair with the crosstalk terms pads every end whose hold, less the early
+edge that coupling gives, is short; at the top 2,026 of them lead straight
+into the step dispatch bundles and the fabric port's request lanes, where
+data cross between the fold clock and the divided clocks. Aiming the divided trees 30 ps
+ahead of the fold tree, or level with it, rather than 12 ps ahead raised the
+top's share to 22.2% and 19.2% (runs SI21 and SI23). Flat timing now passes
+(clk_half's skew 99.5 ps at the slow corner, where E10's top read 100.3 ps).
 
 The bars of the crosstalk measures are met in the channel for delay, with 2
-of its quiet nets over the glitch bound. At the top one delay row and
-six glitch groups miss; each stands in ``runs/xtalk_misses.txt`` with its
-reason, which ``make xtalk-judge`` holds open.
+of its quiet nets over the glitch bound. At the top one delay row (one end,
+-13.1 ps) and six glitch groups (29 nets) miss; each stands in
+``runs/xtalk_misses.txt`` with its reason, which ``make xtalk-judge`` holds
+open.
 
 The channel's control mutants (R3)
 ----------------------------------
@@ -646,81 +653,109 @@ steps in 782 s.
 Release 1.5 against release 1.4
 --------------------------------
 
-Release 1.4's figures are from runs E9 and XM1, release 1.5's from run E10,
-whose layouts equal SI4 and SI8 byte for byte.
+Release 1.4's figures are from runs E9 and XM1. Release 1.5's channel is
+SI4's layout, which runs E10 and E11 rebuilt byte for byte, and its top is
+SI17's, which run E11 rebuilt byte for byte; the figures are run E11's (equal
+to the development runs SO1, SO3 and SI17's measure). Run E10's top, SI8, is
+the column before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 1.4
-     - Release 1.5
+     - SI8 (run E10)
+     - Release 1.5 (SI17, run E11)
    * - strip nets' coupling share, median / 99% / max
      - 0.253 / 0.720 / 0.794
      - 0.290 / 0.696 / 0.803
+     - 0.258 / 0.662 / 0.770
    * - quiet nets over the glitch bound, channel / top (worst)
      - 26 (0.55) / 184 (0.71)
      - 2 (0.31) / 89 (0.37)
+     - 2 (0.31) / 29 (0.55)
    * - func SS setup: sign-off, loss, slack less loss, channel / top (ps)
      - +42.7, 226.9, -135.0 / +87.8, 392.4, -195.4
      - +65.5, 207.3, +9.3 / +51.6, 303.8, -76.4
+     - +65.5, 207.3, +9.3 / +84.7, 290.0, -13.1
    * - func TT setup
      - +115.9, 133.5, +76.7 / +201.3, 279.0, +89.2
      - +121.7, 123.0, +89.6 / +144.6, 200.0, +78.7
+     - +121.7, 123.0, +89.6 / +174.0, 188.6, +108.9
    * - func FF setup
      - +153.7, 94.4, +122.9 / +246.8, 212.2, +192.0
      - +151.9, 87.7, +127.9 / +197.0, 148.4, +144.7
+     - +151.9, 87.7, +127.9 / +219.1, 140.1, +167.7
    * - func SS hold
      - +19.3, 69.3, -3.4 / +15.7, 186.8, -10.6
      - +19.0, 66.2, +9.1 / +27.4, 119.2, +22.2
+     - +19.0, 66.2, +9.1 / +28.9, 95.4, +22.7
    * - func TT hold
      - +12.0, 47.1, -2.9 / +14.3, 124.7, -10.1
      - +16.3, 44.4, +9.5 / +14.9, 75.1, +13.2
+     - +16.3, 44.4, +9.5 / +15.9, 62.3, +13.9
    * - func FF hold
      - +6.0, 36.2, -4.7 / +6.8, 89.9, -12.7
      - +9.4, 32.8, +6.7 / +7.7, 52.2, +5.3
+     - +9.4, 32.8, +6.7 / +8.8, 44.8, +5.6
    * - shift SS hold
      - +18.8, 67.1, -31.4 / +7.4, 186.8, -35.9
      - +30.1, 63.1, +23.2 / +22.1, 119.2, +17.5
+     - +30.1, 63.1, +23.2 / +23.8, 95.4, +21.4
    * - shift TT hold
      - +10.2, 47.0, -20.0 / +3.0, 124.7, -27.2
      - +17.4, 42.4, +12.8 / +12.0, 75.1, +10.6
+     - +17.4, 42.4, +12.8 / +12.8, 62.3, +11.4
    * - shift FF hold
      - +4.5, 36.2, -17.6 / +1.1, 89.9, -23.3
      - +8.7, 30.3, +3.3 / +8.7, 52.2, +5.3
+     - +8.7, 30.3, +3.3 / +9.7, 44.8, +7.2
    * - power, channel / whole block (mW)
      - 32.34 / 149.32
      - 32.75 / 151.81
+     - 32.75 / 151.53
    * - power by group, channel: clock, sequential, combinational, macro (mW)
      - 1.37, 3.46, 2.47, 25.04
+     - 1.36, 3.42, 2.93, 25.04
      - 1.36, 3.42, 2.93, 25.04
    * - top's own share: total, clock, sequential, combinational, macro (mW)
      - 19.95: 2.79, 4.91, 3.60, 8.66
      - 20.81: 2.73, 4.93, 4.51, 8.64
+     - 20.53: 2.74, 4.93, 4.16, 8.70
    * - top's cells by origin: netlist, scan, clock tree, port buffers, slew
        and capacitance repair, timing repair, hold repair, crosstalk
        protection (um2)
      - 4,281.0, 40.5, 151.8, 56.9, 101.9, 28.7, 174.2, 0
      - 4,298.1, 53.6, 151.2, 54.9, 116.2, 97.2, 362.5, 10.0
+     - 4,319.1, 71.3, 151.2, 57.7, 125.6, 47.0, 330.3, 54.8
    * - standard cell area, channel / top (um2)
      - 2,002.1 / 4,891.5
      - 2,138.1 / 5,200.3
+     - 2,138.1 / 5,213.6
    * - hold buffers, channel / top
      - 682 (4.8%) / 2,131 (8.4%)
      - 1,603 (10.3%) / 5,142 (17.5%)
+     - 1,603 (10.3%) / 4,242 (15.1%)
+   * - SLVT share, channel / top
+     - 5.2% / 1.9%
+     - 34.1% / 11.8%
+     - 34.1% / 6.8%
    * - wire length, channel / top (um)
      - 133,279 / 405,888
      - 135,923 / 426,225
+     - 135,923 / 428,037
 
-The protection cost 136 um2 in the channel and 309 um2 at the top, 0.41 mW in
-each channel and 2.49 mW for the whole block. Of the top's 309 um2, hold
-repair takes 188, timing repair 69, slew and capacitance repair 14, the scan
-enable tree 13 and the quiet repeaters 10; resizing with other Vt cells takes
-the rest, and the top's SLVT share rises from 1.9% to 11.8%. At the top the strip nets,
-which carry no protection of their own, route a little more of their length
-beside switching neighbours (median share 0.290 against 0.253), while the
-quiet nets' worst peak fell from 0.71 to 0.37 of VDD.
+The protection cost 136 um2 in the channel and 322 um2 at the top, 0.41 mW in
+each channel and 2.21 mW for the whole block. Of the top's 322 um2, hold
+repair takes 156, the quiet repeaters 55, the stronger drivers of the
+netlist's cells 38 (the SRAMs' input cones and the quiet nets), the scan
+enable tree 31, slew and capacitance repair 24 and timing repair 18. Against
+SI8, the only delay row that SI17 misses falls from 63 ends and 76.4 ps to
+one end and 13.1 ps, and the quiet nets over the bound from 89 to 29, at
+13 um2 more. The strip nets, which carry no protection of their own, route
+about as much of their length beside switching neighbours as in release 1.4
+(median share 0.258 against 0.253, and 0.290 in SI8).
 
 Run E10: make signoff
 ---------------------
@@ -763,3 +798,45 @@ of 20, lines and branches 100%) and at ``mfe_channel_1333_si`` (control 14
 of 20, mutant 96 proved equivalent at 15.4 s), and SIGNOFF FAIL at
 ``mfe_top_1333_si``, whose only failing check is the cell area goal, which
 may not stay open at a release.
+
+Run E11: make signoff with SI17's top
+-------------------------------------
+
+``make signoff`` at commit 1fd2dd8 from a clean clone with an empty build
+folder took 5,819 s (97 minutes) on 15 cores. Releases 1.1 and 1.3 and
+release 1.5's channel came out byte for byte as in run E10 (every DEF and
+GDS of both levels and both ECOs), and release 1.5's top byte for byte as
+SI17.
+
+::
+
+   SIGNOFF PASS mfe_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_1333_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_1333: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_1333_si: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_top_1333_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_top_1333: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN mfe_top_1333_si (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+   figures: ... cell_area_um2=5213.6 wire_length_um=4.2804e+05 power_mw=151.53 period_ns=0.75
+     setup_slack_ns=0.084679 hold_slack_ns=0.008774
+
+``mfe_channel_1333_si`` caught 14 of 20 control mutants, mutant 96's proof
+settling as equivalent at 16.1 s of its 20 s. The crosstalk measures of
+releases 1.1 and 1.3 and of release 1.5's channel equal run E10's, and
+release 1.5's top equals SI17's measure; the judge holds the listed misses
+open::
+
+   xtalk-judge mfe_channel_1333_si: XTALK OPEN (2 listed misses)
+   xtalk-judge mfe_top_1333_si: XTALK OPEN (7 listed misses)
+
+Of the project checks in the three check lanes, 60 passed and rejected their
+bad inputs, and ``checks-si`` failed on the hold buffer share of both levels
+(10.3% and 15.1% against a tenth). ``check-flat-si``, which failed in E10 on
+clk_half's skew, passed (99.5 ps). The sign-off lane's power breakdowns,
+power estimate refusal and crosstalk measures with their bad inputs passed.
+The misses' reasons were worded from SI17's nets at commit 7f5aa87, after the
+clone; their keys, which the judge reads, did not change.
+
+Run CI16, ``make ci`` at commit 7f5aa87 from a clean clone with an empty
+HOME, passed its 35 steps in 762 s beside run E11.

@@ -782,6 +782,186 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - MT1
+     - 28971c2
+     - channel, release 1.4
+     - signoff --only lock,design,bench,mutants on mfe_channel_1333_lp: 14 of 20 control mutants, mutant 96 equivalent at 16.2 s; nothing fails under the pending row, which came off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - SI10
+     - 28971c2 +
+     - top, release 1.5
+     - global route: SRAM input cone nets spaced on M4-M7; -474.7 / -688.6 ps before repair, stopped
+     - -474.7 ps
+     - -59,924 ps
+     - -51.8 ps
+     - 2,526
+     - n/a
+     - n/a
+   * - SI11
+     - 28971c2 +
+     - top, release 1.5
+     - repeaters on reset, align and tick trees; slack less loss -105.3 ps at func SS setup, 52 quiet nets over
+     - +79.4 ps
+     - n/a
+     - +4.3 ps
+     - 0
+     - 0
+     - top 5,202.6 um2
+   * - SI12
+     - 28971c2 +
+     - top, release 1.5
+     - SI11 with SRAM input cone drivers of size 4, resized back by hold repair; -107.1 ps, 54 over
+     - +83.1 ps
+     - n/a
+     - +5.7 ps
+     - 0
+     - 0
+     - n/a
+   * - SI13
+     - 28971c2 +
+     - top, release 1.5
+     - SI8 with SRAMs 40 ps ahead; global route -185.1 ps, stopped
+     - -185.1 ps
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - SI14
+     - 28971c2 +
+     - top, release 1.5
+     - SRAMs 40 ps ahead, quiet drivers of size 6, repeaters at 30 um; -72.8 ps on 122 ends, 24 over
+     - +77.2 ps
+     - n/a
+     - +7.7 ps
+     - 0
+     - 0
+     - top 5,151.0 um2
+   * - SI15
+     - 28971c2 +
+     - top, release 1.5
+     - SI14 with SRAMs 12 ps ahead and a second extracted repair: flow -137.9 ps, not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - SI16
+     - 28971c2 +
+     - top, release 1.5
+     - repeaters on clock-gate and SRAM enables: global route -280.0 ps on a chained gate enable, stopped
+     - -280.0 ps
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - SI17
+     - 1fd2dd8
+     - top, release 1.5
+     - SI14 with SRAM input cone drivers of size 4 kept; -13.1 ps on 1 end, 29 over; flat timing passes
+     - +84.7 ps
+     - n/a
+     - +8.8 ps
+     - 0
+     - 0
+     - top 5,213.6 um2
+   * - SI18
+     - 28971c2 +
+     - top, release 1.5
+     - SI14 with SRAMs 75 ps ahead: flow -87.7 ps, not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - top 5,142.7 um2
+   * - SI19
+     - 28971c2 +
+     - top, release 1.5
+     - SI17 with SRAMs 75 ps ahead; -39.8 ps, 31 over
+     - +63.5 ps
+     - n/a
+     - +8.7 ps
+     - 0
+     - 0
+     - n/a
+   * - SI20
+     - 28971c2 +
+     - top, release 1.5
+     - SI17 with repeaters by groups of loads, four rounds; -7.8 ps on 1 end, 56 over
+     - +85.1 ps
+     - n/a
+     - +9.5 ps
+     - 0
+     - 0
+     - top 5,318.9 um2
+   * - SI21
+     - 28971c2 +
+     - top, release 1.5
+     - SI20 with the divided trees 30 ps ahead: hold buffers 22.2%, not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - SI22
+     - 28971c2 +
+     - top, release 1.5
+     - SI17 with three rounds of repeaters; -18.2 ps, 45 over
+     - +80.8 ps
+     - n/a
+     - +9.0 ps
+     - 0
+     - 0
+     - top 5,243.3 um2
+   * - SI23
+     - 28971c2 +
+     - top, release 1.5
+     - SI17 with the divided trees level with the fold tree: hold buffers 19.2%, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - top 5,434.1 um2
+   * - SO3
+     - 1fd2dd8
+     - top, release 1.5
+     - whole sign-off of SI17 with --record: every check passed but goals (cell area 5,213.6 um2) and levels (the development channel folder)
+     - +84.7 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 151.53 mW, 5,213.6 um2
+   * - E11
+     - 1fd2dd8
+     - releases 1.1, 1.3 and 1.5, clean checkout
+     - make signoff: SIGNOFF PASS for the six configurations of releases 1.1 and 1.3 and for mfe_channel_1333_si (control mutants 14 of 20), SIGNOFF OPEN for mfe_top_1333_si (cell area goal); 60 project checks pass, checks-si fails (hold buffer share); 5,819 s
+     - +39.7 / +85.4 ps (1.1), +49.7 / +49.7 ps (1.3), +65.5 / +84.7 ps (1.5)
+     - 0
+     - +1.1 / +6.3 ps, +7.4 / +5.3 ps, +8.7 / +8.8 ps
+     - 0
+     - 0
+     - releases 1.1 and 1.3 and the 1.5 channel byte for byte as E10, the 1.5 top as SI17; 32.75 / 151.53 mW, top 5,213.6 um2
+   * - CI16
+     - 7f5aa87
+     - both, clean checkout
+     - make ci: 35 steps passed in 762 s, beside run E11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -817,6 +997,13 @@ XM1 measures the crosstalk of the three released layouts, SI1 to SI8 lay
 release 1.5 out, and SO1 and SO2 are its development sign-off runs (run
 record *Release 1.5: crosstalk of the recovered grade*). E10 is ``make
 signoff`` for releases 1.1, 1.3 and 1.5, and E10R its release runs.
+MT1 tries release 1.4's pending mutant row again. SI10 to SI23 lay release
+1.5's top out again after E10, and SO3 is SI17's development sign-off run
+(same record, section *Attempts at the top after run E10*); a commit marked
+"+" is that commit with the attempt's settings, and for SI16 and SI20 its
+options of the protection script, left uncommitted, and SI17's settings are
+committed at 1fd2dd8. E11 is ``make signoff`` with SI17's top, and E11R its
+release runs.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
