@@ -23,11 +23,16 @@ What changed since 1.4
   (``make xtalk-judge``), with its misses listed in ``runs/xtalk_misses.txt``.
 - Release 1.5 is laid out from release 1.4's placement with repairs timed
   with the router's crosstalk terms from the clock tree on, quiet nets at
-  three times the spacing with stronger drivers, upper layers and, for the
-  scan enables, repeaters, clock nets at twice the spacing, and ICGx5 gates
-  on the schedule store SRAMs (``make layout-si``).
+  three times the spacing with stronger drivers and upper layers, repeaters
+  on the scan enables and, at the top, on the resets, align and ticks, clock
+  nets at twice the spacing, and ICGx5 gates on the schedule store SRAMs
+  (``make layout-si``). At the top the drivers of the long nets feeding the
+  schedule store SRAMs are of size 4 and kept from resizing, and those SRAMs
+  are clocked 40 ps ahead of their registers (run SI17), which brought the
+  top's crosstalk delay misses from 63 ends (worst -76.4 ps, run E10) to one
+  end (-13.1 ps) and its quiet nets over the glitch bound from 89 to 29.
 - The channel meets the delay bar in every mode and corner (worst +3.3 ps)
-  and draws 32.75 mW; the whole block draws 151.81 mW.
+  and draws 32.75 mW; the whole block draws 151.53 mW.
 - CI leaves the frozen releases' benches and release 1.3's review proofs to
   ``make signoff`` and adds the crosstalk judge's bad inputs.
 - ``make signoff`` builds releases 1.1, 1.3 and 1.5, runs the sign-off
@@ -37,20 +42,20 @@ What changed since 1.4
 Open in 1.5
 -----------
 
-- The channel's control mutants stand at the bar: 14 of 20 in runs E10 and
-  E10R, where one survivor's proof settled within its CPU limit, and 13 of 20
-  on the same RTL in run E9R, where it did not. Each survivor's verdicts are
-  recorded.
-- The top's own cells take 5,200.3 um2 against a goal of 5,000 um2, after
-  four layouts with the protection in place (``signoff/pending``).
-- The top's crosstalk delay bar at the slow corner: 63 setup ends below 0,
-  worst -76.4 ps. Quiet nets over the glitch bound: 2 in the channel, 89 at
-  the top (``runs/xtalk_misses.txt``).
-- Two of release 1.4's targets: hold buffers take 10.3% of the channel's
-  placed cells and 17.5% of the top's against a tenth, because hold is
-  repaired against the early edge that coupling gives, and clk_half's skew
-  in flat timing at the slow corner is 100.3 ps against 100 ps
-  (``make checks-si`` and ``make check-flat-si`` fail on them).
+- The channel's control mutants stand at the bar: 14 of 20 in runs E10, E10R
+  and E11, where one survivor's proof settled within its CPU limit, and 13 of
+  20 on the same RTL in run E9R, where it did not. Each survivor's verdicts
+  are recorded.
+- The top's own cells take 5,213.6 um2 against a goal of 5,000 um2; every
+  layout with the protection in place missed it (``signoff/pending``).
+- The top's crosstalk delay bar at the slow corner: one setup end below 0,
+  a clock gate's enable at -13.1 ps. Quiet nets over the glitch bound: 2 in
+  the channel, 29 at the top, 21 of them enables of clock gates
+  (``runs/xtalk_misses.txt``).
+- One of release 1.4's targets: hold buffers take 10.3% of the channel's
+  placed cells and 15.1% of the top's against a tenth, because hold is
+  repaired against the early edge that coupling gives (``make checks-si``
+  fails on it). Flat timing passes, with clk_half's skew at 99.5 ps.
 
 Verdicts of 1.5
 ---------------
@@ -61,24 +66,27 @@ Verdicts of 1.5
 
    * - Run
      - Verdict
-   * - E10, the six configurations of releases 1.1 and 1.3
-     - SIGNOFF PASS, on layouts equal to E9's byte for byte
-   * - E10, ``mfe_channel_1333_si``
+   * - E11, the six configurations of releases 1.1 and 1.3
+     - SIGNOFF PASS, on layouts equal to E10's byte for byte
+   * - E11, ``mfe_channel_1333_si``
      - SIGNOFF PASS: 30 checks pass, with the power goal, the frozen check
        and the record; control mutants 14 of 20
-   * - E10, ``mfe_top_1333_si``
+   * - E11, ``mfe_top_1333_si``
      - SIGNOFF OPEN: 30 checks pass; the cell area goal stands open in
        ``signoff/pending``
-   * - E10, project checks
-     - 58 pass and reject their bad inputs; ``checks-si`` (hold buffer
-       share) and ``check-flat-si`` (clk_half skew) fail on release 1.5;
-       ``cells-origin-si`` and ``power-breakdown-si`` failed on the quiet
-       repeaters and pass at commit dada447; the crosstalk judge holds 2 and
-       7 listed misses open
-   * - E10R, ``signoff --release``
+   * - E11, project checks
+     - 60 pass and reject their bad inputs; ``checks-si`` (hold buffer
+       share) fails on release 1.5; the crosstalk judge holds 2 and 7 listed
+       misses open
+   * - E11R, ``signoff --release``
      - SIGNOFF PASS at the six configurations of releases 1.1 and 1.3 and at
        ``mfe_channel_1333_si``; SIGNOFF FAIL at ``mfe_top_1333_si``, where
        the open area goal may not stand at a release
+   * - E10 and E10R, with run SI8's top
+     - the same verdicts for the seven configurations that E11 rebuilt byte
+       for byte; SI8's top left 63 ends below the delay bar and 89 quiet nets
+       over the glitch bound, and ``check-flat-si`` failed on its clk_half
+       skew
 
 Release 1.4
 ===========

@@ -840,3 +840,28 @@ clone; their keys, which the judge reads, did not change.
 
 Run CI16, ``make ci`` at commit 7f5aa87 from a clean clone with an empty
 HOME, passed its 35 steps in 762 s beside run E11.
+
+Run E11R: release runs
+----------------------
+
+``signoff run --release`` on E11's build, one configuration at a time, gave
+SIGNOFF PASS at the six configurations of releases 1.1 and 1.3 (channels
+control 15 of 20, tops 19 of 20, lines and branches 100%) and at
+``mfe_channel_1333_si`` (control 14 of 20, mutant 96 proved equivalent at
+15.8 s), and SIGNOFF FAIL at ``mfe_top_1333_si`` (control 19 of 20), whose
+only failing check is the cell area goal, which may not stay open at a
+release.
+
+::
+
+   SIGNOFF FAIL mfe_top_1333_si (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333_si: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_channel_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_1333: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_1333_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The eight runs took 4,215 s one after another; the channels took 310 to 324 s
+each and the tops 727 to 749 s.

@@ -952,6 +952,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - releases 1.1 and 1.3 and the 1.5 channel byte for byte as E10, the 1.5 top as SI17; 32.75 / 151.53 mW, top 5,213.6 um2
+   * - E11R
+     - 1fd2dd8
+     - the eight configurations
+     - signoff --release on E11's build, one at a time: SIGNOFF PASS at the six of releases 1.1 and 1.3 (channels control 15 of 20, tops 19 of 20) and at mfe_channel_1333_si (control 14 of 20); SIGNOFF FAIL at mfe_top_1333_si (cell area goal)
+     - as E11
+     - 0
+     - as E11
+     - 0
+     - 0
+     - n/a
    * - CI16
      - 7f5aa87
      - both, clean checkout
