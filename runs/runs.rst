@@ -972,6 +972,16 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - CI17
+     - fa45a82
+     - both, clean checkout
+     - make ci: 35 steps passed in 755 s, alone, on the final tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
