@@ -75,6 +75,7 @@ package mfe_bench_pkg;
     int             pending_edge;
     bit             junk_when_idle;
     bit             stray_while_unknown;
+    bit             stray_in_shift;
     request_beat_t  stray_beat;
     int             last_request_edge;
 
@@ -136,6 +137,7 @@ package mfe_bench_pkg;
       pending_edge = 0;
       junk_when_idle = 1'b0;
       stray_while_unknown = 1'b0;
+      stray_in_shift = 1'b0;
       stray_beat = '0;
       last_request_edge = -1;
       rsp_beat = 0;
@@ -201,11 +203,12 @@ package mfe_bench_pkg;
 
     // Reset window
     function void open_window(int k);
-      // A trigger in the last edges of a window starts a new one
+      // A trigger sampled once the logic has left reset (ready_target - 3) starts a new window
       // Ready may already be rising for the earlier window there, so the later trigger's counts
-      // decide from its own edge on, as they do for a trigger in normal operation.
+      // decide from its own edge on, as they do for a trigger in normal operation. An earlier
+      // trigger only extends the window, because the count starts again from it.
       if (window_active) begin
-        if (!rst_held && k >= ready_target - 6) begin
+        if (!rst_held && k >= ready_target - 3) begin
           if (model.verbose)
             $display("[%s] reset window restarts at edge %0d, phase %0d", test_name, k, phase);
           earlier_target = ready_target;
@@ -591,6 +594,9 @@ package mfe_bench_pkg;
       if (prior_valid) begin
         prior_beat = tx_queue[0].beat;
       end else if (stray_while_unknown && phase < 0 && !sampled_scan) begin
+        prior_valid = 1'b1;
+        prior_beat = stray_beat;
+      end else if (stray_in_shift && driven_scan) begin
         prior_valid = 1'b1;
         prior_beat = stray_beat;
       end else if (junk_when_idle) begin

@@ -514,10 +514,13 @@
       drain();
     end
 
-    $display("[%s] scan shift, then a minimum pulse", bench.test_name);
+    $display("[%s] scan shift with a first beat held on the link, then a minimum pulse", bench.test_name);
     for (int i = 0; i < 6; i++)
       bench.offer_random_ops(i % 4, 16'hffff, 31, 50);
     wait_frames(2);
+    bench.stray_beat = bench.random_beat();
+    bench.stray_beat.last = 1'b0;
+    bench.stray_in_shift = 1'b1;
     trigger = bench.edge_count + 2;
     for (int e = trigger; e < trigger + 37; e++)
       bench.shift_at[e] = 1'b1;
@@ -527,6 +530,7 @@
     bench.check_first_access = 1'b1;
     bench.offer_config(31);
     wait_window();
+    bench.stray_in_shift = 1'b0;
     drain();
     for (int c = 0; c < 4; c++)
       bench.offer_config(c);
