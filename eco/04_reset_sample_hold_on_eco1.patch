@@ -1,0 +1,54 @@
+--- a/rtl/mfe_reset_align.sv
++++ b/rtl/mfe_reset_align.sv
+@@ -19,6 +19,7 @@
+   logic       restart_third;
+   logic       restart_fourth;
+   logic [3:0] hold_count;
++  logic       logic_reset_hold;
+   logic       logic_reset_next;
+   logic       warn_next;
+   logic       odd_edge;
+@@ -63,7 +64,12 @@
+     end
+   end
+ 
+-  assign logic_reset_next = trigger_fourth | restart_fourth | (hold_count > 4'd1);
++  // Hold logic_reset while a later trigger is in the stage-1 sample (rst_n_in low)
++  // The hold count of an earlier start can run out before that trigger reaches trigger_fourth,
++  // which would let warn fall and the request link open for the earlier start. The term never
++  // raises logic_reset, and warn_next contains it.
++  assign logic_reset_hold = logic_reset & ~rst_n_in;
++  assign logic_reset_next = trigger_fourth | restart_fourth | (hold_count > 4'd1) | logic_reset_hold;
+   assign warn_next = trigger | trigger_third | logic_reset_next;
+ 
+   // Change the outputs only at edges that load an odd phase
+--- a/rtl/mfe_fabric_port.sv
++++ b/rtl/mfe_fabric_port.sv
+@@ -370,9 +370,24 @@
+     end
+   end
+ 
+-  // Check the room accounting
+-  assert property (@(posedge clk_half) disable iff (logic_reset !== 1'b0) in_flight <= 3'd5);
+-  assert property (@(posedge clk_fold) disable iff (logic_reset !== 1'b0) entry_write |-> (write_index != read_index) | (write_pointer[2] == read_pointer[2]));
++  // Check the room accounting where the port's state is defined
++  // Shift loads every register with chain data and runs the divided clocks at clk_fold, so the
++  // state is arbitrary from scan_en until logic_reset has acted. The flag is read only by the
++  // assertions, so synthesis drops it.
++  logic accounting_defined;
++
++  always_ff @(posedge clk_fold) begin
++    if (scan_en) begin
++      accounting_defined <= 1'b0;
++    end else if (logic_reset) begin
++      accounting_defined <= 1'b1;
++    end
++  end
++
++  assert property (@(posedge clk_half) disable iff (logic_reset !== 1'b0 || scan_en !== 1'b0 || accounting_defined !== 1'b1)
++    in_flight <= 3'd5);
++  assert property (@(posedge clk_fold) disable iff (logic_reset !== 1'b0 || scan_en !== 1'b0 || accounting_defined !== 1'b1)
++    entry_write |-> (write_index != read_index) | (write_pointer[2] == read_pointer[2]));
+ 
+   for (genvar g = 0; g < CHANNELS; g++) begin : g_response_group
+     logic                  hold_clock;
