@@ -144,7 +144,7 @@ than the specification gives, which the top's ports do not show
 At power-up, hold ``rst_n`` low from the start, and hold ``fab_req_valid`` low
 until the block has sampled ``rst_n`` low. Until the block's first clk_half
 edge after that sample (L+3 or L+4 in release 1.1), ``fab_req_ready`` and
-``fab_rsp_valid`` keep the values of the start state. A request beat offered
+``fab_rsp_valid`` are not specified. A request beat offered
 before that edge can be taken and is discarded. A response beat taken up to
 that edge comes from the start state, so discard it too. With releases 1.0
 and 1.0.1 that edge can come later (L+5 from all ones), so keep
@@ -157,7 +157,8 @@ An align that lands on the block's phase 0 changes nothing. One that lands at
 any other phase resets the logic, keeps the memories, and lets the next first
 beat in 16 fold edges after the edge that sampled it. Every frame whose
 response has not been taken completely is lost by a reset or an out-of-phase
-align, and you must resend it. The full edge counts and their combinations
+align. Treat every word that a lost frame can write, and the context of a lost
+config frame, as undefined until you write it again. The full edge counts and their combinations
 are in *Martinique-MFE interface*, section *Reset and align*.
 
 Descriptors and bank contents are undefined after power-up and after a scan

@@ -640,13 +640,15 @@ load phase 0 (an out-of-phase align).
      - E+28 and E+30
 
 A beat taken up to the edge at which ready is cleared is discarded with its
-frame. Every frame whose response pair has not been taken completely is lost
-and gets no response, so you must count a reset or an out-of-phase align as
-the end of every outstanding frame. Each word that a lost frame writes holds
-its value from before the frame or the value after some first part of that
-frame's writes to it, in operation order. A lost config frame leaves its
-context either unchanged, with new descriptors for channels 0 and 2 only, or
-fully written.
+frame. Every frame whose response pair has not been taken completely by the
+edge at which ``fab_rsp_valid`` is cleared is lost and gets no response, so
+you must count a reset or an out-of-phase align as the end of every
+outstanding frame. A response beat taken up to that edge is valid. Each word
+that a lost frame writes holds its value from before the frame or the value
+after some first part of that frame's writes to it, in operation order. A lost
+config frame leaves its context either unchanged, with new descriptors for
+channels 0 and 2 only, or fully written. Resending a lost frame therefore does
+not give the outcome of one execution.
 
 ``fab_phase`` is not reset. Between the restart edge and the next phase-2
 edge its value is not specified.
@@ -668,10 +670,9 @@ The block has no power-on reset, and its registers start in any state. Hold
 ``rst_n`` low from power-up, and hold ``fab_req_valid`` low until the block
 has sampled ``rst_n`` low (edge L). The edge counts above hold from any start
 state, so ``fab_req_ready`` and ``fab_rsp_valid`` are cleared at the first
-clk_half edge after L+2 (L+3 or L+4). Until that edge both keep the values
-that the start state gave them. A request beat offered before it can therefore
-be taken on a ready left at 1, and it is discarded like every beat taken up to
-the edge at which ready is cleared. For the same reason, discard any response
+clk_half edge after L+2 (L+3 or L+4). Until that edge both are not specified.
+A request beat offered before it can therefore be taken, and it is discarded
+like every beat taken up to the edge at which ready is cleared. For the same reason, discard any response
 beat taken up to that edge.
 
 Combinations

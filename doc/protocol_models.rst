@@ -248,10 +248,12 @@ Link
 * At most one frame ends in a step. A stray beat at 4n ends a frame of step n,
   and its response takes step n's place at the latency of an operation frame.
   A config frame has the same latency.
-* The fabric counts every frame not answered in full when it asserts
-  ``rst_n`` as lost. It discards a response pair of which it has taken only
-  the first beat, and it ignores the link until the first beat can be taken
-  at R+16.
+* The fabric counts every frame not answered in full by the edge at which
+  ``fab_rsp_valid`` is cleared as lost, and a response beat taken up to that
+  edge as valid. It discards a response pair of which it has taken only the
+  first beat, and it ignores the link until the first beat can be taken at
+  R+16. The model checks no response beat from the assertion of ``rst_n`` on,
+  so a beat taken before the clear edge is neither counted nor judged.
 
 Bank
 ----
