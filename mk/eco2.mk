@@ -10,50 +10,78 @@ ECO2_SIM_SECONDS ?= 300
 
 .PHONY: reset-hold eco2-compare eco2-compare-bad eco2-sim-run
 
-# List the stage and the bench of the reset hold test for one ECO copy
-$(RESET_HOLD_DIR)/%.f: eco-rtl eco2-rtl
-	@mkdir -p $(@D)
-	@printf '%s\n' $(if $(filter eco1,$*),$(ECO_DIR),$(ECO2_DIR))/rtl/mfe_reset_align.sv \
-	  tb/reset_hold/mfe_reset_hold_tb.sv > $@
+# Stages of the reset hold test: releases 1.3.1, 1.5.1 and 1.1.1, and release 1.3 without ECO 4
+reset_hold_copy_r131 := $(ECO4_R13_DIR)
+reset_hold_copy_r151 := $(ECO4_R15_DIR)
+reset_hold_copy_r111 := $(ECO4_R11_DIR)
+reset_hold_copy_r13 := $(ECO2_DIR)
 
-# Run the reset hold test on ECO 2, where it must pass, and on ECO 1, where
-# logic_reset must be seen to fall before the later trigger's hold ends
-reset-hold: $(RESET_HOLD_DIR)/eco1.f $(RESET_HOLD_DIR)/eco2.f
+# List the stage and the bench of the reset hold test for one copy
+$(RESET_HOLD_DIR)/%.f: eco2-rtl eco4-rtl
+	@mkdir -p $(@D)
+	@test -n "$(reset_hold_copy_$*)" || { echo "reset-hold: no copy named $*"; exit 1; }
+	@printf '%s\n' $(reset_hold_copy_$*)/rtl/mfe_reset_align.sv tb/reset_hold/mfe_reset_hold_tb.sv > $@
+
+# Run the reset hold test where it must pass and where it must fail
+# Releases 1.3.1 and 1.5.1 hold both outputs at every gap. Release 1.1.1 lacks ECO 2's term, so
+# logic_reset alone falls before the later trigger's hold ends. Release 1.3 lacks ECO 4's, so a
+# reset sampled at R+12 lets warn fall as well, and nothing fails at 8 to 11 edges.
+reset-hold: $(RESET_HOLD_DIR)/r131.f $(RESET_HOLD_DIR)/r151.f $(RESET_HOLD_DIR)/r111.f $(RESET_HOLD_DIR)/r13.f
 	@status=0; \
-	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="reset hold on ECO 2, must pass" RUN_EXPECT=pass \
-	  RUN_LOG=$(RESET_HOLD_DIR)/eco2.log SIM_FILES=$(RESET_HOLD_DIR)/eco2.f SIM_TOP=mfe_reset_hold_tb || status=1; \
-	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="reset hold on ECO 1, must fail on logic_reset alone" \
+	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="reset hold on release 1.3.1, must pass" RUN_EXPECT=pass \
+	  RUN_LOG=$(RESET_HOLD_DIR)/r131.log SIM_FILES=$(RESET_HOLD_DIR)/r131.f SIM_TOP=mfe_reset_hold_tb || status=1; \
+	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="reset hold on release 1.5.1, must pass" RUN_EXPECT=pass \
+	  RUN_LOG=$(RESET_HOLD_DIR)/r151.log SIM_FILES=$(RESET_HOLD_DIR)/r151.f SIM_TOP=mfe_reset_hold_tb || status=1; \
+	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="reset hold on release 1.1.1, must fail on logic_reset alone" \
 	  RUN_EXPECT=fail RUN_MATCH='logic_reset 0, expected 1' RUN_FORBID='edge [0-9]+: (restart|phase|warn|bench error)' \
-	  RUN_LOG=$(RESET_HOLD_DIR)/eco1.log SIM_FILES=$(RESET_HOLD_DIR)/eco1.f SIM_TOP=mfe_reset_hold_tb || status=1; \
+	  RUN_LOG=$(RESET_HOLD_DIR)/r111.log SIM_FILES=$(RESET_HOLD_DIR)/r111.f SIM_TOP=mfe_reset_hold_tb || status=1; \
+	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="reset hold on release 1.3, must fail on warn at R+12 alone" \
+	  RUN_EXPECT=fail RUN_MATCH='reset[0-9] at \+12\] edge [0-9]+: warn 0, expected 1' \
+	  RUN_FORBID='at \+([89]|1[01])\]|edge [0-9]+: (restart|phase|bench error)' \
+	  RUN_LOG=$(RESET_HOLD_DIR)/r13.log SIM_FILES=$(RESET_HOLD_DIR)/r13.f SIM_TOP=mfe_reset_hold_tb || status=1; \
 	exit $$status
 
-# Copy release 1.1 with every module renamed, so that it elaborates beside release 1.3
-$(COMPARE_DIR)/eco1_rtl.done: $(ECO_DIR)/rtl.applied
-	@rm -rf $(COMPARE_DIR)/eco1_rtl
-	@mkdir -p $(COMPARE_DIR)/eco1_rtl
-	@for file in $(ECO_DIR)/rtl/mfe_*.sv; do \
-	  sed -E 's/\b(mfe_[a-z0-9_]+)\b/\1_eco1/g' $$file > $(COMPARE_DIR)/eco1_rtl/$$(basename $$file .sv)_eco1.sv; \
-	done
-	@touch $@
+# $(call compare_rename,COPY,FOLDER): copy the modules of an ECO copy with every module
+# renamed, so that the copy elaborates beside the one under test as the reference
+define compare_rename
+@rm -rf $(2)
+@mkdir -p $(2)
+@for file in $(1)/rtl/mfe_*.sv; do \
+  sed -E 's/\b(mfe_[a-z0-9_]+)\b/\1_ref/g' $$file > $(2)/$$(basename $$file .sv)_ref.sv; \
+done
+@touch $(2).done
+endef
 
-# $(call compare_list,NEW_DIR,LEVEL): the macro models and the modules of the copy in NEW_DIR,
-# the renamed release 1.1 and the bench of LEVEL
+# The reference is release 1.1.1. Release 1.1 stands in only to show that the benches reach
+# resets at R+12, where ECO 4 changes fab_req_ready.
+$(COMPARE_DIR)/r111_rtl.done: $(ECO4_R11_DIR)/rtl.applied
+	$(call compare_rename,$(ECO4_R11_DIR),$(COMPARE_DIR)/r111_rtl)
+
+$(COMPARE_DIR)/r11_rtl.done: $(ECO_DIR)/rtl.applied
+	$(call compare_rename,$(ECO_DIR),$(COMPARE_DIR)/r11_rtl)
+
+# $(call compare_list,COPY,REFERENCE,LEVEL): the macro models and the modules of COPY, the
+# renamed modules in REFERENCE and the bench of LEVEL
 compare_list = python3 -c 'import json, sys; new, old, level = sys.argv[1:4]; \
-  names = [f.split("/")[-1][:-3] for f in json.load(open(f"designs/mfe_{level}_eco1.json"))["files"]]; \
+  names = [f.split("/")[-1][:-3] for f in json.load(open(f"designs/mfe_{level}_eco4.json"))["files"]]; \
   print("\n".join([f"{new}/rtl/macros/fakeram7_64x256.sv", f"{new}/rtl/macros/fakeram_256x64.sv"] + \
-  [f"{new}/rtl/{n}.sv" for n in names] + [f"{old}/{n}_eco1.sv" for n in names] + \
-  ["+incdir+tb/eco2_compare", f"tb/eco2_compare/mfe_{level}_compare_tb.sv"]))' $(1) $(COMPARE_DIR)/eco1_rtl $(2)
+  [f"{new}/rtl/{n}.sv" for n in names] + [f"{old}/{n}_ref.sv" for n in names] + \
+  ["+incdir+tb/eco2_compare", f"tb/eco2_compare/mfe_{level}_compare_tb.sv"]))' $(1) $(2) $(3)
 
-$(COMPARE_DIR)/%.f: $(COMPARE_DIR)/eco1_rtl.done eco2-rtl
-	@$(call compare_list,$(ECO2_DIR),$*) > $@
+$(COMPARE_DIR)/%.f: $(COMPARE_DIR)/r111_rtl.done eco4-rtl
+	@$(call compare_list,$(ECO4_R13_DIR),$(COMPARE_DIR)/r111_rtl,$*) > $@
 
-$(COMPARE_DIR)/bad_top.f: $(COMPARE_DIR)/eco1_rtl.done $(ECO2_BAD_DIR)/rtl.applied
-	@$(call compare_list,$(ECO2_BAD_DIR),top) > $@
+$(COMPARE_DIR)/bad_top.f: $(COMPARE_DIR)/r111_rtl.done $(ECO2_BAD_DIR)/rtl.applied
+	@$(call compare_list,$(ECO2_BAD_DIR),$(COMPARE_DIR)/r111_rtl,top) > $@
 
-# ECO 1 with a reset hold that also holds warn, which must change fab_req_ready
-$(eval $(call eco_copy,$(ECO2_BAD_DIR),$(ECO_PATCHES) $(ECO2_BAD_PATCH)))
+$(COMPARE_DIR)/unmended_top.f: $(COMPARE_DIR)/r11_rtl.done eco4-rtl
+	@$(call compare_list,$(ECO4_R13_DIR),$(COMPARE_DIR)/r11_rtl,top) > $@
 
-# Compare every output of releases 1.1 and 1.3 at both levels and several seeds
+# Release 1.3.1 with warn also held by an align in the stage-1 sample, in phase or not,
+# which must change fab_req_ready
+$(eval $(call eco_copy,$(ECO2_BAD_DIR),$(ECO4_R13_PATCHES) $(ECO2_BAD_PATCH)))
+
+# Compare every output of releases 1.1.1 and 1.3.1 at both levels and several seeds
 eco2-compare: $(COMPARE_DIR)/top.f $(COMPARE_DIR)/channel.f
 	@status=0; \
 	for level in top channel; do \
@@ -65,11 +93,18 @@ eco2-compare: $(COMPARE_DIR)/top.f $(COMPARE_DIR)/channel.f
 	done; \
 	exit $$status
 
-# The comparison must fail on the copy that holds warn
-eco2-compare-bad: $(COMPARE_DIR)/bad_top.f
-	@$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="top ports with warn held, must differ at fab_req_ready" \
+# The comparison must fail on the copy that holds warn on an align, and against release 1.1,
+# whose warn falls after a reset sampled at R+12
+eco2-compare-bad: $(COMPARE_DIR)/bad_top.f $(COMPARE_DIR)/unmended_top.f
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="top ports with warn held on an align, must differ at fab_req_ready" \
 	  RUN_EXPECT=fail RUN_MATCH='outputs differ \(.*fab_req_ready' RUN_LOG=$(COMPARE_DIR)/bad_top.log \
-	  SIM_FILES=$(COMPARE_DIR)/bad_top.f SIM_TOP=mfe_top_compare_tb RUN_ARGS="+seed=1 +edges=$(COMPARE_EDGES)"
+	  SIM_FILES=$(COMPARE_DIR)/bad_top.f SIM_TOP=mfe_top_compare_tb RUN_ARGS="+seed=1 +edges=$(COMPARE_EDGES)" || status=1; \
+	$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="top ports against release 1.1, must differ at fab_req_ready at R+12" \
+	  RUN_EXPECT=fail RUN_MATCH='outputs differ \(fab_req_ready\), last reset at R\+12\b' \
+	  RUN_LOG=$(COMPARE_DIR)/unmended_top.log SIM_FILES=$(COMPARE_DIR)/unmended_top.f SIM_TOP=mfe_top_compare_tb \
+	  RUN_ARGS="+seed=1 +edges=$(COMPARE_EDGES)" || status=1; \
+	exit $$status
 
 # Run one bench and judge its log; a crash, a time-out or a missing verdict fails
 eco2-sim-run:

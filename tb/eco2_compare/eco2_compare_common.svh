@@ -22,12 +22,26 @@
     repeat (8) void'(next_random());
   endtask
 
-  // Compare every output of the two releases after each fold edge
+  // Note the edge of each release (R) and how far after it the next reset is first sampled
+  int release_edge = 0;
+  int reset_gap = -1;
+  bit sampled_low = 1'b1;
+
+  function automatic void note_reset_sample();
+    if (rst_n === 1'b0 && !sampled_low)
+      reset_gap = edge_count - release_edge;
+    if (rst_n === 1'b1 && sampled_low)
+      release_edge = edge_count;
+    sampled_low = rst_n !== 1'b1;
+  endfunction
+
+  // Compare every output of the two copies after each fold edge
   function automatic void compare(int edge_number);
     if (old_ports !== new_ports) begin
       mismatches++;
       if (mismatches <= 10)
-        $display("BENCH FAIL edge %0d: outputs differ (%s)", edge_number, differing_ports());
+        $display("BENCH FAIL edge %0d: outputs differ (%s), last reset at R+%0d", edge_number, differing_ports(),
+                 reset_gap);
     end
   endfunction
 
@@ -103,7 +117,7 @@
     while (edge_count < total) begin
       @(negedge clk_fold);
       if (edge_count % 20000 == 0)
-        $display("edge %0d: %0d mismatching edges, logic_reset of the releases differs at %0d",
+        $display("edge %0d: %0d mismatching edges, logic_reset of the copies differs at %0d",
                  edge_count, mismatches, reset_differs);
     end
   endtask
@@ -114,7 +128,7 @@
     foreach (gap_seen[g])
       gaps += gap_seen[g];
     $display("%0d reset and align events, %0d of 41 gaps from 0 to 40 edges", events, gaps);
-    $display("logic_reset of the releases differs at %0d edges, outputs at %0d", reset_differs, mismatches);
+    $display("logic_reset of the copies differs at %0d edges, outputs at %0d", reset_differs, mismatches);
     if (mismatches == 0 && gaps == 41) begin
       $display("BENCH PASS");
     end else begin

@@ -1,4 +1,4 @@
-// Channel port comparison of releases 1.1 and 1.3
+// Channel port comparison against a reference release
 `timescale 1ns/1ps
 
 module mfe_channel_compare_tb;
@@ -28,8 +28,8 @@ module mfe_channel_compare_tb;
   ports_t old_ports;
   ports_t new_ports;
 
-  // Release 1.1
-  mfe_channel_eco1 old_dut (
+  // Reference, renamed
+  mfe_channel_ref old_dut (
     .clk_fold      (clk_fold),
     .rst_n         (rst_n),
     .align         (align),
@@ -50,7 +50,7 @@ module mfe_channel_compare_tb;
     .read_conflict (old_ports.read_conflict)
   );
 
-  // Release 1.3
+  // Copy under test
   mfe_channel new_dut (
     .clk_fold      (clk_fold),
     .rst_n         (rst_n),
@@ -152,8 +152,10 @@ module mfe_channel_compare_tb;
     scan_in = 4'(next_random());
   end
 
-  always @(posedge clk_fold)
+  always @(posedge clk_fold) begin
     edge_count++;
+    note_reset_sample();
+  end
 
   initial begin
     void'($value$plusargs("edges=%d", edges));
@@ -171,11 +173,11 @@ module mfe_channel_compare_tb;
     step_be = '0;
     step_write = '0;
     step_desc = '0;
-    $display("channel: releases 1.1 and 1.3 side by side for %0d edges%s", edges,
+    $display("channel: reference and copy under test side by side for %0d edges%s", edges,
              any_step != 0 ? ", step_valid random at every launch" : "");
     plan_control(edges);
     report_progress(edges);
-    $display("channel: %0d result beats of release 1.1, %0d holds of logic_reset", read_results, reset_holds);
+    $display("channel: %0d result beats of the reference, %0d holds of logic_reset", read_results, reset_holds);
     finish_compare();
   end
 

@@ -1,4 +1,4 @@
-// Top port comparison of releases 1.1 and 1.3
+// Top port comparison against a reference release
 `timescale 1ns/1ps
 
 module mfe_top_compare_tb;
@@ -36,8 +36,8 @@ module mfe_top_compare_tb;
   ports_t old_ports;
   ports_t new_ports;
 
-  // Release 1.1
-  mfe_top_eco1 old_dut (
+  // Reference, renamed
+  mfe_top_ref old_dut (
     .clk_fold            (clk_fold),
     .rst_n               (rst_n),
     .align               (align),
@@ -66,7 +66,7 @@ module mfe_top_compare_tb;
     .scan_out            (old_ports.scan_out)
   );
 
-  // Release 1.3
+  // Copy under test
   mfe_top new_dut (
     .clk_fold            (clk_fold),
     .rst_n               (rst_n),
@@ -206,8 +206,10 @@ module mfe_top_compare_tb;
     scan_in = 24'(next_random());
   end
 
-  always @(posedge clk_fold)
+  always @(posedge clk_fold) begin
     edge_count++;
+    note_reset_sample();
+  end
 
   initial begin
     void'($value$plusargs("edges=%d", edges));
@@ -227,7 +229,7 @@ module mfe_top_compare_tb;
     fab_req_be = '0;
     fab_req_write = '0;
     fab_rsp_ready = 1'b1;
-    $display("top: releases 1.1 and 1.3 side by side for %0d edges", edges);
+    $display("top: reference and copy under test side by side for %0d edges", edges);
     plan_control(edges);
     report_progress(edges);
     $display("top: %0d frames taken, %0d response beats, %0d contexts configured", frames, response_beats,

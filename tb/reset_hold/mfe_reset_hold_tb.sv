@@ -49,7 +49,7 @@ module mfe_reset_hold_tb;
   string     case_name;
   int        cases = 0;
   int        failing_cases = 0;
-  int        failures_by_gap [8:11];
+  int        failures_by_gap [8:12];
   bit        case_failed;
   bit [15:0] start_state;
   int        printed = 0;
@@ -250,7 +250,7 @@ module mfe_reset_hold_tb;
   task automatic run_state(bit [15:0] state, string state_name);
     int failing_before = failing_cases;
     int count = cases;
-    for (int gap = 8; gap <= 11; gap++) begin
+    for (int gap = 8; gap <= 12; gap++) begin
       for (int first_low = 1; first_low <= 3; first_low++) begin
         run_case(state, state_name, 0, first_low, 0, 0, 1, gap);
         run_case(state, state_name, 0, first_low, 0, 0, 2, gap);
@@ -282,7 +282,7 @@ module mfe_reset_hold_tb;
     rng_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
     foreach (failures_by_gap[gap])
       failures_by_gap[gap] = 0;
-    $display("start, then a reset or out-of-phase align 8 to 11 edges after it");
+    $display("start, then a reset or out-of-phase align 8 to 12 edges after it");
 
     // Start states
     run_state(16'h0000, "zeros");
