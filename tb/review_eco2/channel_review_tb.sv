@@ -1,4 +1,4 @@
-// Channel ports, release 1.1 against ECO 2
+// Channel ports, release 1.1.1 against the copy under review
 `timescale 1ns/1ps
 
 module channel_review_tb;
@@ -28,7 +28,7 @@ module channel_review_tb;
   outputs_t old_out;
   outputs_t new_out;
 
-  mfe_channel_r11 u_old (
+  mfe_channel_r111 u_old (
     .clk_fold(clk_fold),
     .rst_n(rst_n),
     .align(align),

@@ -1,4 +1,4 @@
-// Reset and align stage, release 1.1 against ECO 2
+// Reset and align stage, release 1.1.1 against the copy under review
 
 module reset_align_miter (
   input logic clk_fold,
@@ -19,8 +19,8 @@ module reset_align_miter (
   logic       old_clk_step;
   logic       new_clk_step;
 
-  // Release 1.1 with its divider
-  mfe_clock_divider_r11 u_old_divider (
+  // Release 1.1.1 with its divider
+  mfe_clock_divider_r111 u_old_divider (
     .clk_fold(clk_fold),
     .restart(old_restart),
     .scan_mode(1'b0),
@@ -29,7 +29,7 @@ module reset_align_miter (
     .clk_step(old_clk_step)
   );
 
-  mfe_reset_align_r11 u_old (
+  mfe_reset_align_r111 u_old (
     .clk_fold(clk_fold),
     .rst_n_in(rst_n_in),
     .align_in(align_in),
@@ -39,7 +39,7 @@ module reset_align_miter (
     .logic_reset(old_logic_reset)
   );
 
-  // ECO 2 with its divider
+  // Copy under review (release 1.3.1) with its divider
   mfe_clock_divider u_new_divider (
     .clk_fold(clk_fold),
     .restart(new_restart),
@@ -70,8 +70,13 @@ module reset_align_miter (
     end
   end
 
+  // Name what still holds the logic in reset in the stage: a trigger or the count
+  logic held_by_stage;
+
+  assign held_by_stage = u_new.trigger | u_new.trigger_third | u_new.trigger_fourth | u_new.restart_fourth
+                         | (u_new.hold_count > 4'd1);
+
   // Start both copies from one arbitrary state
-  // logic_reset is left free in each copy, apart from ECO 2 being at least as high.
   always_comb begin
     if (first) begin
       assume (u_old.rst_n_second == u_new.rst_n_second);
@@ -83,7 +88,7 @@ module reset_align_miter (
       assume (u_old.restart_fourth == u_new.restart_fourth);
       assume (u_old.hold_count == u_new.hold_count);
       assume (u_old.warn == u_new.warn);
-      assume (u_old.logic_reset <= u_new.logic_reset);
+      assume (u_old.logic_reset == u_new.logic_reset);
       assume (old_phase == new_phase);
       assume (u_old_divider.half_q == u_new_divider.half_q);
       assume (u_old_divider.step_q == u_new_divider.step_q);
@@ -105,7 +110,7 @@ module reset_align_miter (
 
   // Age the stage-1 samples of a low rst_n and of an out-of-phase align
   // An age of 1 means the sample was taken at the previous edge, and every age saturates at 31.
-  // The held ages count only samples taken while logic_reset of ECO 2 was already set.
+  // The held ages count only samples taken while logic_reset under review was already set.
   logic [4:0] low_age = 5'd31;
   logic [4:0] align_age = 5'd31;
   logic [4:0] held_low_age = 5'd31;
@@ -113,6 +118,7 @@ module reset_align_miter (
   logic [5:0] steps = 6'd0;
   logic       new_logic_reset_before;
   logic       old_logic_reset_before;
+  logic       new_warn_before;
   logic       low_sample;
   logic       align_sample;
 
@@ -132,31 +138,45 @@ module reset_align_miter (
     steps <= steps == 6'd63 ? steps : steps + 6'd1;
     new_logic_reset_before <= new_logic_reset;
     old_logic_reset_before <= old_logic_reset;
+    new_warn_before <= new_warn;
   end
 
-  // Compare the copies at every step
+  // Compare the copies at every step, and warn from the fifth
+  // A start state can hold a trigger without its restart. ECO 2's term then keeps logic_reset
+  // set after the count, and a low stage-1 rst_n (a power-up reset) holds it, and warn with it,
+  // in the copy under review alone. warn then differs at steps 3 and 4 at most, before that reset's own
+  // trigger raises it in both, where the interface does not yet specify the ports.
   always_comb begin
     restart_equal: assert (old_restart == new_restart);
     phase_equal: assert (old_phase == new_phase);
     half_equal: assert (u_old_divider.half_q == u_new_divider.half_q);
     step_equal: assert (u_old_divider.step_q == u_new_divider.step_q);
-    warn_equal: assert (old_warn == new_warn);
     reset_never_lower: assert (new_logic_reset >= old_logic_reset);
+    if (steps >= 6'd5) begin
+      warn_equal: assert (old_warn == new_warn);
+      reset_differs_with_cause: assert (new_logic_reset == old_logic_reset || held_by_stage);
+    end
     if (loaded) begin
       reset_differs_under_warn: assert (new_logic_reset == old_logic_reset || new_warn);
     end
   end
 
-  // Check logic_reset of ECO 2 alone
+  // Check the outputs of the copy under review alone
   always_comb begin
     if (~first) begin
       // never fall while warn stays set
       hold_while_warned: assert (~(new_logic_reset_before & ~new_logic_reset & new_warn));
 
-      // never fall inside the hold of a trigger that came while it was set, unless warn
-      // falls with it as in release 1.1
+      // never fall inside the hold of a reset that came while logic_reset was set, nor inside
+      // that of an align unless warn falls with it as in release 1.1.1
+      // A reset first sampled at R+12 or E+12 must hold warn too, so the request link stays
+      // closed until its own counts open it. ECO 4 holds on the stage-1 rst_n alone: an align
+      // there is in phase in operation, but it can be out of phase from an arbitrary start state.
       if (new_logic_reset_before & ~new_logic_reset) begin
-        hold_to_later_trigger: assert ((held_low_age >= 5'd14 && held_align_age >= 5'd13) || ~old_warn);
+        hold_to_later_trigger: assert (held_low_age >= 5'd14 && (held_align_age >= 5'd13 || ~old_warn));
+      end
+      if (new_warn_before & ~new_warn) begin
+        warn_to_later_trigger: assert (held_low_age >= 5'd14);
       end
     end
 
@@ -178,7 +198,8 @@ module reset_align_miter (
   always_comb begin
     if (~first) begin
       release_fall_under_warn: cover (old_logic_reset_before & ~old_logic_reset & old_warn & new_logic_reset);
-      warn_release_in_hold: cover (new_logic_reset_before & ~new_logic_reset & held_low_age <= 5'd13);
+      held_on_stage_one: cover (new_logic_reset & low_sample & u_new.hold_count <= 4'd1 & ~u_new.trigger
+                                & ~u_new.trigger_third & ~u_new.trigger_fourth & ~u_new.restart_fourth);
     end
   end
 

@@ -23,8 +23,8 @@ module reset_align_review_tb;
   logic       old_clk_step;
   logic       new_clk_step;
 
-  // Release 1.1 with its divider
-  mfe_clock_divider_r11 u_old_divider (
+  // Release 1.1.1 with its divider
+  mfe_clock_divider_r111 u_old_divider (
     .clk_fold(clk_fold),
     .restart(old_restart),
     .scan_mode(1'b0),
@@ -33,7 +33,7 @@ module reset_align_review_tb;
     .clk_step(old_clk_step)
   );
 
-  mfe_reset_align_r11 u_old (
+  mfe_reset_align_r111 u_old (
     .clk_fold(clk_fold),
     .rst_n_in(rst_n_in),
     .align_in(align_in),
@@ -43,7 +43,7 @@ module reset_align_review_tb;
     .logic_reset(old_logic_reset)
   );
 
-  // ECO 2 with its divider
+  // Copy under review (release 1.3.1) with its divider
   mfe_clock_divider u_new_divider (
     .clk_fold(clk_fold),
     .restart(new_restart),
@@ -82,7 +82,7 @@ module reset_align_review_tb;
   int        cases = 0;
   int        skipped = 0;
   int        failures = 0;
-  int        unknown_in_eco2_only = 0;
+  int        unknown_under_review_only = 0;
   int        reset_differs = 0;
   int        printed = 0;
   string     case_name;
@@ -204,19 +204,19 @@ module reset_align_review_tb;
     seen_old_reset[edge_number] = old_logic_reset;
     seen_new_reset[edge_number] = new_logic_reset;
     if (old_warn !== new_warn)
-      fail(edge_number, $sformatf("warn %b in release 1.1, %b in ECO 2", old_warn, new_warn));
+      fail(edge_number, $sformatf("warn %b in release 1.1.1, %b under review", old_warn, new_warn));
     if (old_restart !== new_restart || old_phase !== new_phase)
       fail(edge_number, "restart or phase differs");
     if (old_clk_half !== new_clk_half || old_clk_step !== new_clk_step)
       fail(edge_number, "clk_half or clk_step differs");
     if ($isunknown(new_logic_reset) && !$isunknown(old_logic_reset))
-      unknown_in_eco2_only++;
+      unknown_under_review_only++;
     if (new_logic_reset !== old_logic_reset)
       reset_differs++;
     if (old_logic_reset === 1'b1 && new_logic_reset !== 1'b1)
-      fail(edge_number, "logic_reset of ECO 2 below release 1.1");
+      fail(edge_number, "logic_reset under review below release 1.1.1");
     if (loaded && new_logic_reset !== old_logic_reset && new_warn !== 1'b1)
-      fail(edge_number, $sformatf("logic_reset %b in release 1.1, %b in ECO 2 while warn is %b",
+      fail(edge_number, $sformatf("logic_reset %b in release 1.1.1, %b under review while warn is %b",
                                   old_logic_reset, new_logic_reset, new_warn));
   endtask
 
@@ -311,7 +311,7 @@ module reset_align_review_tb;
 
     // The later trigger's count ends at later_end
     if (seen_new_reset[later_end - 1] !== 1'b1)
-      fail(later_end - 1, "logic_reset of ECO 2 not set at the last edge of the later hold");
+      fail(later_end - 1, "logic_reset under review not set at the last edge of the later hold");
     for (int e = later_end; e < CASE_EDGES; e++) begin
       if (seen_new_reset[e] !== 1'b0 || seen_new_warn[e] !== 1'b0) begin
         fail(e, $sformatf("logic_reset %b and warn %b after the later hold ended at edge %0d",
@@ -320,21 +320,21 @@ module reset_align_review_tb;
       end
     end
 
-    // Within the holds logic_reset of ECO 2 falls only where warn falls too
+    // Within the holds neither output of the copy under review falls
     // A later trigger after the earlier hold ended (gap above 12) has a gap of its own.
     if (gap <= 12 || later_in_phase) begin
-      // After a release of warn the later trigger raises both again as a fresh one.
       for (int e = start_edge + 7; e < later_end && !warn_released; e++) begin
         if (seen_new_warn[e] === 1'bx) begin
           unknown = 1'b1;
         end else if (seen_new_warn[e] !== 1'b1) begin
           warn_released = 1'b1;
+          fail(e, "warn under review falls inside the hold of the later trigger");
         end else begin
           if (seen_old_reset[e] !== 1'b1)
             old_dropped = 1'b1;
           if (seen_new_reset[e] !== 1'b1) begin
             new_dropped = 1'b1;
-            fail(e, "logic_reset of ECO 2 falls inside the hold while warn is set");
+            fail(e, "logic_reset under review falls inside the hold while warn is set");
           end
         end
       end
@@ -343,7 +343,7 @@ module reset_align_review_tb;
     // Print the edges of the first failing cases
     if ((failures > case_failures || (trace_gap == gap && warn_released)) && traced < 3) begin
       traced++;
-      $display("edge phase rst_n align | warn logic_reset(1.1) logic_reset(ECO 2) for %s, start %0d, later %0d",
+      $display("edge phase rst_n align | warn logic_reset(1.1.1) logic_reset(review) for %s, start %0d, later %0d",
                case_name, start_edge, later_edge);
       for (int e = 0; e < later_end + 3; e++)
         $display("%4d %5d %5d %5d | %4b %16b %17b", e, seen_phase[e], seen_rst_n[e], seen_align[e],
@@ -390,14 +390,14 @@ module reset_align_review_tb;
       end
     end
 
-    $display("gap  cases  in-phase  hold checked  held  warn-released  unknown  1.1-drops-under-warn  ECO2-drops-under-warn");
+    $display("gap  cases  in-phase  hold checked  held  warn-released  unknown  1.1.1-drops-under-warn  review-drops-under-warn");
     for (int gap = FIRST_GAP; gap <= LAST_GAP; gap++)
-      $display("%3d  %5d  %8d  %12d  %4d  %13d  %7d  %20d  %21d", gap, by_gap_cases[gap], by_gap_in_phase[gap],
+      $display("%3d  %5d  %8d  %12d  %4d  %13d  %7d  %22d  %23d", gap, by_gap_cases[gap], by_gap_in_phase[gap],
                by_gap_checked[gap], by_gap_held[gap], by_gap_warn_releases[gap], by_gap_unknown[gap],
                by_gap_old_drops[gap], by_gap_new_drops[gap]);
     $display("%0d cases, %0d skipped (phase unknown), %0d failures", cases, skipped, failures);
-    $display("logic_reset of the copies differs at %0d edges, unknown in ECO 2 alone at %0d", reset_differs,
-             unknown_in_eco2_only);
+    $display("logic_reset of the copies differs at %0d edges, unknown under review alone at %0d", reset_differs,
+             unknown_under_review_only);
     if (failures == 0 && cases > 0) begin
       $display("BENCH PASS");
     end else begin

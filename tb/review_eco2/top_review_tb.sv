@@ -1,4 +1,4 @@
-// Top ports, release 1.1 against ECO 2
+// Top ports, release 1.1.1 against the copy under review
 `timescale 1ns/1ps
 
 module top_review_tb;
@@ -36,7 +36,7 @@ module top_review_tb;
   outputs_t old_out;
   outputs_t new_out;
 
-  mfe_top_r11 u_old (
+  mfe_top_r111 u_old (
     .clk_fold(clk_fold),
     .rst_n(rst_n),
     .align(align),
