@@ -8,6 +8,7 @@
 # Each gate takes the nearest free spare of its kind to the stage's registers.
 
 set eco_scope u_reset_align
+set eco_net_prefix eco2
 
 set eco_gates {
   {name logic_reset kind inv pins {A {register logic_reset QN}}}

@@ -6,6 +6,8 @@ FLOW_BUILD ?= $(BUILD)/flow
 ECO_SCOPE ?= u_reset_align
 # A metal-only ECO names its plan in spare cells here; a cone transplant leaves it empty.
 ECO_SPARES ?=
+# An ECO on an earlier ECO's databases names that ECO's folder suffix here (_eco2).
+ECO_BASE ?=
 ECO_CHANNEL := $(FLOW_BUILD)/mfe_channel_$(ECO)
 ECO_TOP := $(FLOW_BUILD)/mfe_top_$(ECO)
 ECO_CHANNEL_HANDOFF := $(ECO_CHANNEL)/handoff
@@ -34,19 +36,19 @@ eco_cones = python3 scripts/eco_cones.py $(2) --layout $(3) --new $(SYNTH_BUILD)
 # Stage rules of one level: $(call eco_level,LEVEL)
 # Each stage's hash covers its scripts, settings and constraints and the
 # previous stage's hash, so a stage reruns only when one of them changes.
-# The start is the release's routed database of the same build.
+# The start is the release's routed database of the same build, or ECO_BASE's.
 define eco_level
 eco_run_env_$(1) = $$($(1)_route_env) FLOW_RESULTS=$(FLOW_BUILD)/$(1)_$(ECO) $(eco_env_$(1))
 
 ifeq ($(ECO_SPARES),)
 # Plan the cone transplant
-$(FLOW_BUILD)/$(1)_$(ECO)/plan.hash: $(FLOW_BUILD)/$(1)/9_final.hash $(SYNTH_BUILD)/$(1)_$(ECO)/synth.v FORCE
-	$$(call content_hash,$$@,scripts/eco_cones.py $(FLOW_BUILD)/$(1)/9_final.hash $(SYNTH_BUILD)/$(1)_$(ECO)/synth.v)
+$(FLOW_BUILD)/$(1)_$(ECO)/plan.hash: $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash $(SYNTH_BUILD)/$(1)_$(ECO)/synth.v FORCE
+	$$(call content_hash,$$@,scripts/eco_cones.py $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash $(SYNTH_BUILD)/$(1)_$(ECO)/synth.v)
 
-$(FLOW_BUILD)/$(1)_$(ECO)/plan.txt: $(FLOW_BUILD)/$(1)_$(ECO)/plan.hash | $(FLOW_BUILD)/$(1)/9_final.odb
+$(FLOW_BUILD)/$(1)_$(ECO)/plan.txt: $(FLOW_BUILD)/$(1)_$(ECO)/plan.hash | $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.odb
 	@echo "== $(1) $(ECO) cone plan"
 	@start=$$$$(date +%s); \
-	  $$(call eco_cones,$(1),plan,$(FLOW_BUILD)/$(1)/9_final.v) --output $$@ > $(FLOW_BUILD)/$(1)_$(ECO)/plan.log 2>&1 \
+	  $$(call eco_cones,$(1),plan,$(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.v) --output $$@ > $(FLOW_BUILD)/$(1)_$(ECO)/plan.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)_$(ECO)/plan.log; rm -f $$@; exit 1; }; \
 	  echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1)_$(ECO)/plan.seconds
 	@grep -E 'changed|cells to add' $(FLOW_BUILD)/$(1)_$(ECO)/plan.log
@@ -57,10 +59,10 @@ $(FLOW_BUILD)/$(1)_$(ECO)/8_route.hash: $(FLOW_BUILD)/$(1)_$(ECO)/plan.hash $(ec
 	  $(FLOW_BUILD)/$(1)_$(ECO)/plan.hash)
 
 $(FLOW_BUILD)/$(1)_$(ECO)/8_route.odb $(FLOW_BUILD)/$(1)_$(ECO)/8_route.def &: $(FLOW_BUILD)/$(1)_$(ECO)/8_route.hash \
-    | $(FLOW_BUILD)/$(1)_$(ECO)/plan.txt $(FLOW_BUILD)/$(1)/9_final.odb
+    | $(FLOW_BUILD)/$(1)_$(ECO)/plan.txt $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.odb
 	@echo "== $(1) $(ECO) transplant and route"
 	@start=$$$$(date +%s); \
-	  $$(eco_run_env_$(1)) FLOW_ECO_START=$(FLOW_BUILD)/$(1) FLOW_ECO_PLAN=$(FLOW_BUILD)/$(1)_$(ECO)/plan.txt \
+	  $$(eco_run_env_$(1)) FLOW_ECO_START=$(FLOW_BUILD)/$(1)$(ECO_BASE) FLOW_ECO_PLAN=$(FLOW_BUILD)/$(1)_$(ECO)/plan.txt \
 	    $$(call pnr_run,flow/common/eco.tcl,$(FLOW_BUILD)/$(1)_$(ECO)/8_route.log); \
 	  echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1)_$(ECO)/8_route.seconds
 	@grep -E $(ECO_LOG_LINES) $(FLOW_BUILD)/$(1)_$(ECO)/8_route.log | grep -vE '^eco: (added|removed|connected) ' || true
@@ -79,15 +81,15 @@ $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $
 
 else
 # Build the patch from spare cells and route it, with every cell kept in place
-$(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash: $(FLOW_BUILD)/$(1)/9_final.hash $(eco_inputs_$(1)) FORCE
+$(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash: $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash $(eco_inputs_$(1)) FORCE
 	$$(call content_hash,$$@,flow/common/eco_spares.tcl tools/pnr_hooks.tcl $(ECO_SPARES) $$($(1)_route_inputs) \
-	  $(eco_inputs_$(1)) $(FLOW_BUILD)/$(1)/9_final.hash)
+	  $(eco_inputs_$(1)) $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash)
 
 $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash \
-    | $(FLOW_BUILD)/$(1)/9_final.odb
+    | $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.odb
 	@echo "== $(1) $(ECO) from spare cells"
 	@start=$$$$(date +%s); \
-	  $$(eco_run_env_$(1)) FLOW_ECO_START=$(FLOW_BUILD)/$(1) FLOW_ECO_PLAN=$(ECO_SPARES) \
+	  $$(eco_run_env_$(1)) FLOW_ECO_START=$(FLOW_BUILD)/$(1)$(ECO_BASE) FLOW_ECO_PLAN=$(ECO_SPARES) \
 	    $$(call pnr_run,flow/common/eco_spares.tcl,$(FLOW_BUILD)/$(1)_$(ECO)/9_final.log); \
 	  echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds
 	@grep -E $(ECO_LOG_LINES) $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log || true
@@ -115,18 +117,18 @@ $(FLOW_BUILD)/$(1)_$(ECO)/$(1).gds: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb flow/c
 ifeq ($(ECO_SPARES),)
 # Count the changes, prove the cones and set the timing beside the release's
 $(FLOW_BUILD)/$(1)_$(ECO)/eco_summary.txt: $(FLOW_BUILD)/$(1)_$(ECO)/reports/final_timing.txt \
-    $(FLOW_BUILD)/$(1)/reports/final_timing.txt scripts/eco_compare.py scripts/eco_cones.py
+    $(FLOW_BUILD)/$(1)$(ECO_BASE)/reports/final_timing.txt scripts/eco_compare.py scripts/eco_cones.py
 	@echo "== $(1) $(ECO) summary"
 	@$$(call eco_cones,$(1),check,$(FLOW_BUILD)/$(1)_$(ECO)/9_final.v) > $(FLOW_BUILD)/$(1)_$(ECO)/cone_check.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/$(1)_$(ECO)/cone_check.log; echo "$(1) $(ECO): the layout's cones differ from the new netlist"; exit 1; }
 	@{ echo "$(1) $(ECO) against the release"; \
 	  grep -E 'PASS' $(FLOW_BUILD)/$(1)_$(ECO)/cone_check.log; \
 	  grep -E '^eco-cones: [0-9]+ registers changed' $(FLOW_BUILD)/$(1)_$(ECO)/plan.log; \
-	  python3 scripts/eco_compare.py --start $(FLOW_BUILD)/$(1)/9_final.def --final $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def || exit 1; \
+	  python3 scripts/eco_compare.py --start $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.def --final $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def || exit 1; \
 	  grep -E '^(drc violations|antenna violations) after the ECO' $(FLOW_BUILD)/$(1)_$(ECO)/8_route.log; \
 	  grep -E '^final (drc|antenna|wiring)' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
 	  grep -E '^eco: [a-z]+ .* slack' $(FLOW_BUILD)/$(1)_$(ECO)/8_route.log; \
-	  echo "before:"; grep -E '^final_[a-z]+_[a-z]+ clock' $(FLOW_BUILD)/$(1)/reports/final_timing.txt; \
+	  echo "before:"; grep -E '^final_[a-z]+_[a-z]+ clock' $(FLOW_BUILD)/$(1)$(ECO_BASE)/reports/final_timing.txt; \
 	  echo "after:"; grep -E '^final_[a-z]+_[a-z]+ clock' $$<; \
 	  echo "run time: plan $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/plan.seconds) s, transplant and route $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/8_route.seconds) s, final $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds) s"; \
 	} > $$@.new && mv $$@.new $$@
@@ -134,15 +136,15 @@ $(FLOW_BUILD)/$(1)_$(ECO)/eco_summary.txt: $(FLOW_BUILD)/$(1)_$(ECO)/reports/fin
 else
 # Count the changes and set the timing beside the base's
 $(FLOW_BUILD)/$(1)_$(ECO)/eco_summary.txt: $(FLOW_BUILD)/$(1)_$(ECO)/reports/final_timing.txt \
-    $(FLOW_BUILD)/$(1)/reports/final_timing.txt scripts/eco_compare.py
+    $(FLOW_BUILD)/$(1)$(ECO_BASE)/reports/final_timing.txt scripts/eco_compare.py
 	@echo "== $(1) $(ECO) summary"
 	@{ echo "$(1) $(ECO) against the base"; \
 	  grep -E '^eco: gate ' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
-	  python3 scripts/eco_compare.py --start $(FLOW_BUILD)/$(1)/9_final.def --final $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def \
+	  python3 scripts/eco_compare.py --start $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.def --final $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def \
 	    --layers || exit 1; \
 	  grep -E '^(final (drc|antenna|wiring)|eco figures)' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
 	  grep -E '^eco: [a-z]+ .* slack' $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log; \
-	  echo "before:"; grep -E '^final_[a-z]+_[a-z]+ clock' $(FLOW_BUILD)/$(1)/reports/final_timing.txt; \
+	  echo "before:"; grep -E '^final_[a-z]+_[a-z]+ clock' $(FLOW_BUILD)/$(1)$(ECO_BASE)/reports/final_timing.txt; \
 	  echo "after:"; grep -E '^final_[a-z]+_[a-z]+ clock' $$<; \
 	  echo "run time: $$$$(cat $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds) s"; \
 	} > $$@.new && mv $$@.new $$@

@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 source $::env(FLOW_ECO_PLAN)
+foreach name {eco_net_prefix eco_scope eco_gates eco_reconnect} {
+  if {![info exists $name]} {
+    error "eco: the plan sets no $name"
+  }
+}
 puts "eco: [llength $eco_gates] gates from spare cells in $eco_scope, [llength $eco_reconnect] inputs moved"
 
 # Record the start state of every cell
@@ -67,7 +72,8 @@ dict for {kind insts} $free {
 }
 
 # Resolve a reference of the plan to a net
-# {register NAME PIN} is the net on a register's pin, {gate NAME} a gate's output.
+# {register NAME PIN} is the net on a register's pin, {gate NAME} a gate's output and
+# {before_hold REFERENCE} the net ahead of the hold buffers that drive the reference.
 set gate_nets [dict create]
 proc plan_net {reference} {
   global gate_nets
@@ -78,6 +84,27 @@ proc plan_net {reference} {
         error "eco: no net on $reference"
       }
       return [$iterm getNet]
+    }
+    before_hold {
+      # Step back over the hold buffers that repair put ahead of the reference
+      set net [plan_net [lindex $reference 1]]
+      while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match HB* [[$driver getMaster] getName]]} {
+          return $net
+        }
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+        puts "eco: [lindex $reference 1] taken ahead of hold buffer [$driver getName]"
+      }
     }
     gate {
       if {![dict exists $gate_nets [lindex $reference 1]]} {
@@ -184,7 +211,7 @@ foreach gate $eco_gates {
   if {[$output getNet] ne "NULL"} {
     error "eco: spare [$best getName] already drives [[$output getNet] getName]"
   }
-  set net [odb::dbNet_create $block eco2_$name]
+  set net [odb::dbNet_create $block ${eco_net_prefix}_$name]
   $output connect $net
   $best setDoNotTouch 1
   $tie_net setDoNotTouch 1

@@ -1,0 +1,70 @@
+# ECO 4 on the handed-off releases
+#
+# Release 1.3.1 is release 1.3 with ECO 4 built from spare cells on ECO 2's routed
+# databases, and release 1.5.1 is release 1.5 with the same plan on its own routed
+# databases: metal and vias only at both levels. Release 1.1, which has no spare cells,
+# takes ECO 4's synthesized cones on ECO 1's routed databases as release 1.1.1. Each keeps
+# its own view, hand-off, check and flat folders, since all three use the ECO name eco4.
+
+ECO4_SPARES := eco/04_reset_sample_hold.spares
+# Each level's patch takes six spare gates.
+ECO4_SPARES_USED := 6
+
+eco4_folders = ECO_VIEW=$(BUILD)/eco4_$(1)_view ECO_HANDOFF=$(BUILD)/handoff_eco4_$(1) \
+  ECO_CHECKS=$(BUILD)/checks_eco4_$(1) ECO_FLAT=$(BUILD)/flat_eco4_$(1)
+eco4_r11_settings = ECO=eco4 ECO_RTL=$(ECO4_R11_DIR)/rtl ECO_BASE=_eco1 ECO_CONFIG_SUFFIX=_eco4 $(call eco4_folders,r11)
+eco4_r13_settings = $(grade_settings) ECO=eco4 ECO_RTL=$(ECO4_R13_DIR)/rtl ECO_SPARES=$(ECO4_SPARES) ECO_BASE=_eco2 \
+  ECO_CONFIG_SUFFIX=_$(GRADE)_eco4 $(call eco4_folders,r13)
+eco4_r15_settings = $(si_settings) ECO=eco4 ECO_RTL=$(ECO4_R15_DIR)/rtl ECO_SPARES=$(ECO4_SPARES) \
+  ECO_CONFIG_SUFFIX=_$(GRADE)_si_eco4 $(call eco4_folders,r15)
+
+.PHONY: eco4-layout-r11 eco4-layout-r13 eco4-layout-r15
+eco4-layout-r11: eco4-rtl
+	$(MAKE) --no-print-directory synth-eco-channel synth-eco-top eco-layout $(eco4_r11_settings)
+
+eco4-layout-r13: eco4-rtl
+	$(MAKE) --no-print-directory synth-eco-channel synth-eco-top eco-layout $(eco4_r13_settings)
+
+eco4-layout-r15: eco4-rtl
+	$(MAKE) --no-print-directory synth-eco-channel synth-eco-top eco-layout $(eco4_r15_settings)
+
+# Sign-off runs and project checks of each release, on its ECO 4 view folder
+ECO4_CHECKS := handoff signoff-channel signoff-top checks check-flat handoff-check handoff-compare \
+  checks-bad check-flat-bad handoff-check-bad
+
+.PHONY: $(foreach release,r11 r13 r15,$(addsuffix -eco4-$(release),$(ECO4_CHECKS)))
+$(addsuffix -eco4-r11,$(ECO4_CHECKS)): %-eco4-r11:
+	$(MAKE) --no-print-directory $*-eco $(eco4_r11_settings)
+
+$(addsuffix -eco4-r13,$(ECO4_CHECKS)): %-eco4-r13:
+	$(MAKE) --no-print-directory $*-eco $(eco4_r13_settings)
+
+$(addsuffix -eco4-r15,$(ECO4_CHECKS)): %-eco4-r15:
+	$(MAKE) --no-print-directory $*-eco $(eco4_r15_settings)
+
+# Spare checks: release 1.3.1 has used ECO 2's four spares and ECO 4's six
+.PHONY: check-spares-eco4-r13 check-spares-eco4-r15
+check-spares-eco4-r13:
+	$(MAKE) --no-print-directory check-spares-levels $(grade_settings) SPARES_STAGE=9_final SPARES_SUFFIX=_eco4 \
+	  CHECK_SPARES_USED=$$(( $(ECO2_SPARES_USED) + $(ECO4_SPARES_USED) ))
+
+check-spares-eco4-r15:
+	$(MAKE) --no-print-directory check-spares-levels $(si_settings) SPARES_STAGE=9_final SPARES_SUFFIX=_eco4 \
+	  CHECK_SPARES_USED=$(ECO4_SPARES_USED)
+
+# Power by group, unit and origin from the sign-off runs, and the strip nets
+# The ECO's folders hold only the final stage, so the stage files come from each release's
+# base layout, whose cells and masters the spare ECOs keep.
+.PHONY: power-breakdown-eco4-r13 power-breakdown-eco4-r15
+power-breakdown-eco4-r13:
+	$(MAKE) --no-print-directory power-breakdown POWER_LEVEL=mfe_channel NAME=mfe_channel_$(GRADE)_eco4
+	$(MAKE) --no-print-directory power-breakdown POWER_LEVEL=mfe_top NAME=mfe_top_$(GRADE)_eco4
+	$(MAKE) --no-print-directory strip-nets NAME=mfe_top_$(GRADE)_eco4
+
+power-breakdown-eco4-r15:
+	$(MAKE) --no-print-directory power-breakdown POWER_LEVEL=mfe_channel NAME=mfe_channel_$(GRADE)_si_eco4 \
+	  FLOW_DIR=$(SI_FLOW)/mfe_channel SYNTH=$(LP_SYNTH)/mfe_channel/synth.v
+	$(MAKE) --no-print-directory power-breakdown POWER_LEVEL=mfe_top NAME=mfe_top_$(GRADE)_si_eco4 \
+	  FLOW_DIR=$(SI_FLOW)/mfe_top SYNTH=$(LP_SYNTH)/mfe_top/synth.v
+	$(MAKE) --no-print-directory strip-nets POWER_LEVEL=mfe_top NAME=mfe_top_$(GRADE)_si_eco4 \
+	  FLOW_DIR=$(SI_FLOW)/mfe_top SYNTH=$(LP_SYNTH)/mfe_top/synth.v
