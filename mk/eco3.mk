@@ -4,7 +4,7 @@ ECO3_COMPARE_DIR := $(BUILD)/eco3_compare
 ECO3_BAD_DIR := $(BUILD)/eco3_bad
 ECO3_BAD_PATCH := tests/cases/eco3_compare/bad_write_clock.patch
 
-.PHONY: eco3-compare eco3-compare-bad bench-lp
+.PHONY: eco3-compare eco3-compare-bad
 
 # List the files of one level's comparison of release 1.5.1 against release 1.1.1
 $(ECO3_COMPARE_DIR)/%.f: $(COMPARE_DIR)/r111_rtl.done eco4-rtl
@@ -35,8 +35,3 @@ eco3-compare-bad: $(ECO3_COMPARE_DIR)/bad_top.f
 	@$(MAKE) --no-print-directory eco2-sim-run RUN_TEXT="release 1.5.1 top ports without the write clock, must differ at fab_rsp_data" \
 	  RUN_EXPECT=fail RUN_MATCH='outputs differ \(.*fab_rsp_data' RUN_LOG=$(ECO3_COMPARE_DIR)/bad_top.log \
 	  SIM_FILES=$(ECO3_COMPARE_DIR)/bad_top.f SIM_TOP=mfe_top_compare_tb RUN_ARGS="+seed=1 +edges=$(COMPARE_EDGES)"
-
-# Run the low-power grade's sign-off benches on ECO 3's RTL at both levels
-bench-lp: eco3-rtl
-	$(SIGNOFF) run signoff/mfe_top_$(GRADE)_lp.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_top_$(GRADE)_lp
-	$(SIGNOFF) run signoff/mfe_channel_$(GRADE)_lp.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench_channel_$(GRADE)_lp

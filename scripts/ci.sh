@@ -4,16 +4,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# The frozen releases' benches run within make signoff's sign-off runs, and release
-# 1.3's review proofs in its check lanes.
+# bench-ci judges release 1.3.1 with coverage and mutants, and bench-eco4-r15 release 1.5.1.
+# The review proofs run in make signoff's check lanes.
 steps=(
   "bench-ci"
   "misses"
+  "misses-bad"
   "reset-hold"
   "eco2-compare"
   "eco2-compare-bad"
   "review-eco2-bad"
-  "bench-lp"
+  "bench-eco4-r15"
   "eco3-compare"
   "eco3-compare-bad"
   "gate-watch"
