@@ -5,7 +5,7 @@ LEVEL ?= mfe_channel
 STAGE ?= 6_place
 # Release 1.5's stages, unless FLOW_DIR is given here (power.mk has a default of its own for it)
 estimate_flow_dir = $(if $(filter command line environment,$(origin FLOW_DIR)),$(FLOW_DIR),$(BUILD)/flow_$(GRADE)_si/$(LEVEL))
-ACTIVITY ?= $(BUILD)/signoff/$(LEVEL)_$(GRADE)_eco2/activity/activity.tcl
+ACTIVITY ?= $(BUILD)/signoff/$(LEVEL)_$(GRADE)_eco4/activity/activity.tcl
 CHANNEL_MW ?=
 MACRO_MW ?= fakeram_256x64=3.34 fakeram7_64x256=2.23
 ESTIMATE_CHANNEL_VIEWS ?= $(dir $(estimate_flow_dir))mfe_channel/handoff

@@ -116,9 +116,9 @@ power-breakdown-si:
 picture-si:
 	$(MAKE) --no-print-directory picture $(si_settings) README_PICTURE=doc/images/mfe_top_1333_si.png
 
-# Crosstalk of the sign-off layouts: releases 1.1 and 1.3 are reported, release 1.5 is judged
-XTALK_REPORTED := mfe_channel_eco1 mfe_top_eco1 mfe_channel_$(GRADE)_eco2 mfe_top_$(GRADE)_eco2
-XTALK_JUDGED := mfe_channel_$(GRADE)_si mfe_top_$(GRADE)_si
+# Crosstalk of the sign-off layouts: releases 1.1.1 and 1.3.1 are reported, release 1.5.1 is judged
+XTALK_REPORTED := mfe_channel_eco4 mfe_top_eco4 mfe_channel_$(GRADE)_eco4 mfe_top_$(GRADE)_eco4
+XTALK_JUDGED := mfe_channel_$(GRADE)_si_eco4 mfe_top_$(GRADE)_si_eco4
 
 .PHONY: xtalk-releases xtalk-si
 

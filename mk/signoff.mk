@@ -63,34 +63,37 @@ signoff-base: layout
 layout-release: layout
 	$(MAKE) --no-print-directory eco-layout
 
-# Release 1.3: release 1.1 at 1.2 GHz, the 1.333 GHz grade's spare base and ECO 2 on it
-# Release 1.1 and the grade's base are laid out side by side, and ECO 2 follows the base. Then
-# the six sign-off configurations run one whole run at a time, while the project's own checks
-# run beside them in two more lanes. Release 1.1's hand-off views come from its ECO's
-# databases (build/handoff_eco1), the base's from its layout (build/handoff_1333) and
-# release 1.3's from ECO 2's databases (build/handoff_eco2). The logs lie in the build folder.
+# Releases 1.1.1, 1.3.1 and 1.5.1: ECO 4 on the routed databases of releases 1.1, 1.3 and 1.5
+# Release 1.1 with ECO 1 and then release 1.5 are laid out in one lane, and the 1.333 GHz
+# grade's spare base with ECO 2 in another, each followed by ECO 4 on its databases. Then the
+# six sign-off configurations run one whole run at a time, while the project's own checks run
+# beside them in three more lanes, one for each release. Each release's hand-off views come
+# from its ECO 4 databases (build/handoff_eco4_r11, _r13 and _r15). The logs lie in the build
+# folder. Releases 1.1, 1.3 and 1.5 themselves fail the top bench's reset test and are built
+# here only as the start of ECO 4; their sign-off runs stay in make signoff-channel-eco,
+# signoff-channel-eco2 and signoff-channel-si (and the top's).
 #
-# Release 1.5 is laid out after release 1.1, beside the grade, and its two configurations run
-# last in the sign-off lane. Each release's power breakdown follows its runs there, since it
-# reads them, and so does the power estimate's bad input, which reads release 1.3's activity.
-# The crosstalk measure reads the sign-off folders too: releases 1.1 and 1.3 are reported after
-# release 1.3's runs, and release 1.5 is judged after its own, followed by the measure's bad
-# inputs on its channel. Release 1.5's project checks take a third lane, but for its spare check
-# and cells-by-origin table, which share folders with the grade's and stay in theirs. Release
-# 1.4 is built by make layout-lp and judged by make signoff-channel-lp signoff-top-lp.
-SIGNOFF_RUNS := signoff-channel-eco signoff-top-eco $(GRADE_SIGNOFF_RUNS) signoff-channel-eco2 signoff-top-eco2 power-breakdown-release \
-  power-estimate-bad xtalk-releases signoff-channel-si signoff-top-si power-breakdown-si xtalk-si xtalk-nets-bad xtalk-delay-bad
-RELEASE_PROJECT_CHECKS := handoff-eco checks-eco check-flat-eco handoff-check-eco pin-tables-check checks-bad-eco \
-  check-flat-bad-eco handoff-check-bad-eco pin-tables-check-bad eco-check-bad crossing-order crossing-order-sim \
-  crossing-order-sim-release crossing-order-bad
-ECO2_PROJECT_CHECKS := handoff-eco2 checks-eco2 check-flat-eco2 handoff-check-eco2 handoff-compare-eco2 reset-hold \
-  eco2-compare review-eco2 checks-bad-eco2 check-flat-bad-eco2 handoff-check-bad-eco2 review-eco2-bad eco2-compare-bad
-# The checks run in two lanes. The crossing order checks share one folder, and so do the
-# spare checks, so each of those groups stays in one lane.
-SI_PROJECT_CHECKS := reports-si checks-si check-flat-si handoff-check-si handoff-compare-si si-macros eco3-compare gate-watch \
-  review-eco3 checks-bad-si check-flat-bad-si handoff-check-bad-si eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad
-PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) crossing-order-sim-eco2 $(GRADE_PROJECT_CHECKS) check-spares-eco2 \
-  check-spares-si cells-origin-si
+# Each release's power breakdown follows its runs in the sign-off lane, since it reads them,
+# and so does the power estimate's bad input, which reads release 1.3.1's activity. The
+# crosstalk measure reads the sign-off folders too: releases 1.1.1 and 1.3.1 are reported
+# after release 1.3.1's runs, and release 1.5.1 is judged after its own, followed by the
+# measure's bad inputs on its channel. The spare checks and the cells-by-origin tables share
+# folders, so they stay in one lane. Release 1.4 is built by make layout-lp and judged by make
+# signoff-channel-lp signoff-top-lp.
+SIGNOFF_RUNS := signoff-channel-eco4-r11 signoff-top-eco4-r11 signoff-channel-eco4-r13 signoff-top-eco4-r13 \
+  power-breakdown-eco4-r13 power-estimate-bad xtalk-releases signoff-channel-eco4-r15 signoff-top-eco4-r15 \
+  power-breakdown-eco4-r15 xtalk-si xtalk-nets-bad xtalk-delay-bad
+RELEASE_PROJECT_CHECKS := handoff-eco4-r11 checks-eco4-r11 check-flat-eco4-r11 handoff-check-eco4-r11 pin-tables-check \
+  checks-bad-eco4-r11 check-flat-bad-eco4-r11 handoff-check-bad-eco4-r11 pin-tables-check-bad eco-check-bad crossing-order \
+  crossing-order-sim crossing-order-sim-release crossing-order-bad
+ECO2_PROJECT_CHECKS := handoff-eco4-r13 checks-eco4-r13 check-flat-eco4-r13 handoff-check-eco4-r13 handoff-compare-eco4-r13 \
+  reset-hold eco2-compare review-eco2 checks-bad-eco4-r13 check-flat-bad-eco4-r13 handoff-check-bad-eco4-r13 review-eco2-bad \
+  eco2-compare-bad
+SI_PROJECT_CHECKS := reports-si handoff-eco4-r15 checks-eco4-r15 check-flat-eco4-r15 handoff-check-eco4-r15 \
+  handoff-compare-eco4-r15 si-macros eco3-compare gate-watch review-eco3 checks-bad-eco4-r15 check-flat-bad-eco4-r15 \
+  handoff-check-bad-eco4-r15 eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad
+PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) crossing-order-sim-eco2 $(GRADE_PROJECT_CHECKS) check-spares-eco4-r13 \
+  check-spares-eco4-r15 cells-origin-si
 PROJECT_CHECKS_ECO2 := $(ECO2_PROJECT_CHECKS)
 
 # Run a list of targets in order, each even where an earlier one failed: $(call run_lane,NAME,TARGETS)
@@ -133,12 +136,23 @@ layout-release-si:
 	$(MAKE) --no-print-directory layout-release
 	$(MAKE) --no-print-directory layout-si
 
+.PHONY: layout-release-si-eco4 layout-grade-eco4
+layout-release-si-eco4:
+	$(MAKE) --no-print-directory layout-release
+	$(MAKE) --no-print-directory eco4-layout-r11
+	$(MAKE) --no-print-directory layout-si
+	$(MAKE) --no-print-directory eco4-layout-r15
+
+layout-grade-eco4:
+	$(MAKE) --no-print-directory layout-grade-eco2
+	$(MAKE) --no-print-directory eco4-layout-r13
+
 signoff:
 	@start=$$(date +%s); mkdir -p $(BUILD)/signoff_logs; \
-	$(MAKE) --no-print-directory eco-rtl eco2-rtl eco3-rtl || exit 1; \
-	echo "== layout of release 1.1 then release 1.5, and of the 1.333 GHz grade with ECO 2, side by side"; \
-	$(MAKE) --no-print-directory layout-release-si > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory layout-grade-eco2 > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory eco-rtl eco2-rtl eco3-rtl eco4-rtl || exit 1; \
+	echo "== layout of releases 1.1 and 1.5, and of the 1.333 GHz grade with ECO 2, each with ECO 4, side by side"; \
+	$(MAKE) --no-print-directory layout-release-si-eco4 > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory layout-grade-eco4 > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
 	status=0; \
 	wait $$release || { tail -30 $(BUILD)/layout_release.log; echo "signoff: the release's layout failed"; status=1; }; \
 	wait $$grade || { tail -30 $(BUILD)/layout_grade.log; echo "signoff: the grade's layout failed"; status=1; }; \

@@ -8,7 +8,7 @@ XTALK_DELAY_HOOKS ?= tools/pnr_hooks.tcl
 XTALK_DELAY_MODES := func shift
 XTALK_DELAY_CORNERS := SS TT FF
 # The refusals are shown on a channel's sign-off folder, the smaller of the two levels
-XTALK_DELAY_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_si
+XTALK_DELAY_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_si_eco4
 XTALK_DELAY_BAD := $(XTALK_DELAY_BUILD)/delay_bad
 
 # One session: $(call xtalk_delay_session,SIGNOFF_DIR,MODE,CORNER,OUT,SCAN,HOOKS)

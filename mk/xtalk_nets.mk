@@ -8,7 +8,7 @@ XTALK_JUDGE_CASE := tests/cases/xtalk_judge
 # Misses of the bars that stay open, each with its reason, as the pending list does for sign-off
 XTALK_MISSES ?= runs/xtalk_misses.txt
 # The refusals are shown on a channel's sign-off folder, the smaller of the two levels
-XTALK_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_si
+XTALK_BAD_SIGNOFF ?= $(BUILD)/signoff/mfe_channel_$(GRADE)_si_eco4
 
 xtalk_nets_run = timeout $(XTALK_TIMEOUT) python3 scripts/xtalk_nets.py $(1) --name $(2) --out $(3) \
   --bound $(XTALK_BOUND) --aggressor-ps $(XTALK_AGGRESSOR_PS)
