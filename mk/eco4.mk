@@ -68,3 +68,8 @@ power-breakdown-eco4-r15:
 	  FLOW_DIR=$(SI_FLOW)/mfe_top SYNTH=$(LP_SYNTH)/mfe_top/synth.v
 	$(MAKE) --no-print-directory strip-nets POWER_LEVEL=mfe_top NAME=mfe_top_$(GRADE)_si_eco4 \
 	  FLOW_DIR=$(SI_FLOW)/mfe_top SYNTH=$(LP_SYNTH)/mfe_top/synth.v
+
+# Picture of release 1.5.1's top for the README, from the ECO's GDS
+.PHONY: picture-eco4-r15
+picture-eco4-r15:
+	$(MAKE) --no-print-directory picture-eco $(eco4_r15_settings) README_PICTURE=doc/images/mfe_top_1333_si_eco4.png

@@ -10,8 +10,8 @@ GATE_WATCH_SECONDS ?= 600
 
 .PHONY: gate-watch gate-watch-bad
 
-# ECO 3 with its bank gates open at every edge outside warn
-$(eval $(call eco_copy,$(GATE_WATCH_DIR)/open,$(ECO3_PATCHES) $(GATE_WATCH_BAD_PATCH)))
+# Release 1.5.1 with its bank gates open at every edge outside warn
+$(eval $(call eco_copy,$(GATE_WATCH_DIR)/open,$(ECO4_R15_PATCHES) $(GATE_WATCH_BAD_PATCH)))
 
 GATE_WATCH := tb/power_intent/mfe_sram_gate_watch.sv
 
@@ -20,18 +20,18 @@ gate_watch_list = python3 -c 'import json, sys; d = json.load(open("designs/mfe_
   print("\n".join([sys.argv[1] + "/macros/fakeram_256x64.sv"] + [f.replace("build/eco3/rtl", sys.argv[1]) for f in d["files"]] \
   + [sys.argv[2]] + d["bench"]["files"]))' $(1) $(GATE_WATCH)
 
-# Run the channel's workload on ECO 3, where the watch must stay quiet
-gate-watch: eco3-rtl
+# Run the channel's workload on release 1.5.1, where the watch must stay quiet
+gate-watch: eco4-rtl
 	@mkdir -p $(GATE_WATCH_DIR)
-	@$(call gate_watch_list,$(ECO3_DIR)/rtl) > $(GATE_WATCH_DIR)/eco3.f
-	@echo "gate watch on ECO 3's channel workload, must pass"
-	@timeout $(GATE_WATCH_SECONDS) $(SIM_RUN) +test=workload > $(GATE_WATCH_DIR)/eco3.log 2>&1; status=$$?; \
-	  watches=$$(grep -c '^gate watch at ' $(GATE_WATCH_DIR)/eco3.log); \
-	  if [ $$status -eq 0 ] && [ $$watches -eq 4 ] && grep -qx 'BENCH PASS' $(GATE_WATCH_DIR)/eco3.log \
-	    && ! grep -q 'SRAM clock gate at' $(GATE_WATCH_DIR)/eco3.log; \
-	  then echo "  pass, $$watches SRAM wrappers watched"; else grep -m5 -E 'SRAM clock gate|Error|FAIL' $(GATE_WATCH_DIR)/eco3.log; \
-	    echo "  FAIL (exit $$status, $$watches of 4 wrappers watched), see $(GATE_WATCH_DIR)/eco3.log"; exit 1; fi
-gate-watch: SIM_FILES = $(GATE_WATCH_DIR)/eco3.f
+	@$(call gate_watch_list,$(ECO4_R15_DIR)/rtl) > $(GATE_WATCH_DIR)/release.f
+	@echo "gate watch on release 1.5.1's channel workload, must pass"
+	@timeout $(GATE_WATCH_SECONDS) $(SIM_RUN) +test=workload > $(GATE_WATCH_DIR)/release.log 2>&1; status=$$?; \
+	  watches=$$(grep -c '^gate watch at ' $(GATE_WATCH_DIR)/release.log); \
+	  if [ $$status -eq 0 ] && [ $$watches -eq 4 ] && grep -qx 'BENCH PASS' $(GATE_WATCH_DIR)/release.log \
+	    && ! grep -q 'SRAM clock gate at' $(GATE_WATCH_DIR)/release.log; \
+	  then echo "  pass, $$watches SRAM wrappers watched"; else grep -m5 -E 'SRAM clock gate|Error|FAIL' $(GATE_WATCH_DIR)/release.log; \
+	    echo "  FAIL (exit $$status, $$watches of 4 wrappers watched), see $(GATE_WATCH_DIR)/release.log"; exit 1; fi
+gate-watch: SIM_FILES = $(GATE_WATCH_DIR)/release.f
 gate-watch: SIM_TOP = mfe_channel_tb
 
 # The same run on the copy whose gates open too wide must stop at the watch

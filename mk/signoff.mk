@@ -10,15 +10,18 @@ TOP_PLACED_DEF ?= $(BUILD)/flow/mfe_top/6_place.def
 
 .PHONY: bench-ci bench-top bench-channel bench-eco early-channel early-top layout layout-release signoff-channel signoff-top signoff-base signoff
 
-# Run the bench with coverage and mutants at both levels, side by side
-bench-ci:
+# Run release 1.3.1's bench with coverage and mutants at both levels, side by side
+# The copies are written first, since the two runs would race on them.
+bench-ci: eco4-rtl
 	$(MAKE) --no-print-directory -j 2 bench-top bench-channel
 
 bench-top:
-	$(SIGNOFF) run signoff/mfe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) run signoff/mfe_top_$(GRADE)_eco4.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out $(SIGNOFF_OUT)/bench_top_$(GRADE)_eco4
 
 bench-channel:
-	$(SIGNOFF) run signoff/mfe_channel.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_channel
+	$(SIGNOFF) run signoff/mfe_channel_$(GRADE)_eco4.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out $(SIGNOFF_OUT)/bench_channel_$(GRADE)_eco4
 
 # Run the ECO's sign-off benches, on the patched RTL, at both levels
 bench-eco: eco-rtl
