@@ -52,7 +52,22 @@ proc plan_net {reference} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "eco: no net on port [dict get $reference port]"
     }
-    return [$bterm getNet]
+    set net [$bterm getNet]
+
+    # Take an input behind its port buffer, where every other load of the port sits
+    set loads [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]]} {
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            puts "eco: port [dict get $reference port] taken behind [$buffer getName]"
+            return [$iterm getNet]
+          }
+        }
+      }
+    }
+    return $net
   }
   set inst [plan_inst [dict get $reference inst]]
   set iterm [$inst findITerm [dict get $reference pin]]
