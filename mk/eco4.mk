@@ -73,3 +73,48 @@ power-breakdown-eco4-r15:
 .PHONY: picture-eco4-r15
 picture-eco4-r15:
 	$(MAKE) --no-print-directory picture-eco $(eco4_r15_settings) README_PICTURE=doc/images/mfe_top_1333_si_eco4.png
+
+# Proof that the channel's control survivor 96 of release 1.5.1 changes no output
+# The mutant inverts bit 0 of hold_count where the count stays at 0, so the count then steps
+# between 0 and 1, which hold_count > 1 never tells apart. Sign-off's own proof leaves it
+# undecided on release 1.5.1's RTL. The bad input inverts bit 0 of the count's next value
+# instead, which ends the hold early.
+HOLD_COUNT_DIR := $(BUILD)/hold_count_proof
+HOLD_COUNT_SECONDS ?= 600
+
+.PHONY: hold-count-proof hold-count-proof-bad hold-count-run
+hold-count-proof: eco4-rtl
+	@$(MAKE) --no-print-directory hold-count-run HOLD_COUNT_CASE=mutant HOLD_COUNT_PATCH=formal/hold_count/hold_count_mutant.patch \
+	  HOLD_COUNT_EXPECT=pass
+
+hold-count-proof-bad: eco4-rtl
+	@$(MAKE) --no-print-directory hold-count-run HOLD_COUNT_CASE=bad HOLD_COUNT_PATCH=formal/hold_count/hold_count_bad.patch \
+	  HOLD_COUNT_EXPECT=fail
+
+# Copy the stage, patch and rename the mutant, and prove the pair by induction
+hold-count-run:
+	@rm -rf $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE) && mkdir -p $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/mutant
+	@cp $(ECO4_R15_DIR)/rtl/mfe_reset_align.sv $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/mutant/
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -s -d $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/mutant \
+	  -i $(CURDIR)/$(HOLD_COUNT_PATCH) || { echo "FAIL $(HOLD_COUNT_PATCH) does not apply"; exit 1; }
+	@sed -i 's/^module mfe_reset_align (/module mfe_reset_align_mutant (/' $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/mutant/mfe_reset_align.sv
+	@grep -q '^module mfe_reset_align_mutant (' $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/mutant/mfe_reset_align.sv \
+	  || { echo "FAIL the mutant copy was not renamed"; exit 1; }
+	@{ \
+	  printf '[options]\nmode prove\ndepth 20\n\n[engines]\nsmtbmc yices\n\n[script]\n'; \
+	  printf 'read_slang --top hold_count_miter hold_count_miter.sv mfe_reset_align.sv mutant_reset_align.sv\n'; \
+	  printf 'prep -top hold_count_miter\n\n[files]\n'; \
+	  echo $(CURDIR)/formal/hold_count/hold_count_miter.sv; \
+	  echo $(CURDIR)/$(ECO4_R15_DIR)/rtl/mfe_reset_align.sv; \
+	  echo "mutant_reset_align.sv $(CURDIR)/$(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/mutant/mfe_reset_align.sv"; \
+	} > $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/proof.sby
+	@echo "hold-count-proof: release 1.5.1's stage against $(HOLD_COUNT_PATCH), must $(HOLD_COUNT_EXPECT)"
+	@cd $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE) && timeout $(HOLD_COUNT_SECONDS) sby -f proof.sby > proof.log 2>&1; \
+	  grep -E 'summary: (successful|engine_0 .* returned|  (failed|reached))|Assert failed|DONE' proof.log \
+	    | sed 's/^SBY *[0-9:]* *//; s/^/  /' | head -8; \
+	  if [ "$(HOLD_COUNT_EXPECT)" = pass ]; then \
+	    grep -q 'DONE (PASS, rc=0)' proof.log && echo "  pass" || { echo "  FAIL, see $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/proof.log"; exit 1; }; \
+	  else \
+	    grep -q 'DONE (FAIL, rc=2)' proof.log && grep -qE 'Assert failed in hold_count_miter: .*(warn|logic_reset)_equal' proof.log \
+	      && echo "  fails as expected" || { echo "  the proof did not fail on an output, see $(HOLD_COUNT_DIR)/$(HOLD_COUNT_CASE)/proof.log"; exit 1; }; \
+	  fi

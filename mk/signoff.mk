@@ -94,7 +94,8 @@ ECO2_PROJECT_CHECKS := handoff-eco4-r13 checks-eco4-r13 check-flat-eco4-r13 hand
   eco2-compare-bad
 SI_PROJECT_CHECKS := reports-si handoff-eco4-r15 checks-eco4-r15 check-flat-eco4-r15 handoff-check-eco4-r15 \
   handoff-compare-eco4-r15 si-macros eco3-compare gate-watch review-eco3 checks-bad-eco4-r15 check-flat-bad-eco4-r15 \
-  handoff-check-bad-eco4-r15 eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad
+  handoff-check-bad-eco4-r15 eco3-compare-bad gate-watch-bad review-eco3-bad power-breakdown-bad \
+  hold-count-proof hold-count-proof-bad
 PROJECT_CHECKS := $(RELEASE_PROJECT_CHECKS) crossing-order-sim-eco2 $(GRADE_PROJECT_CHECKS) check-spares-eco4-r13 \
   check-spares-eco4-r15 cells-origin-si
 PROJECT_CHECKS_ECO2 := $(ECO2_PROJECT_CHECKS)

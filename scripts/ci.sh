@@ -14,6 +14,8 @@ steps=(
   "eco2-compare"
   "eco2-compare-bad"
   "review-eco2-bad"
+  "hold-count-proof"
+  "hold-count-proof-bad"
   "bench-eco4-r15"
   "eco3-compare"
   "eco3-compare-bad"
