@@ -17,6 +17,8 @@
 
 set eco_scope u_reset_align
 set eco_net_prefix eco4
+# Release 1.5 routes its reset nets at three times the spacing; release 1.3 has no such rule.
+set eco_net_rule quiet_spacing
 
 set eco_gates {
   {name sample_low kind inv pins {A {before_hold {register rst_n_second D}}}}

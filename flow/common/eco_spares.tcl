@@ -73,7 +73,7 @@ dict for {kind insts} $free {
 
 # Resolve a reference of the plan to a net
 # {register NAME PIN} is the net on a register's pin, {gate NAME} a gate's output and
-# {before_hold REFERENCE} the net ahead of the hold buffers that drive the reference.
+# {before_hold REFERENCE} the net ahead of the hold buffer that drives the reference.
 set gate_nets [dict create]
 proc plan_net {reference} {
   global gate_nets
@@ -86,25 +86,21 @@ proc plan_net {reference} {
       return [$iterm getNet]
     }
     before_hold {
-      # Step back over the hold buffers that repair put ahead of the reference
+      # Step back over the hold buffer that repair put nearest the reference
+      # Repair names its buffers hold<N>, whatever cell it picks.
       set net [plan_net [lindex $reference 1]]
-      while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+          set driver [$iterm getInst]
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+              puts "eco: [lindex $reference 1] taken ahead of hold buffer [$driver getName] ([[$driver getMaster] getName])"
+              return [$input getNet]
+            }
           }
         }
-        if {$driver eq "" || ![string match HB* [[$driver getMaster] getName]]} {
-          return $net
-        }
-        foreach iterm [$driver getITerms] {
-          if {[$iterm isInputSignal]} {
-            set net [$iterm getNet]
-          }
-        }
-        puts "eco: [lindex $reference 1] taken ahead of hold buffer [$driver getName]"
       }
+      return $net
     }
     gate {
       if {![dict exists $gate_nets [lindex $reference 1]]} {
@@ -213,6 +209,11 @@ foreach gate $eco_gates {
   }
   set net [odb::dbNet_create $block ${eco_net_prefix}_$name]
   $output connect $net
+
+  # Route the new net with the spacing rule of the nets it joins, where the layout has one
+  if {[info exists eco_net_rule] && [set rule [$block findNonDefaultRule $eco_net_rule]] ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
   $best setDoNotTouch 1
   $tie_net setDoNotTouch 1
   dict set gate_nets $name $net
