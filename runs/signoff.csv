@@ -41,6 +41,20 @@ mfe_channel_1333_eco2,setup_slack_ns,0.049668
 mfe_channel_1333_eco2,synth_cells,11655
 mfe_channel_1333_eco2,timed_endpoints,9042
 mfe_channel_1333_eco2,wire_length_um,131199
+mfe_channel_1333_eco4,bench_ops_per_step,8
+mfe_channel_1333_eco4,bench_read_latency_steps,2
+mfe_channel_1333_eco4,cell_area_um2,1981.77
+mfe_channel_1333_eco4,core_area_um2,8595.96
+mfe_channel_1333_eco4,die_area_um2,9223.25
+mfe_channel_1333_eco4,excepted_endpoints,0
+mfe_channel_1333_eco4,exceptions,4
+mfe_channel_1333_eco4,hold_slack_ns,0.007389
+mfe_channel_1333_eco4,period_ns,0.75
+mfe_channel_1333_eco4,power_mw,35.7327
+mfe_channel_1333_eco4,setup_slack_ns,0.036241
+mfe_channel_1333_eco4,synth_cells,11642
+mfe_channel_1333_eco4,timed_endpoints,9042
+mfe_channel_1333_eco4,wire_length_um,131369
 mfe_channel_1333_lp,bench_ops_per_step,8
 mfe_channel_1333_lp,bench_read_latency_steps,2
 mfe_channel_1333_lp,cell_area_um2,2002.05
@@ -69,6 +83,20 @@ mfe_channel_1333_si,setup_slack_ns,0.065507
 mfe_channel_1333_si,synth_cells,11601
 mfe_channel_1333_si,timed_endpoints,8754
 mfe_channel_1333_si,wire_length_um,135923
+mfe_channel_1333_si_eco4,bench_ops_per_step,8
+mfe_channel_1333_si_eco4,bench_read_latency_steps,2
+mfe_channel_1333_si_eco4,cell_area_um2,2138.05
+mfe_channel_1333_si_eco4,core_area_um2,8595.96
+mfe_channel_1333_si_eco4,die_area_um2,9223.25
+mfe_channel_1333_si_eco4,excepted_endpoints,0
+mfe_channel_1333_si_eco4,exceptions,4
+mfe_channel_1333_si_eco4,hold_slack_ns,0.008742
+mfe_channel_1333_si_eco4,period_ns,0.75
+mfe_channel_1333_si_eco4,power_mw,32.7509
+mfe_channel_1333_si_eco4,setup_slack_ns,0.026751
+mfe_channel_1333_si_eco4,synth_cells,11645
+mfe_channel_1333_si_eco4,timed_endpoints,8754
+mfe_channel_1333_si_eco4,wire_length_um,135962
 mfe_channel_eco1,bench_ops_per_step,8
 mfe_channel_eco1,bench_read_latency_steps,2
 mfe_channel_eco1,cell_area_um2,2058.05
@@ -83,6 +111,20 @@ mfe_channel_eco1,setup_slack_ns,0.039745
 mfe_channel_eco1,synth_cells,12584
 mfe_channel_eco1,timed_endpoints,9032
 mfe_channel_eco1,wire_length_um,141097
+mfe_channel_eco4,bench_ops_per_step,8
+mfe_channel_eco4,bench_read_latency_steps,2
+mfe_channel_eco4,cell_area_um2,2058.51
+mfe_channel_eco4,core_area_um2,8595.96
+mfe_channel_eco4,die_area_um2,9223.25
+mfe_channel_eco4,excepted_endpoints,0
+mfe_channel_eco4,exceptions,4
+mfe_channel_eco4,hold_slack_ns,0.001014
+mfe_channel_eco4,period_ns,0.8333
+mfe_channel_eco4,power_mw,32.3106
+mfe_channel_eco4,setup_slack_ns,0.03912
+mfe_channel_eco4,synth_cells,12594
+mfe_channel_eco4,timed_endpoints,9032
+mfe_channel_eco4,wire_length_um,141171
 mfe_top,bench_ops_per_step,32
 mfe_top,bench_read_latency_steps,3
 mfe_top,cell_area_um2,5607.09
@@ -125,6 +167,20 @@ mfe_top_1333_eco2,setup_slack_ns,0.049662
 mfe_top_1333_eco2,synth_cells,18875
 mfe_top_1333_eco2,timed_endpoints,46348
 mfe_top_1333_eco2,wire_length_um,391571
+mfe_top_1333_eco4,bench_ops_per_step,32
+mfe_top_1333_eco4,bench_read_latency_steps,3
+mfe_top_1333_eco4,cell_area_um2,5570.03
+mfe_top_1333_eco4,core_area_um2,21369.6
+mfe_top_1333_eco4,die_area_um2,62355.7
+mfe_top_1333_eco4,excepted_endpoints,0
+mfe_top_1333_eco4,exceptions,4
+mfe_top_1333_eco4,hold_slack_ns,0.005325
+mfe_top_1333_eco4,period_ns,0.75
+mfe_top_1333_eco4,power_mw,167.912
+mfe_top_1333_eco4,setup_slack_ns,0.049654
+mfe_top_1333_eco4,synth_cells,18876
+mfe_top_1333_eco4,timed_endpoints,46348
+mfe_top_1333_eco4,wire_length_um,391609
 mfe_top_1333_lp,bench_ops_per_step,32
 mfe_top_1333_lp,bench_read_latency_steps,3
 mfe_top_1333_lp,cell_area_um2,4891.53
@@ -153,6 +209,20 @@ mfe_top_1333_si,setup_slack_ns,0.084679
 mfe_top_1333_si,synth_cells,18875
 mfe_top_1333_si,timed_endpoints,44800
 mfe_top_1333_si,wire_length_um,428037
+mfe_top_1333_si_eco4,bench_ops_per_step,32
+mfe_top_1333_si_eco4,bench_read_latency_steps,3
+mfe_top_1333_si_eco4,cell_area_um2,5213.59
+mfe_top_1333_si_eco4,core_area_um2,21369.6
+mfe_top_1333_si_eco4,die_area_um2,62355.7
+mfe_top_1333_si_eco4,excepted_endpoints,0
+mfe_top_1333_si_eco4,exceptions,4
+mfe_top_1333_si_eco4,hold_slack_ns,0.008801
+mfe_top_1333_si_eco4,period_ns,0.75
+mfe_top_1333_si_eco4,power_mw,151.532
+mfe_top_1333_si_eco4,setup_slack_ns,0.085106
+mfe_top_1333_si_eco4,synth_cells,18875
+mfe_top_1333_si_eco4,timed_endpoints,44800
+mfe_top_1333_si_eco4,wire_length_um,428075
 mfe_top_eco1,bench_ops_per_step,32
 mfe_top_eco1,bench_read_latency_steps,3
 mfe_top_eco1,cell_area_um2,5607.35
@@ -167,3 +237,17 @@ mfe_top_eco1,setup_slack_ns,0.085436
 mfe_top_eco1,synth_cells,18870
 mfe_top_eco1,timed_endpoints,46274
 mfe_top_eco1,wire_length_um,397967
+mfe_top_eco4,bench_ops_per_step,32
+mfe_top_eco4,bench_read_latency_steps,3
+mfe_top_eco4,cell_area_um2,5607.69
+mfe_top_eco4,core_area_um2,21369.6
+mfe_top_eco4,die_area_um2,62355.7
+mfe_top_eco4,excepted_endpoints,0
+mfe_top_eco4,exceptions,4
+mfe_top_eco4,hold_slack_ns,0.006049
+mfe_top_eco4,period_ns,0.8333
+mfe_top_eco4,power_mw,151.555
+mfe_top_eco4,setup_slack_ns,0.061327
+mfe_top_eco4,synth_cells,18873
+mfe_top_eco4,timed_endpoints,46274
+mfe_top_eco4,wire_length_um,397997
