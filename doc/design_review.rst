@@ -329,11 +329,15 @@ proof over every input sequence and start state. Both levels were simulated
 with every output compared, with traffic and with resets and aligns at every
 gap from 0 to 40 edges. You rerun all of it with ``make review-eco2``, which
 fails on any mismatch, a failed proof, a missing verdict or a time-out.
-``make review-eco2-bad`` shows the checks failing on two wrong inputs: release
-1.1 in place of ECO 2, where the hold checks fail and no output differs,
-and ECO 2 with a hold term that also reads the stage-1 ``rst_n``
-(``tests/cases/review_eco2/hold_on_stage_one.patch``), where ``warn`` and
-``fab_req_ready`` differ from release 1.1.
+Since ECO 4 it compares release 1.3.1 with release 1.1.1, both with ECO 4's
+term, and the figures below are those of ECO 2's review against release 1.1
+unless a row says otherwise. ``make review-eco2-bad`` shows the checks failing
+on three wrong inputs: release 1.1.1 in place of release 1.3.1, where the hold
+checks fail and no output differs; release 1.3, whose stage releases ``warn``
+at R+12, where ``warn`` and ``fab_req_ready`` differ; and release 1.3.1 with a
+hold term that also reads a stage-1 align, in phase or not
+(``tests/cases/review_eco2/hold_on_align.patch``), where ``warn`` and
+``fab_req_ready`` differ.
 
 A start is R or E. In the stage's runs the later trigger is a reset of one
 or three edges, or an align, sampled 1 to 16 edges after the start. An align
@@ -378,7 +382,9 @@ loads phase 0 at R+4 or E+4, so it is no trigger.
        to E+12; both outputs are 0 twenty edges after the last trigger.
        Proved by induction at depth 20, checked to depth 40 from every such
        state and from all zeros, and the cover traces reach both E2 cases
-       from all zeros at edge 13. No failing case.
+       from all zeros at edge 13. No failing case. Since ECO 4 the proof
+       starts both copies with equal ``logic_reset`` and compares ``warn``
+       from the fifth edge on (row L1).
      - none
      - none needed
      - ``make review-eco2``, stage proof
@@ -399,20 +405,21 @@ loads phase 0 at R+4 or E+4, so it is no trigger.
      - ``make review-eco2``, channel and top benches
      - in place
    * - K4
-     - A reset sampled 12 edges after a start (R+12 or E+12) still lets
-       ``warn`` and ``logic_reset`` fall for two edges in both releases
-       (624 of 624 cases), and the earlier reset's counts can raise
-       ``fab_req_ready`` there until the later trigger clears it. At that
-       edge the later trigger is only in the stage-1 register, so no term of
-       the stage's own pipeline can hold ``warn``. The wrong patch that holds
-       on the stage-1 ``rst_n`` keeps ready low there, and ready then differs
-       from release 1.1.
-     - minor
-     - None in ECO 2, which must keep every port as in release 1.1. A beat
-       taken on that ready is discarded under the interface's counts.
-     - ``make review-eco2``, stage bench (warn-released column),
-       ``make review-eco2-bad``
-     - open
+     - A reset sampled 12 edges after a start (R+12 or E+12) lets ``warn``
+       and ``logic_reset`` fall for two edges in releases 1.1 to 1.5 (624 of
+       624 cases), and the earlier reset's counts raise ``fab_req_ready``
+       there, so a first beat is taken and discarded while the logic is in
+       reset. At that edge the later trigger is only in the stage-1
+       register, so no term of the stage's own pipeline can hold ``warn``.
+     - moderate
+     - ECO 4 adds ``logic_reset & ~rst_n_in`` to the next state of
+       ``logic_reset``, which ``warn`` contains, so both stay set until the
+       later reset's own counts take over (releases 1.1.1, 1.3.1 and
+       1.5.1). An align sampled at +12 loads phase 0 and needs no term.
+     - top bench ``+test=reset`` with and without ``+power_up``,
+       ``make reset-hold`` (gaps 8 to 12), ``make review-eco2`` and
+       ``make review-eco2-bad``, ``make misses-bad``
+     - fixed in ECO 4
    * - K5
      - Other hazards of the term. It cannot hold ``logic_reset`` without a
        trigger, because both outputs are 0 twenty edges after the last one
@@ -428,6 +435,82 @@ loads phase 0 at R+4 or E+4, so it is no trigger.
      - none needed
      - ``make review-eco2``, stage proof and bench, scan episodes of K3
      - in place
+
+ECO 4
+=====
+
+ECO 4 (``eco/04_reset_sample_hold.patch``, and
+``eco/04_reset_sample_hold_on_eco1.patch`` for release 1.1's stage) mends row
+K4 and rests the fabric port's room assertions from shift until the next
+reset. Its copies were checked with the restored top bench, ``make
+reset-hold``, ``make review-eco2`` and the port comparisons of ECO 2 and ECO 3,
+which now take release 1.1.1 as their reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - From a start state that holds a trigger in stage 3 without its
+       restart, release 1.3.1's ``warn`` is 1 where release 1.1.1's is 0 at
+       the third and fourth edges of a power-up reset. Both ports are not
+       specified until the clear edge (*Martinique-MFE interface*, section
+       *Power-up*), so no user sees it.
+     - none
+     - None. The stage proof starts both copies with equal ``logic_reset``
+       and compares ``warn`` from the fifth edge.
+     - ``make review-eco2``, stage proof
+     - accepted
+   * - L2
+     - ECO 4 holds on the stage-1 ``rst_n`` only. From an arbitrary start
+       state an out-of-phase align sampled 12 edges after a start can still
+       release both outputs for two edges. In operation an align 12 edges
+       after a start is in phase, because the start's restart loads phase 0
+       at +4.
+     - none
+     - None. The proof keeps release 1.1.1's allowance for aligns, not for
+       resets.
+     - ``make review-eco2``, stage proof
+     - accepted
+   * - L3
+     - The room assertions are disabled from ``scan_en`` until
+       ``logic_reset`` has acted, so a fault that corrupts the room count in
+       that window is not checked. The state is arbitrary there by the
+       interface.
+     - none
+     - None. The flag that disables them is read only by the assertions, and
+       synthesis drops it.
+     - top bench ``+test=reset`` (scan case with a first beat held)
+     - accepted
+   * - L4
+     - In releases 1.3.1 and 1.5.1 the term is built from spare cells, and in
+       the channel the stage's ``rst_n`` arrives late through hold buffers.
+       Taken behind release 1.3's HB2xp67, the term left the channel 52 to
+       82 ps short at the slow corner.
+     - minor
+     - The spare plan takes ``rst_n`` ahead of HB cells (``before_hold``).
+       In release 1.3.1 that path keeps about 40 ps of hold at the fast
+       corner. In release 1.5.1 the nearest hold buffer is a BUFx2, so the
+       term stays behind both, with a thin setup margin at the slow corner.
+     - sign-off of ``mfe_channel_1333_eco4`` and ``mfe_channel_1333_si_eco4``
+     - in place
+   * - L5
+     - On release 1.5.1's RTL sign-off's proof leaves the channel's control
+       mutant 96 (bit 0 of ``hold_count`` inverted where the count stays at
+       0) undecided, so 13 of 20 control mutants count as caught against a
+       bar of 14. The mutant changes no output, since the count then steps
+       between 0 and 1 and only ``hold_count > 1`` is read.
+     - minor
+     - None in the design or the locked bench. The project proves the stage
+       and the mutant equal; the row stands in ``signoff/pending``.
+     - ``make hold-count-proof``, ``make hold-count-proof-bad``
+     - open (tool)
 
 Release 1.4
 ===========
