@@ -234,13 +234,14 @@ phases and all state are arbitrary until that reset.
 Hand-off views
 ==============
 
-The views of release 1.1 come from the databases of ECO 1. ``make signoff``
-builds both levels from a clean checkout, applies the ECO, and writes their
-views into ``build/handoff_eco1/LEVEL/`` (``make handoff-eco`` on its own).
-``make handoff`` writes the views of release 1.0.1 into
-``build/handoff/LEVEL/``. They are build products and are not kept in the
-repository. ``make handoff-check-eco`` checks the ECO's views as
-``make handoff-check`` checks the release's.
+The views of each handed-off release come from its ECO 4 databases.
+``make signoff`` builds both levels of every release from a clean checkout,
+applies the ECOs, and writes the views of releases 1.1.1, 1.3.1 and 1.5.1
+into ``build/handoff_eco4_r11/LEVEL/``, ``build/handoff_eco4_r13/LEVEL/`` and
+``build/handoff_eco4_r15/LEVEL/`` (``make handoff-eco4-r11`` and the like on
+their own). They are build products and are not kept in the repository.
+``make handoff-check-eco4-r11`` and the like check each release's views as
+``make handoff-check`` checks release 1.0.1's in ``build/handoff/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +434,7 @@ These differ:
   while a later reset or out-of-phase align is in the stage's pipeline (review
   finding E2, fixed for a trigger 10 or 11 edges after a start). A reset 12
   edges after a start still releases ``warn`` for two edges (row K4), as in
-  every earlier release.
+  every earlier release, which release 1.3.1 mends.
 - The netlists and layouts hold spare cells, and the routed layouts, the
   timing views and the power figures belong to the new layout: 35.7 mW for
   the channel and 167.9 mW for the top in their workload runs at 750 ps
@@ -587,37 +588,74 @@ the block's nets in the chip's own noise and crosstalk timing analysis.
      - worst setup less loss, slow corner (channel / top)
      - worst hold less loss (channel / top)
      - quiet nets over the bound (channel / top)
-   * - 1.1
-     - -122.8 / -112.9 ps
-     - -29.9 / -11.4 ps
+   * - 1.1.1
+     - -129.1 / -156.5 ps
+     - -30.0 / -11.3 ps
      - 34 / 293
-   * - 1.3
-     - -78.0 / -203.8 ps
+   * - 1.3.1
+     - -213.1 / -203.8 ps
      - -8.1 / -1.8 ps
-     - 19 / 310
+     - 20 / 310
    * - 1.4
      - -135.0 / -195.4 ps
      - -31.4 / -35.9 ps
      - 26 / 184
-   * - 1.5
-     - +9.3 / -13.1 ps
-     - +3.3 / +5.6 ps
-     - 2 / 29
+   * - 1.5.1
+     - -20.6 / -18.0 ps
+     - +3.4 / +5.7 ps
+     - 2 / 25
 
-Releases 1.1, 1.3 and 1.4 are frozen, and their figures are reported, not
-met: with these estimates each of them carries setup paths at the slow
-corner that coupling would take below 0, hold paths at the fast corner and in
-shift, and quiet nets over the bound, mostly the tick enables, clock-gate
-enables and scan enables of the top. Release 1.5's channel meets the delay
-bar in every mode and corner and leaves 2 quiet nets over the bound. Its top
-leaves one setup end at the slow corner below 0, the gating check of a
-fabric port output gate (-13.1 ps), and 29 quiet nets over the bound, 21 of
-them enables of clock gates, listed with their reasons in
+Releases 1.1.1, 1.3.1 and 1.4 carry no protection, and their figures are
+reported, not met: with these estimates each of them carries setup paths at
+the slow corner that coupling would take below 0, hold paths at the fast
+corner and in shift, and quiet nets over the bound, mostly the tick enables,
+clock-gate enables and scan enables of the top. Release 1.5.1's channel
+leaves one setup end at the slow corner below 0, ``warn``'s D behind ECO 4's
+spare cells (-20.6 ps), and 2 quiet nets over the bound. Its top leaves four
+setup ends below 0, three channels' ``rst_n`` pins (worst -18.0 ps) and the
+gating check of a fabric port output gate (-13.1 ps), and 25 quiet nets over
+the bound, 20 of them enables of clock gates, listed with their reasons in
 ``runs/xtalk_misses.txt``. ``scan_en`` settles at the top's sinks 0.88 ns
 after a change at its port, reaches the channel pins after 0.84 ns and the
 channel's sinks 0.34 ns after their pin, against the 10 ns of ``clk_scan``.
 Run E10's top (run SI8), not released, left 63 ends below 0 (worst -76.4 ps)
 and 89 quiet nets over the bound.
+
+Releases 1.1.1, 1.3.1 and 1.5.1: ECO 4
+======================================
+
+Each of these is an earlier release with ECO 4 on its routed databases, and
+replaces it as a drop-in: the outline, every pin's name, shape, layer and
+place, the pin order, the macro places, the periods, budgets, supply pins and
+power grid stay as they were. Use release 1.1.1 at 1.2 GHz, and release 1.3.1
+or 1.5.1 at 1.333 GHz. Releases 1.1, 1.3, 1.4 and 1.5 are no longer handed
+off.
+
+These differ:
+
+- A reset first sampled 12 edges after a reset release or an out-of-phase
+  align (R+12 or E+12), before the logic has left reset, now extends the
+  reset as *Martinique-MFE interface*, section *Reset and align*, states:
+  ``fab_req_ready`` stays 0 until R2+14 of the later reset, and the first beat
+  is taken at R2+16. Earlier releases let ``warn`` fall for two edges there,
+  so ``fab_req_ready`` rose at R+14 and a beat taken at R+16 was discarded
+  (review row K4). The top bench's reset test checks it at both periods.
+- The fabric port's room assertions rest from scan shift until the next
+  reset has acted, so a simulation of the RTL with traffic on the link in
+  shift no longer stops there. No netlist changes for this.
+- Releases 1.3.1 and 1.5.1 build the term from six spare cells at each level,
+  with metal and vias only: no cell is added, removed, moved or resized. In
+  the channel the term reads ``rst_n`` ahead of the hold buffer of
+  ``rst_n_second`` in release 1.3.1, and behind it in release 1.5.1. Release
+  1.1.1 adds the synthesized cones of ``logic_reset`` and ``warn`` (13 cells in
+  the channel, 9 at the top) in place of ECO 1's (7 and 4 removed), with every
+  other cell in place.
+- Sign-off's figures of the new databases: setup +39.1 ps in the channel and
+  +61.3 ps at the top in release 1.1.1, +36.2 and +49.7 ps in release 1.3.1,
+  +26.8 and +85.1 ps in release 1.5.1; hold +1.0 and +6.0 ps, +7.4 and +5.3
+  ps, +8.7 and +8.8 ps. Power and cell area stay those of the earlier
+  releases. In release 1.1.1 the top's worst setup path now ends at a
+  channel's ``rst_n`` pin, whose timing view carries the new cone.
 
 What is open
 ============
@@ -645,28 +683,29 @@ the chip team:
   more wire capacitance than sign-off's. Clock-to-output arcs of the views
   are up to 14 ps slower at the slow corner than the sign-off extraction
   would give, which errs on the side of setup.
-- In every release, a reset sampled 12 edges after a reset release or an
-  out-of-phase align (R+12 or E+12) lets ``warn`` fall for two edges, and
-  ``fab_req_ready`` can rise there until the later reset clears it (review
-  row K4). A beat taken on that ready is discarded under the interface's
-  counts. To stay clear of it, do not let ``rst_n`` fall so that it is first
-  sampled low exactly 12 fold cycles after the previous release or
-  out-of-phase align.
+- Releases 1.1 to 1.5 let a reset sampled 12 edges after a reset release or
+  an out-of-phase align (R+12 or E+12) open the request link for a beat that
+  is discarded (review row K4). Releases 1.1.1, 1.3.1 and 1.5.1 mend it. With
+  an earlier release, do not let ``rst_n`` fall so that it is first sampled
+  low exactly 12 fold cycles after the previous release or out-of-phase
+  align.
 - Release 1.4 stands at SIGNOFF OPEN: sign-off's benches catch 13 of the
   channel's 20 control mutants against a bar of 14. One survivor only opens
   an SRAM clock gate wider, which no port shows; the project's gate watch
   catches it (review row P7). Release 1.4's top carries no crosstalk cure
   buffers, so include its strip nets in the chip's noise analysis.
-- Release 1.5's channel passes sign-off in runs E10 and E11, with 14 of 20
-  control mutants caught, one of them by a proof that settles close to its
-  CPU limit. Its top stands at SIGNOFF OPEN: its cells miss their area goal
-  (5,214 against 5,000 um2), which is listed in ``signoff/pending``. The top
-  misses the crosstalk delay bar at the slow corner by 13.1 ps on one clock
-  gate's enable and leaves 29 quiet nets over the glitch bound, estimates
-  that the chip's own crosstalk analysis must confirm or clear. Its hold
-  buffers exceed a tenth of the placed cells (10.3% in the channel, 15.1% at
-  the top). clk_half's skew in flat timing at the slow corner is 99.5 ps,
-  within the 100 ps that the crossings assume by half a picosecond.
+- Release 1.5.1's channel stands at SIGNOFF OPEN: sign-off's benches catch 13
+  of its 20 control mutants against a bar of 14, because its proof leaves
+  survivor 96 undecided on this RTL, a mutant that changes no output and that
+  ``make hold-count-proof`` proves equal (review row L5). Its top stands at
+  SIGNOFF OPEN: its cells miss their area goal (5,214 against 5,000 um2),
+  which is listed in ``signoff/pending``. The
+  crosstalk estimates leave one setup end in the channel and four at the top
+  below 0 (worst -20.6 ps) and 27 quiet nets over the glitch bound, which the
+  chip's own crosstalk analysis must confirm or clear. Its hold buffers exceed
+  a tenth of the placed cells (10.3% in the channel, 15.1% at the top).
+  clk_half's skew in flat timing at the slow corner is 99.6 ps, within the
+  100 ps that the crossings assume.
 
 Pin order
 =========

@@ -982,6 +982,106 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - EC4-1
+     - 311afc6+
+     - both, release 1.3.1
+     - ECO 4 from spares on ECO 2's databases: NOR2 of logic_reset and rst_n behind its hold buffer, AO21 onto both D nets; metal and vias only, 0 DRC; slacks of clk_fold from the layout's own reports, as in EC4-2 to EC4-6
+     - -82.5 / -64.6 ps
+     - -156.7 / -127.6 ps
+     - n/a
+     - 0
+     - 0
+     - no cell changed
+   * - EC4-2
+     - 311afc6+
+     - both, release 1.3.1
+     - as EC4-1 with an INV of rst_n into each AO21's A2 input
+     - -52.0 / -35.6 ps
+     - -99.4 / -69.7 ps
+     - n/a
+     - 0
+     - 0
+     - no cell changed
+   * - EC4-3
+     - 311afc6
+     - both, release 1.3.1
+     - as EC4-2 with rst_n taken ahead of the channel's hold buffer (before_hold)
+     - +18.8 / +43.1 ps
+     - 0
+     - +10.4 / +6.8 ps (fast)
+     - 0
+     - 0
+     - six spares a level, 11 nets routed again
+   * - EC4-4
+     - 311afc6
+     - both, release 1.1.1
+     - ECO 4's cones on ECO 1's databases: 13 added, 7 removed in the channel, 9 and 4 at the top; sign-off failed the channel's port-buffer check (rst_n wired to the port net)
+     - +27.7 / +87.4 ps
+     - 0
+     - +10.0 / +7.0 ps (fast)
+     - 0
+     - 0
+     - n/a
+   * - EC4-5
+     - baf02a7
+     - both, release 1.1.1
+     - as EC4-4 with the cone's rst_n behind the port buffer
+     - +29.4 / +74.6 ps
+     - 0
+     - +10.0 / +7.0 ps (fast)
+     - 0
+     - 0
+     - n/a
+   * - EC4-6
+     - 311afc6
+     - both, release 1.5.1
+     - ECO 4 from spares on release 1.5's databases, the plan of EC4-3; the channel's rst_n reaches the stage through an HB3xp67 and a BUFx2, so the term stays behind both
+     - +5.3 / +107.8 ps
+     - 0
+     - +9.6 / +10.5 ps (fast)
+     - 0
+     - 0
+     - six spares a level
+   * - EC4-7
+     - 3c85934
+     - both, release 1.5.1
+     - as EC4-6 with the plan stepping back over the BUFx2 that hold repair put nearest rst_n_second, and the new nets at the quiet spacing; slack less crosstalk loss -36.0 ps in EC4-6 and -20.6 ps here at warn's D
+     - +21.6 / +108.6 ps
+     - 0
+     - +9.6 / +10.5 ps (fast)
+     - 0
+     - 0
+     - six spares a level
+   * - SO4
+     - 311afc6 to 3c85934
+     - the six configurations
+     - whole sign-off with --record on this session's build: PASS at the four of releases 1.1.1 and 1.3.1; OPEN at mfe_channel_1333_si_eco4 (control mutants 13 of 20, a tool row, in both runs) and mfe_top_1333_si_eco4 (cell area goal, levels)
+     - +39.1 / +61.3 ps (1.1.1), +36.2 / +49.7 ps (1.3.1), +26.8 / +85.1 ps (1.5.1)
+     - 0
+     - +1.0 / +6.0 ps, +7.4 / +5.3 ps, +8.7 / +8.8 ps
+     - 0
+     - 0
+     - 32.31 / 151.55 mW, 35.73 / 167.91 mW, 32.75 / 151.53 mW; top 5,213.6 um2 (1.5.1)
+   * - CI18
+     - baf02a7
+     - both, clean checkout
+     - make ci: 36 steps passed in 1,642 s, beside two sign-off runs and the project checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI19
+     - 37116b5
+     - both, clean checkout
+     - make ci: 38 steps passed in 1,437 s, beside run E12's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -1023,7 +1123,11 @@ MT1 tries release 1.4's pending mutant row again. SI10 to SI23 lay release
 "+" is that commit with the attempt's settings, and for SI16 and SI20 its
 options of the protection script, left uncommitted, and SI17's settings are
 committed at 1fd2dd8. E11 is ``make signoff`` with SI17's top, and E11R its
-release runs.
+release runs. EC4-1 to EC4-7 lay ECO 4 out on releases 1.3, 1.1 and 1.5,
+SO4 is the development sign-off of releases 1.1.1, 1.3.1 and 1.5.1, and E12
+is ``make signoff`` for them (run record *ECO 4: the stage-1 reset hold and
+the room assertions in shift*); a commit marked "+" is that commit with the
+attempt's plan, left uncommitted.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
