@@ -47,8 +47,10 @@ mutants against a bar of 14, because sign-off's proof leaves one that
 changes no output undecided on this RTL (``make hold-count-proof`` proves it
 equal), and its top misses its cell area goal (5,213.6 against 5,000 um2),
 with the levels check following the channel. Run E12, ``make signoff`` from
-a clean checkout at commit 37116b5, rebuilt every ECO 4 database byte for
-byte. ``signoff run --release`` was not run on these releases.
+a clean checkout at commit 37116b5 (8,845 s), rebuilt every ECO 4 database
+byte for byte and gave the same verdicts and figures; 63 project checks pass,
+and ``checks-eco4-r15`` fails on the hold buffer share below. ``signoff run
+--release`` was not run on these releases.
 
 Open in 1.5.1
 -------------

@@ -279,10 +279,24 @@ empty build folder, on 15 cores. Its two layout lanes, release 1.1 with ECO 1
 and ECO 4 then release 1.5 with ECO 4, beside the grade's base with ECO 2 and
 ECO 4, finished after 3,097 s, and every ECO 4 database (DEF and GDS of both
 levels of the three releases) equals the development build's byte for byte,
-so the figures above hold for E12's layouts. Of the project checks, release
-1.5.1's ``checks-eco4-r15`` fails on the hold buffer share (10.3% and 15.1%),
-as release 1.5's did, and its flat check passes with clk_half's skew at 99.6
-ps (99.5 ps in release 1.5).
+and its six sign-off runs repeat SO4's figures, each passing its record
+check. The whole run took 8,845 s and exits 1, because one project check
+fails as stated below::
+
+   SIGNOFF PASS mfe_channel_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_eco4: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_1333_eco4: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN mfe_channel_1333_si_eco4 (not signed off): 29 passed; open: mutants; ...
+   SIGNOFF OPEN mfe_top_1333_si_eco4 (not signed off): 29 passed; open: levels, goals; ...
+   signoff: 8845 s, exit 1
+
+Of the project checks, 63 pass in the three check lanes and reject their bad
+inputs, and release 1.5.1's ``checks-eco4-r15`` fails on the hold buffer share
+(10.3% and 15.1%), as release 1.5's did. Its flat check passes with clk_half's
+skew at 99.6 ps (99.5 ps in release 1.5). The crosstalk judge holds release
+1.5.1 open on its 10 listed misses. ``signoff run --release`` was not run on
+these releases.
 
 Run CI19 is ``make ci`` at the same commit in a fresh clone with an empty
 HOME, beside E12's layouts: 38 steps passed in 1,437 s.

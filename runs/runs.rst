@@ -1072,6 +1072,16 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - E12
+     - 37116b5
+     - releases 1.1.1, 1.3.1 and 1.5.1, clean checkout
+     - make signoff: SIGNOFF PASS for the four configurations of releases 1.1.1 and 1.3.1, SIGNOFF OPEN for mfe_channel_1333_si_eco4 (control mutants 13 of 20, a tool row) and mfe_top_1333_si_eco4 (cell area goal, levels); 63 project checks pass, checks-eco4-r15 fails (hold buffer share); 8,845 s
+     - +39.1 / +61.3 ps (1.1.1), +36.2 / +49.7 ps (1.3.1), +26.8 / +85.1 ps (1.5.1)
+     - 0
+     - +1.0 / +6.0 ps, +7.4 / +5.3 ps, +8.7 / +8.8 ps
+     - 0
+     - 0
+     - every ECO 4 database byte for byte as EC4-3, EC4-5 and EC4-7
    * - CI19
      - 37116b5
      - both, clean checkout
