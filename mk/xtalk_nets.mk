@@ -67,13 +67,15 @@ xtalk-judge-bad:
 	@python3 scripts/xtalk_judge.py $(XTALK_JUDGE_CASE) > $(XTALK_BUILD)/judge_bad/good.log 2>&1 \
 	  || { cat $(XTALK_BUILD)/judge_bad/good.log; echo "FAIL the good summaries were not passed"; exit 1; }
 	@grep -q '^XTALK PASS$$' $(XTALK_BUILD)/judge_bad/good.log || { echo "FAIL no XTALK PASS on the good summaries"; exit 1; }
-	@for case in row negative over missing nan; do \
+	@for case in row negative ends over missing nan; do \
 	  mkdir -p $(XTALK_BUILD)/judge_bad/$$case && cp $(XTALK_JUDGE_CASE)/*.json $(XTALK_BUILD)/judge_bad/$$case/; \
 	done
 	@cd $(XTALK_BUILD)/judge_bad && python3 -c 'import json; \
 	  edit = lambda path, change: (lambda data: (change(data), json.dump(data, open(path, "w"))))(json.load(open(path))); \
 	  edit("row/delay_summary.json", lambda d: d["rows"].pop(3)); \
-	  edit("negative/delay_summary.json", lambda d: d["rows"][7].update(worst_slack_less_loss_ns=-0.004)); \
+	  edit("negative/delay_summary.json", lambda d: d["rows"][7].update(worst_slack_less_loss_ns=-0.004, \
+	    below_zero=[dict(endpoint="u_reset_align.warn$$_DFF_P_/D", slack_less_loss_ns=-0.004)])); \
+	  edit("ends/delay_summary.json", lambda d: d["rows"][7].update(worst_slack_less_loss_ns=-0.004)); \
 	  edit("over/glitch_summary.json", lambda d: (d["groups"]["reset"].update(worst=0.31, over=1), d["over"].append("net100"))); \
 	  edit("nan/glitch_summary.json", lambda d: d["groups"]["align"].update(worst=float("nan")))'
 	@rm $(XTALK_BUILD)/judge_bad/missing/delay_summary.json
@@ -84,12 +86,22 @@ xtalk-judge-bad:
 	    > $(XTALK_BUILD)/judge_bad/listed.log 2>&1 || { cat $(XTALK_BUILD)/judge_bad/listed.log; echo "FAIL the listed miss was not held open"; exit 1; }; \
 	  grep -q '^XTALK OPEN (1 listed misses)$$' $(XTALK_BUILD)/judge_bad/listed.log || { echo "FAIL no XTALK OPEN on the listed miss"; exit 1; }; \
 	  echo "listed: held open as expected"; \
+	  echo "xtalk-judge on the negative case with its end listed above its floor and below it"; \
+	  echo "$$name delay:shift/SS/hold@u_reset_align.warn\$$_DFF_P_/D>=-0.005 a listed miss" > $(XTALK_BUILD)/judge_bad/floor_held.txt; \
+	  python3 scripts/xtalk_judge.py $(XTALK_BUILD)/judge_bad/negative --misses $(XTALK_BUILD)/judge_bad/floor_held.txt \
+	    > $(XTALK_BUILD)/judge_bad/floor_held.log 2>&1 || { cat $(XTALK_BUILD)/judge_bad/floor_held.log; echo "FAIL the listed end was not held open"; exit 1; }; \
+	  grep -q '^XTALK OPEN (1 listed misses)$$' $(XTALK_BUILD)/judge_bad/floor_held.log || { echo "FAIL no XTALK OPEN on the listed end"; exit 1; }; \
+	  echo "$$name delay:shift/SS/hold@u_reset_align.warn\$$_DFF_P_/D>=-0.003 a listed miss" > $(XTALK_BUILD)/judge_bad/floor.txt; \
+	  python3 scripts/xtalk_judge.py $(XTALK_BUILD)/judge_bad/negative --misses $(XTALK_BUILD)/judge_bad/floor.txt \
+	    > $(XTALK_BUILD)/judge_bad/floor.log 2>&1; status=$$?; \
+	  $(call xtalk_expect,floor,$(XTALK_BUILD)/judge_bad/floor.log,^FAIL delay row shift/SS/hold: .* below its listed floor of -0.0030 ns); \
 	  echo "xtalk-judge on the good summaries with a stale miss listed"; \
 	  python3 scripts/xtalk_judge.py $(XTALK_JUDGE_CASE) --misses $(XTALK_BUILD)/judge_bad/listed.txt \
 	    > $(XTALK_BUILD)/judge_bad/stale.log 2>&1; status=$$?; \
 	  $(call xtalk_expect,stale,$(XTALK_BUILD)/judge_bad/stale.log,^FAIL listed miss glitch:reset of .* no longer occurs)
 	@for bad in row:'^FAIL delay row func/TT/hold is missing' \
 	    negative:'^FAIL delay row shift/SS/hold: slack less crosstalk loss is -0.0040 ns' \
+	    ends:'^FAIL delay row shift/SS/hold: the worst slack less loss -0.0040 ns is not among its ends below 0' \
 	    over:'^FAIL glitch group reset: 1 nets over the bound' \
 	    missing:'^FAIL .*/delay_summary.json is missing' \
 	    nan:'^FAIL glitch group align worst is nan, not a finite number'; do \

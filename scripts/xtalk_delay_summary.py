@@ -221,6 +221,8 @@ def main():
                     "worst_loss_ns": round(summary["worst_loss"], 6),
                     "worst_slack_less_loss_ns": round(summary["worst_less"], 6),
                     "worst_endpoint": summary["worst_endpoint"],
+                    "below_zero": [{"endpoint": end["endpoint"], "slack_less_loss_ns": round(end["less"], 6)}
+                                   for end in summary["joined"] if end["less"] < 0.0],
                 })
                 unmatched.append((where, summary["signoff_only"], summary["aim_only"], *baseline(ends, check)))
                 sections.append((where, summary, losing_nets(stages, check), loss_parts(paths, check)))

@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import os
+import re
 import sys
 
 QUIET_GROUPS = ["reset", "scan_en", "scan_mode", "align", "tick_enables", "sram_enables", "clock_gate_enables"]
@@ -23,9 +24,15 @@ class Verdict:
         self.failures.append(message)
         print(f"FAIL {message}", flush=True)
 
-    # A miss of a bar, which the list of known misses may hold open
-    def miss(self, key, message):
-        self.findings[key] = message
+    # A miss of a bar, which the list of known misses may hold open; value is a delay end's
+    # slack less loss, which its listed floor bounds
+    def miss(self, key, message, value=None):
+        self.findings[key] = (message, value)
+
+
+# A listed delay miss names one end and the floor of its slack less loss:
+# delay:MODE/CORNER/CHECK@ENDPOINT>=FLOOR_NS
+DELAY_MISS = re.compile(r"^(delay:[a-z]+/[A-Z]+/[a-z]+@\S+)>=(-?\d+(?:\.\d+)?)$")
 
 
 def read_misses(path, name, verdict):
@@ -40,10 +47,17 @@ def read_misses(path, name, verdict):
                 continue
             fields = text.split(None, 2)
             if len(fields) < 3 or not fields[1].startswith(("delay:", "glitch:")):
-                verdict.fail(f"line {number} of {path} is not NAME delay:ROW|glitch:GROUP REASON")
+                verdict.fail(f"line {number} of {path} is not NAME delay:ROW@END>=FLOOR|glitch:GROUP REASON")
                 continue
+            key, floor = fields[1], None
+            if key.startswith("delay:"):
+                match = DELAY_MISS.match(key)
+                if not match:
+                    verdict.fail(f"line {number} of {path} lists a delay miss without ROW@END>=FLOOR")
+                    continue
+                key, floor = match.group(1), float(match.group(2))
             if fields[0] == name:
-                listed[fields[1]] = fields[2]
+                listed[key] = (fields[2], floor)
     return listed
 
 
@@ -98,9 +112,28 @@ def judge_delay(delay, verdict):
         if None in values.values() or endpoints is None:
             continue
         margin = values["worst_slack_less_loss_ns"]
-        if margin < 0.0:
-            verdict.miss(f"delay:{'/'.join(key)}",
-                         f"{where}: slack less crosstalk loss is {margin:.4f} ns at {row.get('worst_endpoint', '?')}")
+        ends = row.get("below_zero")
+        if not isinstance(ends, list):
+            verdict.fail(f"{where} has no list of ends below 0")
+        else:
+            least = None
+            for end in ends:
+                name = end.get("endpoint") if isinstance(end, dict) else None
+                less = number(end.get("slack_less_loss_ns") if isinstance(end, dict) else None,
+                              f"{where} end {name}", verdict)
+                if not isinstance(name, str) or not name or less is None:
+                    verdict.fail(f"{where} lists an end below 0 without a name or a number")
+                    continue
+                if less >= 0.0:
+                    verdict.fail(f"{where} lists {name} below 0 at {less:.4f} ns")
+                    continue
+                least = less if least is None else min(least, less)
+                verdict.miss(f"delay:{'/'.join(key)}@{name}",
+                             f"{where}: slack less crosstalk loss is {less:.4f} ns at {name}", less)
+            if margin < 0.0 and (least is None or abs(least - margin) > 5e-7):
+                verdict.fail(f"{where}: the worst slack less loss {margin:.4f} ns is not among its ends below 0")
+            if margin >= 0.0 and least is not None:
+                verdict.fail(f"{where}: ends below 0 are listed, but the worst slack less loss is {margin:.4f} ns")
         table.append([*key, endpoints, *(f"{values[field]:.4f}" for field in ROW_NUMBERS), row.get("worst_endpoint", "")])
     for key in [(mode, corner, check) for mode in MODES for corner in CORNERS for check in CHECKS]:
         if key not in seen:
@@ -177,11 +210,15 @@ def main():
     # Hold the listed misses open, and fail the others and any stale entry
     name = (delay or glitch or {}).get("name", "?")
     listed = read_misses(args.misses, name, verdict) if args.misses else {}
-    for key, message in verdict.findings.items():
-        if key in listed:
-            print(f"OPEN {message} (listed: {listed[key]})")
-        else:
+    for key, (message, value) in verdict.findings.items():
+        if key not in listed:
             verdict.fail(message)
+            continue
+        reason, floor = listed[key]
+        if floor is not None and value < floor:
+            verdict.fail(f"{message}, below its listed floor of {floor:.4f} ns")
+        else:
+            print(f"OPEN {message} (listed: {reason})")
     for key in listed:
         if key not in verdict.findings:
             verdict.fail(f"listed miss {key} of {name} no longer occurs; take it off {args.misses}")
