@@ -11,9 +11,11 @@
 # logic_reset, so:
 #   D(warn) = D_old(warn) | logic_reset & ~D_old(logic_reset) & ~rst_n_in
 # rst_n_in is the D input of rst_n_second. In the channel it arrives late at its
-# port, so the term takes it ahead of the hold buffer that repair put on that
-# input, through one inverter and the A2 input of an AO21 to each register. The
-# registers' own clock delay covers hold on that path.
+# port, so the term takes it behind the port buffer, ahead of every hold buffer
+# that repair put on that input (one in release 1.3, an HB3xp67 and a BUFx2 in
+# release 1.5), through one inverter and the A2 input of an AO21 to each
+# register. The inverter, the AO21 and the registers' own clock delay cover hold
+# on that path within the port's budget, which assumes rst_n at the clock edge.
 
 set eco_scope u_reset_align
 set eco_net_prefix eco4

@@ -7,15 +7,19 @@
 # its own view, hand-off, check and flat folders, since all three use the ECO name eco4.
 
 ECO4_SPARES := eco/04_reset_sample_hold.spares
-# Each level's patch takes six spare gates.
+# Release 1.5.1's plan adds a spare buffer to release 1.3.1's, which it reads.
+ECO4_R15_SPARES := eco/04_reset_sample_hold_r15.spares
+# Each level's patch takes six spare gates, and seven in release 1.5.1.
 ECO4_SPARES_USED := 6
+ECO4_R15_SPARES_USED := 7
 
 eco4_folders = ECO_VIEW=$(BUILD)/eco4_$(1)_view ECO_HANDOFF=$(BUILD)/handoff_eco4_$(1) \
   ECO_CHECKS=$(BUILD)/checks_eco4_$(1) ECO_FLAT=$(BUILD)/flat_eco4_$(1)
 eco4_r11_settings = ECO=eco4 ECO_RTL=$(ECO4_R11_DIR)/rtl ECO_BASE=_eco1 ECO_CONFIG_SUFFIX=_eco4 $(call eco4_folders,r11)
 eco4_r13_settings = $(grade_settings) ECO=eco4 ECO_RTL=$(ECO4_R13_DIR)/rtl ECO_SPARES=$(ECO4_SPARES) ECO_BASE=_eco2 \
   ECO_CONFIG_SUFFIX=_$(GRADE)_eco4 $(call eco4_folders,r13)
-eco4_r15_settings = $(si_settings) ECO=eco4 ECO_RTL=$(ECO4_R15_DIR)/rtl ECO_SPARES=$(ECO4_SPARES) \
+eco4_r15_settings = $(si_settings) ECO=eco4 ECO_RTL=$(ECO4_R15_DIR)/rtl ECO_SPARES=$(ECO4_R15_SPARES) \
+  ECO_SPARES_READ=$(ECO4_SPARES) \
   ECO_CONFIG_SUFFIX=_$(GRADE)_si_eco4 $(call eco4_folders,r15)
 
 .PHONY: eco4-layout-r11 eco4-layout-r13 eco4-layout-r15
@@ -50,7 +54,7 @@ check-spares-eco4-r13:
 
 check-spares-eco4-r15:
 	$(MAKE) --no-print-directory check-spares-levels $(si_settings) SPARES_STAGE=9_final SPARES_SUFFIX=_eco4 \
-	  CHECK_SPARES_USED=$(ECO4_SPARES_USED)
+	  CHECK_SPARES_USED=$(ECO4_R15_SPARES_USED)
 
 # Power by group, unit and origin from the sign-off runs, and the strip nets
 # The ECO's folders hold only the final stage, so the stage files come from each release's

@@ -6,6 +6,8 @@ FLOW_BUILD ?= $(BUILD)/flow
 ECO_SCOPE ?= u_reset_align
 # A metal-only ECO names its plan in spare cells here; a cone transplant leaves it empty.
 ECO_SPARES ?=
+# Plans that the plan reads, so that a change to them redoes the ECO
+ECO_SPARES_READ ?=
 # An ECO on an earlier ECO's databases names that ECO's folder suffix here (_eco2).
 ECO_BASE ?=
 ECO_CHANNEL := $(FLOW_BUILD)/mfe_channel_$(ECO)
@@ -82,7 +84,7 @@ $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $
 else
 # Build the patch from spare cells and route it, with every cell kept in place
 $(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash: $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash $(eco_inputs_$(1)) FORCE
-	$$(call content_hash,$$@,flow/common/eco_spares.tcl tools/pnr_hooks.tcl $(ECO_SPARES) $$($(1)_route_inputs) \
+	$$(call content_hash,$$@,flow/common/eco_spares.tcl tools/pnr_hooks.tcl $(ECO_SPARES) $(ECO_SPARES_READ) $$($(1)_route_inputs) \
 	  $(eco_inputs_$(1)) $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash)
 
 $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash \

@@ -73,7 +73,7 @@ dict for {kind insts} $free {
 
 # Resolve a reference of the plan to a net
 # {register NAME PIN} is the net on a register's pin, {gate NAME} a gate's output and
-# {before_hold REFERENCE} the net ahead of the hold buffer that drives the reference.
+# {before_hold REFERENCE} the net ahead of the hold buffers that drive the reference.
 set gate_nets [dict create]
 proc plan_net {reference} {
   global gate_nets
@@ -86,21 +86,31 @@ proc plan_net {reference} {
       return [$iterm getNet]
     }
     before_hold {
-      # Step back over the hold buffer that repair put nearest the reference
+      # Step back over the hold buffers that repair put between the reference and its driver
       # Repair names its buffers hold<N>, whatever cell it picks.
       set net [plan_net [lindex $reference 1]]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
-          set driver [$iterm getInst]
-          foreach input [$driver getITerms] {
-            if {[$input isInputSignal]} {
-              puts "eco: [lindex $reference 1] taken ahead of hold buffer [$driver getName] ([[$driver getMaster] getName])"
-              return [$input getNet]
-            }
+      while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+            set driver [$iterm getInst]
           }
         }
+        if {$driver eq "NULL"} {
+          return $net
+        }
+        set inputs {}
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend inputs $input
+          }
+        }
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+          error "eco: hold buffer [$driver getName] has no single driven input"
+        }
+        puts "eco: [lindex $reference 1] taken ahead of hold buffer [$driver getName] ([[$driver getMaster] getName])"
+        set net [[lindex $inputs 0] getNet]
       }
-      return $net
     }
     gate {
       if {![dict exists $gate_nets [lindex $reference 1]]} {
