@@ -8,8 +8,10 @@
 # than release 1.5's did. Without the buffer that path keeps about 1 ps of hold
 # at the fast corner, which the coupling that release 1.5's repairs allow for
 # takes. The buffer adds about 10 ps at the fast corner and 30 ps at the slow.
+# It is a pad: at the top, where rst_n_second's D carries no hold buffer, the
+# plan leaves it out and takes six spares as in release 1.3.1.
 
 source [file join [file dirname [info script]] 04_reset_sample_hold.spares]
 
 set eco_gates [string map {{A {before_hold {register rst_n_second D}}} {A {gate rst_n_late}}} $eco_gates]
-set eco_gates [linsert $eco_gates 0 {name rst_n_late kind buf pins {A {before_hold {register rst_n_second D}}}}]
+set eco_gates [linsert $eco_gates 0 {name rst_n_late kind buf pad 1 pins {A {before_hold {register rst_n_second D}}}}]

@@ -9,9 +9,9 @@
 ECO4_SPARES := eco/04_reset_sample_hold.spares
 # Release 1.5.1's plan adds a spare buffer to release 1.3.1's, which it reads.
 ECO4_R15_SPARES := eco/04_reset_sample_hold_r15.spares
-# Each level's patch takes six spare gates, and seven in release 1.5.1.
+# Each level's patch takes six spare gates, and release 1.5.1's channel seven.
 ECO4_SPARES_USED := 6
-ECO4_R15_SPARES_USED := 7
+ECO4_R15_CHANNEL_SPARES_USED := 7
 
 eco4_folders = ECO_VIEW=$(BUILD)/eco4_$(1)_view ECO_HANDOFF=$(BUILD)/handoff_eco4_$(1) \
   ECO_CHECKS=$(BUILD)/checks_eco4_$(1) ECO_FLAT=$(BUILD)/flat_eco4_$(1)
@@ -54,7 +54,7 @@ check-spares-eco4-r13:
 
 check-spares-eco4-r15:
 	$(MAKE) --no-print-directory check-spares-levels $(si_settings) SPARES_STAGE=9_final SPARES_SUFFIX=_eco4 \
-	  CHECK_SPARES_USED=$(ECO4_R15_SPARES_USED)
+	  CHECK_SPARES_USED=$(ECO4_SPARES_USED) CHECK_SPARES_USED_mfe_channel=$(ECO4_R15_CHANNEL_SPARES_USED)
 
 # Power by group, unit and origin from the sign-off runs, and the strip nets
 # The ECO's folders hold only the final stage, so the stage files come from each release's

@@ -3,7 +3,8 @@
 SPARES_BUILD := $(BUILD)/spares_check
 SPARES_STAGE ?= 9_final
 # An ECO's layout lies beside the release's: SPARES_SUFFIX=_$(ECO) checks it, and
-# CHECK_SPARES_USED gives the number or the names of the spares it uses.
+# CHECK_SPARES_USED gives the number or the names of the spares it uses, and
+# CHECK_SPARES_USED_<level> those of one level where the levels differ.
 SPARES_SUFFIX ?=
 CHECK_SPARES_USED ?= 0
 SPARES_BAD_GROUP := spare_fold_sequencer_1
@@ -42,7 +43,7 @@ check-spares-$(1):
 	@echo "== $(1) spares of $(SPARES_STAGE)$(SPARES_SUFFIX)"
 	set -o pipefail; $$($(1)_spares_env) CHECK_DB=$(FLOW_BUILD)/$(1)$(SPARES_SUFFIX)/$(SPARES_STAGE).odb \
 	  CHECK_LOOPS=$(SPARES_BUILD)/$(1)/loops.txt CHECK_SPARES_TREE=$(if $(filter 6_place,$(SPARES_STAGE)),0,1) \
-	  CHECK_SPARES_USED="$(CHECK_SPARES_USED)" $$(call pnr_script,scripts/check_spares.tcl) \
+	  CHECK_SPARES_USED="$(or $(CHECK_SPARES_USED_$(1)),$(CHECK_SPARES_USED))" $$(call pnr_script,scripts/check_spares.tcl) \
 	  | tee $(SPARES_BUILD)/$(1)/$(SPARES_STAGE)$(SPARES_SUFFIX).log
 endef
 

@@ -74,7 +74,9 @@ dict for {kind insts} $free {
 # Resolve a reference of the plan to a net
 # {register NAME PIN} is the net on a register's pin, {gate NAME} a gate's output and
 # {before_hold REFERENCE} the net ahead of the hold buffers that drive the reference.
+# hold_steps counts the hold buffers stepped over.
 set gate_nets [dict create]
+set hold_steps 0
 proc plan_net {reference} {
   global gate_nets
   switch [lindex $reference 0] {
@@ -109,6 +111,7 @@ proc plan_net {reference} {
           error "eco: hold buffer [$driver getName] has no single driven input"
         }
         puts "eco: [lindex $reference 1] taken ahead of hold buffer [$driver getName] ([[$driver getMaster] getName])"
+        incr ::hold_steps
         set net [[lindex $inputs 0] getNet]
       }
     }
@@ -165,6 +168,21 @@ lassign [anchor $references] anchor_x anchor_y
 foreach gate $eco_gates {
   set name [dict get $gate name]
   set kind [dict get $gate kind]
+
+  # A gate marked {pad 1} stands in for the hold buffers that its input steps back over.
+  # Where its input steps over none, that net serves the gate's loads and no spare is taken.
+  if {[dict exists $gate pad] && [dict get $gate pad]} {
+    if {[dict size [dict get $gate pins]] != 1} {
+      error "eco: pad $name has more than one input"
+    }
+    set hold_steps 0
+    set input_net [plan_net [lindex [dict values [dict get $gate pins]] 0]]
+    if {$hold_steps == 0} {
+      dict set gate_nets $name $input_net
+      puts "eco: gate $name left out, since no hold buffer stands ahead of its input"
+      continue
+    }
+  }
   if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
     error "eco: no free spare $kind gate for $name"
   }
