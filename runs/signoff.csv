@@ -90,13 +90,13 @@ mfe_channel_1333_si_eco4,core_area_um2,8595.96
 mfe_channel_1333_si_eco4,die_area_um2,9223.25
 mfe_channel_1333_si_eco4,excepted_endpoints,0
 mfe_channel_1333_si_eco4,exceptions,4
-mfe_channel_1333_si_eco4,hold_slack_ns,0.008742
+mfe_channel_1333_si_eco4,hold_slack_ns,0.008725
 mfe_channel_1333_si_eco4,period_ns,0.75
-mfe_channel_1333_si_eco4,power_mw,32.7509
-mfe_channel_1333_si_eco4,setup_slack_ns,0.026751
+mfe_channel_1333_si_eco4,power_mw,32.751
+mfe_channel_1333_si_eco4,setup_slack_ns,0.065586
 mfe_channel_1333_si_eco4,synth_cells,11645
 mfe_channel_1333_si_eco4,timed_endpoints,8754
-mfe_channel_1333_si_eco4,wire_length_um,135962
+mfe_channel_1333_si_eco4,wire_length_um,135966
 mfe_channel_eco1,bench_ops_per_step,8
 mfe_channel_eco1,bench_read_latency_steps,2
 mfe_channel_eco1,cell_area_um2,2058.05
@@ -216,13 +216,13 @@ mfe_top_1333_si_eco4,core_area_um2,21369.6
 mfe_top_1333_si_eco4,die_area_um2,62355.7
 mfe_top_1333_si_eco4,excepted_endpoints,0
 mfe_top_1333_si_eco4,exceptions,4
-mfe_top_1333_si_eco4,hold_slack_ns,0.008801
+mfe_top_1333_si_eco4,hold_slack_ns,0.00872
 mfe_top_1333_si_eco4,period_ns,0.75
 mfe_top_1333_si_eco4,power_mw,151.532
-mfe_top_1333_si_eco4,setup_slack_ns,0.085106
+mfe_top_1333_si_eco4,setup_slack_ns,0.085255
 mfe_top_1333_si_eco4,synth_cells,18875
 mfe_top_1333_si_eco4,timed_endpoints,44800
-mfe_top_1333_si_eco4,wire_length_um,428075
+mfe_top_1333_si_eco4,wire_length_um,428081
 mfe_top_eco1,bench_ops_per_step,32
 mfe_top_eco1,bench_read_latency_steps,3
 mfe_top_eco1,cell_area_um2,5607.35
