@@ -491,14 +491,20 @@ which now take release 1.1.1 as their reference.
    * - L4
      - In releases 1.3.1 and 1.5.1 the term is built from spare cells, and in
        the channel the stage's ``rst_n`` arrives late through hold buffers.
-       Taken behind release 1.3's HB2xp67, the term left the channel 52 to
-       82 ps short at the slow corner.
+       Taken behind a hold buffer, the term left the channel short of setup
+       at the slow corner, and in release 1.5.1 the channel's timing view then
+       asked the top for an earlier ``rst_n`` than release 1.5's did.
      - minor
-     - The spare plan takes ``rst_n`` ahead of HB cells (``before_hold``).
-       In release 1.3.1 that path keeps about 40 ps of hold at the fast
-       corner. In release 1.5.1 the nearest hold buffer is a BUFx2, so the
-       term stays behind both, with a thin setup margin at the slow corner.
-     - sign-off of ``mfe_channel_1333_eco4`` and ``mfe_channel_1333_si_eco4``
+     - The spare plan takes ``rst_n`` behind its port buffer, ahead of every
+       hold buffer (``before_hold``): release 1.3.1's HB2xp67, and release
+       1.5's HB3xp67 and BUFx2. Release 1.5.1 adds one spare BUFx2 ahead of
+       both inverters, so that the path keeps its hold at the fast corner
+       less the crosstalk measure's loss. There ``rst_n``'s paths to ``warn``
+       and ``logic_reset`` keep more setup slack than its path to
+       ``rst_n_second``, so the channel's timing view asks of the top what
+       release 1.5's did.
+     - sign-off of ``mfe_channel_1333_eco4`` and ``mfe_channel_1333_si_eco4``;
+       ``make xtalk-si``
      - in place
    * - L5
      - On release 1.5.1's RTL sign-off's proof leaves the channel's control

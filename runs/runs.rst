@@ -1092,6 +1092,46 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - EC4-8
+     - 66f414e+
+     - channel, release 1.5.1
+     - ECO 4 from spares on release 1.5's databases with the plan stepping back over both hold buffers on rst_n_second's D (HB3xp67 and BUFx2); crosstalk: setup +9.2 ps less loss, but 10 hold rows below 0 (worst -5.1 ps, func fast, logic_reset's D)
+     - +66.6 ps
+     - 0
+     - +1.2 ps
+     - 0
+     - 0
+     - six spares a level
+   * - EC4-9
+     - 4e5baa8
+     - both, release 1.5.1
+     - as EC4-8 with a spare BUFx2 between rst_n and both inverters at each level; channel every crosstalk delay row at 0 or above (worst +3.4 ps), top's output gate enable -13.19 ps
+     - +65.6 / +85.2 ps
+     - 0
+     - +8.7 / +8.7 ps
+     - 0
+     - 0
+     - seven spares a level
+   * - EC4-10
+     - 71210a9
+     - both, release 1.5.1
+     - as EC4-9 with the buffer a pad, left out at the top, where no hold buffer is stepped over; channel byte for byte as EC4-9; top's output gate enable -13.2 ps (-13.215), its rst_n pins +44.6 ps or more less loss
+     - +65.6 / +85.3 ps
+     - 0
+     - +8.7 / +8.7 ps
+     - 0
+     - 0
+     - seven spares in the channel, six at the top
+   * - SO5
+     - 4e5baa8 to 71210a9
+     - release 1.5.1
+     - whole sign-off with --record of mfe_channel_1333_si_eco4 (EC4-9) and mfe_top_1333_si_eco4 (EC4-10): OPEN at the channel (control mutants 13 of 20, a tool row; 14 of 20 in one of the three channel runs on EC4-8 and EC4-9) and at the top (cell area goal, levels)
+     - +65.6 / +85.3 ps
+     - 0
+     - +8.7 / +8.7 ps
+     - 0
+     - 0
+     - 32.75 / 151.53 mW; top 5,213.6 um2
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -1137,7 +1177,9 @@ release runs. EC4-1 to EC4-7 lay ECO 4 out on releases 1.3, 1.1 and 1.5,
 SO4 is the development sign-off of releases 1.1.1, 1.3.1 and 1.5.1, and E12
 is ``make signoff`` for them (run record *ECO 4: the stage-1 reset hold and
 the room assertions in shift*); a commit marked "+" is that commit with the
-attempt's plan, left uncommitted.
+attempt's plan, left uncommitted. EC4-8 to EC4-10 lay release 1.5.1 out again
+within the crosstalk bars, and SO5 is its development sign-off (run record
+*Release 1.5.1: ECO 4 within the crosstalk bars*).
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
