@@ -578,7 +578,8 @@ method of *Martinique-MFE specification*, section *Crosstalk targets*: the
 delay loss at each endpoint from the router's coupling term, and a glitch
 peak on each quiet net against 0.25 of VDD, with all aggressors switching
 together on a 10 ps edge. Neither is a sign-off crosstalk analysis, so keep
-the block's nets in the chip's own noise and crosstalk timing analysis.
+the block's nets in the chip's own noise and crosstalk timing analysis. The
+figures of releases 1.1.1, 1.3.1 and 1.5.1 below are from run E13.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +602,8 @@ the block's nets in the chip's own noise and crosstalk timing analysis.
      - -31.4 / -35.9 ps
      - 26 / 184
    * - 1.5.1
-     - -20.6 / -18.0 ps
-     - +3.4 / +5.7 ps
+     - +9.2 / -13.2 ps
+     - +3.4 / +5.6 ps
      - 2 / 25
 
 Releases 1.1.1, 1.3.1 and 1.4 carry no protection, and their figures are
@@ -610,12 +611,11 @@ reported, not met: with these estimates each of them carries setup paths at
 the slow corner that coupling would take below 0, hold paths at the fast
 corner and in shift, and quiet nets over the bound, mostly the tick enables,
 clock-gate enables and scan enables of the top. Release 1.5.1's channel
-leaves one setup end at the slow corner below 0, ``warn``'s D behind ECO 4's
-spare cells (-20.6 ps), and 2 quiet nets over the bound. Its top leaves four
-setup ends below 0, three channels' ``rst_n`` pins (worst -18.0 ps) and the
-gating check of a fabric port output gate (-13.1 ps), and 25 quiet nets over
-the bound, 20 of them enables of clock gates, listed with their reasons in
-``runs/xtalk_misses.txt``. ``scan_en`` settles at the top's sinks 0.88 ns
+meets the delay bar at every end, in both modes and at all three corners,
+and leaves 2 quiet nets over the bound. Its top leaves one setup end below 0,
+the gating check of a fabric port output gate (-13.2 ps, -13.1 ps in release
+1.5), and 25 quiet nets over the bound, 20 of them enables of clock gates,
+listed with their reasons in ``runs/xtalk_misses.txt``. ``scan_en`` settles at the top's sinks 0.88 ns
 after a change at its port, reaches the channel pins after 0.84 ns and the
 channel's sinks 0.34 ns after their pin, against the 10 ns of ``clk_scan``.
 Run E10's top (run SI8), not released, left 63 ends below 0 (worst -76.4 ps)
@@ -644,16 +644,18 @@ These differ:
   reset has acted, so a simulation of the RTL with traffic on the link in
   shift no longer stops there. No netlist changes for this.
 - Releases 1.3.1 and 1.5.1 build the term from six spare cells at each level,
-  with metal and vias only: no cell is added, removed, moved or resized. In
-  the channel the term reads ``rst_n`` ahead of the hold buffer of
-  ``rst_n_second`` in release 1.3.1, and behind it in release 1.5.1. Release
+  and release 1.5.1's channel from seven, with metal and vias only: no cell
+  is added, removed, moved or resized. In the channel the term reads
+  ``rst_n`` behind its port buffer, ahead of the hold buffers of
+  ``rst_n_second``; in release 1.5.1 a spare buffer stands between that net
+  and the term, for hold against coupling. Release
   1.1.1 adds the synthesized cones of ``logic_reset`` and ``warn`` (13 cells in
   the channel, 9 at the top) in place of ECO 1's (7 and 4 removed), with every
   other cell in place.
-- Sign-off's figures of the new databases: setup +39.1 ps in the channel and
+- Sign-off's figures of the new databases (run E13): setup +39.1 ps in the channel and
   +61.3 ps at the top in release 1.1.1, +36.2 and +49.7 ps in release 1.3.1,
-  +26.8 and +85.1 ps in release 1.5.1; hold +1.0 and +6.0 ps, +7.4 and +5.3
-  ps, +8.7 and +8.8 ps. Power and cell area stay those of the earlier
+  +65.6 and +85.3 ps in release 1.5.1; hold +1.0 and +6.0 ps, +7.4 and +5.3
+  ps, +8.7 and +8.7 ps. Power and cell area stay those of the earlier
   releases. In release 1.1.1 the top's worst setup path now ends at a
   channel's ``rst_n`` pin, whose timing view carries the new cone.
 
@@ -676,7 +678,7 @@ the chip team:
   power-up sequence under *Reset and align* above.
 - Both SRAM macros have typical timing views only, so every figure through
   them is an estimate with a 10% derate.
-- Hold slack at the fast corner is 1 to 6 ps at sign-off, with a 5% derate
+- Hold slack at the fast corner is 1 to 9 ps at sign-off, with a 5% derate
   and 8 ps of hold uncertainty. Keep at least those in the chip's timing of
   the block.
 - The views were written from the router's extraction, which reads about 8%
@@ -700,11 +702,11 @@ the chip team:
   ``make hold-count-proof`` proves equal (review row L5). Its top stands at
   SIGNOFF OPEN: its cells miss their area goal (5,214 against 5,000 um2),
   which is listed in ``signoff/pending``. The
-  crosstalk estimates leave one setup end in the channel and four at the top
-  below 0 (worst -20.6 ps) and 27 quiet nets over the glitch bound, which the
+  crosstalk estimates leave one setup end at the top below 0 (-13.2 ps, a
+  clock gate's enable) and 27 quiet nets over the glitch bound, which the
   chip's own crosstalk analysis must confirm or clear. Its hold buffers exceed
   a tenth of the placed cells (10.3% in the channel, 15.1% at the top).
-  clk_half's skew in flat timing at the slow corner is 99.6 ps, within the
+  clk_half's skew in flat timing at the slow corner is 99.7 ps (run E13), within the
   100 ps that the crossings assume.
 
 Pin order

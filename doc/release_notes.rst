@@ -9,8 +9,9 @@ Each of these is an earlier release with ECO 4 on its routed databases, a
 drop-in replacement with the same outline, pins, pin order and macro places:
 release 1.1.1 at 1.2 GHz, and releases 1.3.1 and 1.5.1 at 1.333 GHz. They
 replace releases 1.1, 1.3 and 1.5, which are no longer handed off, and
-release 1.4. The run record *ECO 4: the stage-1 reset hold and the room
-assertions in shift* holds the figures.
+release 1.4. The run records *ECO 4: the stage-1 reset hold and the room
+assertions in shift* and *Release 1.5.1: ECO 4 within the crosstalk bars*
+hold the figures.
 
 What changed
 ------------
@@ -26,9 +27,16 @@ What changed
   0 until the later reset's own counts open the link (review row K4). It also
   rests the fabric port's room assertions from scan shift until the next
   reset has acted; that part changes no netlist.
-- Releases 1.3.1 and 1.5.1 build the term from six spare cells at each level
-  with metal and vias only (``eco/04_reset_sample_hold.spares``). Release
-  1.1.1 transplants ECO 4's synthesized cones onto ECO 1's databases.
+- Releases 1.3.1 and 1.5.1 build the term from six spare cells at each level,
+  and release 1.5.1's channel from seven, with metal and vias only
+  (``eco/04_reset_sample_hold.spares``, ``eco/04_reset_sample_hold_r15.spares``).
+  In the channel the term takes ``rst_n`` behind its port buffer, ahead of
+  its hold buffers; in release 1.5.1 through a spare buffer that keeps hold
+  less the coupling loss, so that the channel keeps release 1.5's crosstalk
+  figures and its timing view asks of the top what release 1.5's did.
+  Release 1.1.1 transplants ECO 4's synthesized cones onto ECO 1's databases.
+- The crosstalk judge holds a listed delay miss open at one end, down to a
+  floor, so a new end below 0 in a listed row fails.
 - The project's checks that took release 1.1's behaviour at R+12 as their
   reference judge by the interface: the port comparisons take release 1.1.1
   as their reference, the reset hold test covers gaps up to 12 edges, and the
@@ -41,15 +49,16 @@ Verdicts
 
 Run SO4, the development sign-off of the six configurations, gives SIGNOFF
 PASS at ``mfe_channel_eco4`` and ``mfe_top_eco4`` (release 1.1.1) and at
-``mfe_channel_1333_eco4`` and ``mfe_top_1333_eco4`` (release 1.3.1). Release
-1.5.1 stands at SIGNOFF OPEN: its channel's benches catch 13 of 20 control
-mutants against a bar of 14, because sign-off's proof leaves one that
-changes no output undecided on this RTL (``make hold-count-proof`` proves it
-equal), and its top misses its cell area goal (5,213.6 against 5,000 um2),
-with the levels check following the channel. Run E12, ``make signoff`` from
-a clean checkout at commit 37116b5 (8,845 s), rebuilt every ECO 4 database
-byte for byte and gave the same verdicts and figures; 63 project checks pass,
-and ``checks-eco4-r15`` fails on the hold buffer share below. ``signoff run
+``mfe_channel_1333_eco4`` and ``mfe_top_1333_eco4`` (release 1.3.1), and run
+SO5 signs off release 1.5.1 as laid out now. Release 1.5.1 stands at SIGNOFF
+OPEN: its channel's benches catch 13 of 20 control mutants against a bar of
+14 in all but one run, because sign-off's proof leaves one that changes no
+output undecided on this RTL (``make hold-count-proof`` proves it equal), and
+its top misses its cell area goal (5,213.6 against 5,000 um2), with the
+levels check following the channel. Run E13, ``make signoff`` from a clean
+checkout at commit 62bc995 (8,886 s), rebuilt every ECO 4 database byte for
+byte and gave the same verdicts and figures; 63 project checks pass, and
+``checks-eco4-r15`` fails on the hold buffer share below. ``signoff run
 --release`` was not run on these releases.
 
 Open in 1.5.1
@@ -57,14 +66,14 @@ Open in 1.5.1
 
 - The channel's control mutant count and the top's cell area goal, as above
   (``signoff/pending``).
-- The crosstalk estimates: one setup end in the channel (-20.6 ps, ``warn``'s
-  D behind ECO 4's spare cells) and four at the top (three channels' ``rst_n``
-  pins, worst -18.0 ps, and a clock gate's enable, -13.1 ps) lose more to
-  coupling than they have; 2 quiet nets in the channel and 25 at the top are
-  over the glitch bound (``runs/xtalk_misses.txt``).
+- The crosstalk estimates, as in release 1.5: the channel meets the delay
+  bar; at the top one setup end, a clock gate's enable, loses more to
+  coupling than it has (-13.2 ps, -13.1 ps in release 1.5); 2 quiet nets in
+  the channel and 25 at the top are over the glitch bound
+  (``runs/xtalk_misses.txt``).
 - Hold buffers take 10.3% of the channel's placed cells and 15.1% of the
   top's against a tenth (``make checks-eco4-r15`` fails on it). clk_half's
-  skew in flat timing is 99.6 ps.
+  skew in flat timing is 99.7 ps (run E13).
 
 Release 1.5
 ===========

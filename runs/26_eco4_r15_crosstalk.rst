@@ -37,7 +37,7 @@ Until then one listed row held every end of its row open, so the top's three
 The judge now keys a listed delay miss by its end and gives it a floor
 (``delay:ROW@END>=FLOOR_NS``): an end below 0 that is not listed fails, and
 so does a listed end below its floor. The list holds release 1.5's misses
-only, with the output gate enable's floor at -13.2 ps. ``make
+only, with the output gate enable's floor at -13.3 ps (see below). ``make
 xtalk-judge-bad`` sees a listed end fail below its floor and a row fail whose
 worst end is missing from its ends below 0.
 
@@ -62,7 +62,7 @@ passed, and release 1.3.1's databases come out byte for byte as before.
    * - EC4-8
      - ``rst_n`` ahead of both hold buffers, six spares a level
      - +66.6 / +1.2 ps
-     - +9.2 ps / -5.1 ps (10 hold rows below 0)
+     - +9.7 ps / -5.1 ps (10 hold rows below 0)
      - not signed off
    * - EC4-9
      - as EC4-8, with a spare BUFx2 between ``rst_n`` and both inverters
@@ -80,7 +80,8 @@ Without a pad the path kept 1.2 ps of hold at the fast corner, against the
 early edge of coupling that release 1.5's repairs allow for; the measure took
 it below 0 in every hold row (worst -5.1 ps, func at the fast corner, at
 ``logic_reset``'s D). The spare BUFx2 (``eco/04_reset_sample_hold_r15.spares``)
-adds about 11 ps there and 29 ps at the slow corner. The channel's ends of
+adds about 11 ps there and 29 ps at the slow corner, by the router's own
+timing of the ECO. The channel's ends of
 the term now read, from the crosstalk measure of EC4-9 (sign-off's slack, the
 loss, and slack less loss, in ns)::
 
@@ -174,3 +175,34 @@ It reads -13.215 ps, against -13.117 ps in E12 and -13.1 ps in release 1.5.
 The path's cells and nets, its clock nets included, are routed as in release
 1.5's database; ECO 4's routing moved 130 other nets beside its own 12, and
 the 0.1 ps was not traced to one of them. Its listed floor is -13.3 ps.
+
+Clean checkout (runs E13 and CI20)
+----------------------------------
+
+Run E13 is ``make signoff`` at commit 62bc995 from a clean checkout with an
+empty build folder, on 15 cores. Its layout lanes finished after 2,933 s;
+every ECO 4 database (DEF and GDS of both levels of the three releases)
+equals the development build's byte for byte, release 1.5.1's those of
+EC4-10, and its six sign-off runs repeat the figures of SO4 and SO5, each
+passing its record check. The whole run took 8,886 s and exits 1, because
+one project check fails as before::
+
+   SIGNOFF PASS mfe_channel_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_eco4: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfe_channel_1333_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mfe_top_1333_eco4: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN mfe_channel_1333_si_eco4 (not signed off): 29 passed; open: mutants; ...
+   SIGNOFF OPEN mfe_top_1333_si_eco4 (not signed off): 29 passed; open: levels, goals; ...
+   signoff: 8886 s, exit 1
+
+Of the project checks, 63 pass and reject their bad inputs, and
+``checks-eco4-r15`` fails on the hold buffer share (10.3% and 15.1%), which
+ECO 4 leaves as release 1.5 had it. The flat check passes with setup +53.5 ps
+(+51.7 ps in E12), hold +9.7 ps and clk_half's skew at 99.7 ps (99.6 ps in
+E12). ``make xtalk-si`` holds release 1.5.1 open on release 1.5's misses
+only: the channel's two glitch groups, and at the top the output gate enable
+(-13.2 ps) and six glitch groups. The channel's control mutants count 13 of
+20 again. ``signoff run --release`` was not run.
+
+Run CI20 is ``make ci`` at the same commit in a fresh clone with an empty
+HOME, beside E13's layouts: 38 steps passed in 1,339 s.

@@ -1132,6 +1132,26 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 32.75 / 151.53 mW; top 5,213.6 um2
+   * - E13
+     - 62bc995
+     - releases 1.1.1, 1.3.1 and 1.5.1, clean checkout
+     - make signoff: SIGNOFF PASS for the four configurations of releases 1.1.1 and 1.3.1, SIGNOFF OPEN for mfe_channel_1333_si_eco4 (control mutants 13 of 20, a tool row) and mfe_top_1333_si_eco4 (cell area goal, levels); 63 project checks pass, checks-eco4-r15 fails (hold buffer share); crosstalk judge OPEN on release 1.5's listed misses only; 8,886 s
+     - +39.1 / +61.3 ps (1.1.1), +36.2 / +49.7 ps (1.3.1), +65.6 / +85.3 ps (1.5.1)
+     - 0
+     - +1.0 / +6.0 ps, +7.4 / +5.3 ps, +8.7 / +8.7 ps
+     - 0
+     - 0
+     - every ECO 4 database byte for byte as the development build (EC4-3, EC4-5, EC4-10)
+   * - CI20
+     - 62bc995
+     - both, clean checkout
+     - make ci: 38 steps passed in 1,339 s, beside run E13's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -1178,8 +1198,9 @@ SO4 is the development sign-off of releases 1.1.1, 1.3.1 and 1.5.1, and E12
 is ``make signoff`` for them (run record *ECO 4: the stage-1 reset hold and
 the room assertions in shift*); a commit marked "+" is that commit with the
 attempt's plan, left uncommitted. EC4-8 to EC4-10 lay release 1.5.1 out again
-within the crosstalk bars, and SO5 is its development sign-off (run record
-*Release 1.5.1: ECO 4 within the crosstalk bars*).
+within the crosstalk bars, SO5 is its development sign-off, and E13 is
+``make signoff`` for the three releases (run record *Release 1.5.1: ECO 4
+within the crosstalk bars*).
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
