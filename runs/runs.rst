@@ -1152,6 +1152,16 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - CI21
+     - 4f86c12
+     - both, clean checkout
+     - make ci: 38 steps passed in 1,354 s, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
