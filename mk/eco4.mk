@@ -9,6 +9,8 @@
 ECO4_SPARES := eco/04_reset_sample_hold.spares
 # Release 1.5.1's plan adds a spare buffer to release 1.3.1's, which it reads.
 ECO4_R15_SPARES := eco/04_reset_sample_hold_r15.spares
+# Release 1.5.1's top routes the ECO with branches and a clock keep-out.
+ECO4_R15_TOP_ROUTE := flow/mfe_top/eco4_route_1333_si.tcl
 # Each level's patch takes six spare gates, and release 1.5.1's channel seven.
 ECO4_SPARES_USED := 6
 ECO4_R15_CHANNEL_SPARES_USED := 7
@@ -19,7 +21,7 @@ eco4_r11_settings = ECO=eco4 ECO_RTL=$(ECO4_R11_DIR)/rtl ECO_BASE=_eco1 ECO_CONF
 eco4_r13_settings = $(grade_settings) ECO=eco4 ECO_RTL=$(ECO4_R13_DIR)/rtl ECO_SPARES=$(ECO4_SPARES) ECO_BASE=_eco2 \
   ECO_CONFIG_SUFFIX=_$(GRADE)_eco4 $(call eco4_folders,r13)
 eco4_r15_settings = $(si_settings) ECO=eco4 ECO_RTL=$(ECO4_R15_DIR)/rtl ECO_SPARES=$(ECO4_R15_SPARES) \
-  ECO_SPARES_READ=$(ECO4_SPARES) \
+  ECO_SPARES_READ=$(ECO4_SPARES) ECO_ROUTE_SETTINGS_mfe_top=$(ECO4_R15_TOP_ROUTE) \
   ECO_CONFIG_SUFFIX=_$(GRADE)_si_eco4 $(call eco4_folders,r15)
 
 .PHONY: eco4-layout-r11 eco4-layout-r13 eco4-layout-r15

@@ -8,6 +8,9 @@ ECO_SCOPE ?= u_reset_align
 ECO_SPARES ?=
 # Plans that the plan reads, so that a change to them redoes the ECO
 ECO_SPARES_READ ?=
+# A level's settings for the routing of a spare ECO (branches, clock keep-out), where it has them
+ECO_ROUTE_SETTINGS_mfe_channel ?=
+ECO_ROUTE_SETTINGS_mfe_top ?=
 # An ECO on an earlier ECO's databases names that ECO's folder suffix here (_eco2).
 ECO_BASE ?=
 ECO_CHANNEL := $(FLOW_BUILD)/mfe_channel_$(ECO)
@@ -84,7 +87,8 @@ $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $
 else
 # Build the patch from spare cells and route it, with every cell kept in place
 $(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash: $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash $(eco_inputs_$(1)) FORCE
-	$$(call content_hash,$$@,flow/common/eco_spares.tcl tools/pnr_hooks.tcl $(ECO_SPARES) $(ECO_SPARES_READ) $$($(1)_route_inputs) \
+	$$(call content_hash,$$@,flow/common/eco_spares.tcl flow/common/eco_keepout.tcl tools/pnr_hooks.tcl $(ECO_SPARES) $(ECO_SPARES_READ) \
+	  $(ECO_ROUTE_SETTINGS_$(1)) $$($(1)_route_inputs) \
 	  $(eco_inputs_$(1)) $(FLOW_BUILD)/$(1)$(ECO_BASE)/9_final.hash)
 
 $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $(FLOW_BUILD)/$(1)_$(ECO)/9_final.hash \
@@ -92,6 +96,7 @@ $(FLOW_BUILD)/$(1)_$(ECO)/9_final.odb $(FLOW_BUILD)/$(1)_$(ECO)/9_final.def &: $
 	@echo "== $(1) $(ECO) from spare cells"
 	@start=$$$$(date +%s); \
 	  $$(eco_run_env_$(1)) FLOW_ECO_START=$(FLOW_BUILD)/$(1)$(ECO_BASE) FLOW_ECO_PLAN=$(ECO_SPARES) \
+	    FLOW_ECO_ROUTE_SETTINGS=$(ECO_ROUTE_SETTINGS_$(1)) \
 	    $$(call pnr_run,flow/common/eco_spares.tcl,$(FLOW_BUILD)/$(1)_$(ECO)/9_final.log); \
 	  echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_BUILD)/$(1)_$(ECO)/9_final.seconds
 	@grep -E $(ECO_LOG_LINES) $(FLOW_BUILD)/$(1)_$(ECO)/9_final.log || true

@@ -9,6 +9,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 source $::env(FLOW_ECO_PLAN)
+
+# A level's settings for the ECO's routing, where the ECO names a file
+# eco_branches 1: a net that only gains loads keeps its wires, and the router
+#   adds a branch to each new pin, so that the wires beside it stay as they were.
+#   A net that loses a pin is routed anew, since its old wire would end in a stub.
+# eco_clock_keepout {DISTANCE LOWEST ADJACENT MARGIN}: while the ECO routes,
+#   the free track stretches within DISTANCE um of the clock wires on LOWEST
+#   and above, and on the layers next to the clock wires on ADJACENT and above,
+#   are blocked in a window MARGIN um round the spares and registers of the
+#   plan, so that neither the new wires nor the wires that the router moves
+#   come nearer to a clock than they were (eco_keepout.tcl).
+set eco_branches 0
+if {[info exists ::env(FLOW_ECO_ROUTE_SETTINGS)] && $::env(FLOW_ECO_ROUTE_SETTINGS) ne ""} {
+  source $::env(FLOW_ECO_ROUTE_SETTINGS)
+  puts "eco: routing settings from $::env(FLOW_ECO_ROUTE_SETTINGS)"
+}
 foreach name {eco_net_prefix eco_scope eco_gates eco_reconnect} {
   if {![info exists $name]} {
     error "eco: the plan sets no $name"
@@ -154,6 +170,7 @@ global_route -start_incremental
 # A gate is anchored at the registers of the whole plan, so the gates of one
 # fix come from the same few groups.
 set touched [dict create]
+set lost [dict create]
 set used {}
 set references {}
 foreach gate $eco_gates {
@@ -214,6 +231,7 @@ foreach gate $eco_gates {
       error "eco: [[$best getMaster] getName] has no input $pin"
     }
     dict set touched [[$iterm getNet] getName] 1
+    dict set lost [[$iterm getNet] getName] 1
     set net [plan_net $reference]
     $iterm disconnect
     $iterm connect $net
@@ -256,6 +274,7 @@ foreach move $eco_reconnect {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
+    dict set lost [$old getName] 1
     $iterm disconnect
   }
   set net [plan_net [dict get $move net]]
@@ -264,20 +283,54 @@ foreach move $eco_reconnect {
   puts "eco: connected [[$iterm getInst] getName]/[dict get $move pin] to [$net getName]"
 }
 
-# Route the touched nets again
+# Route the touched nets again, or branch those that only gain loads
 set rerouted 0
+set branched 0
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set wire [$net getWire]
+  if {$wire ne "NULL" && $eco_branches && ![dict exists $lost $name]} {
+    puts "eco: net $name keeps its wires and gains a branch"
+    incr branched
+    continue
+  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $rerouted nets to route again, $branched to branch"
 global_route -end_incremental
 set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
+
+# Keep the routing off the clock wires round the plan's cells
+set keepout {}
+if {[info exists eco_clock_keepout]} {
+  source [file join [file dirname [info script]] eco_keepout.tcl]
+  lassign $eco_clock_keepout distance lowest adjacent margin
+  set boxes {}
+  foreach entry $used {
+    lappend boxes [[find_cell [lindex $entry 1]] getBBox]
+  }
+  foreach reference $references {
+    if {[lindex $reference 0] eq "register"} {
+      lappend boxes [[find_register [lindex $reference 1]] getBBox]
+    }
+  }
+  set margin [ord::microns_to_dbu $margin]
+  set window [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+  set keepout [clock_keepout_create $window [ord::microns_to_dbu $distance] $lowest $adjacent $route_top_layer]
+  set keepout [clock_keepout_prune $keepout $reports/eco_keepout_drc.rpt]
+  puts "eco: [llength $keepout] clock keep-out obstructions in the window [lmap value $window {ord::dbu_to_microns $value}] um"
+}
 detailed_route -output_drc $reports/eco_route_drc.rpt {*}$route_args -verbose 1
+if {[llength $keepout] > 0} {
+  clock_keepout_remove $keepout
+  puts "eco: clock keep-out taken away"
+}
 
 # Check the route and the antennas
 set drc_count [router_violations]
@@ -310,7 +363,7 @@ if {[llength [$block getInsts]] != [dict size $start_cells]} {
 if {$changed > 0} {
   error "eco: $changed cells differ from the start, where a metal-only ECO changes none"
 }
-puts "eco figures: spares used [llength $used], cells added 0, removed 0, resized 0, moved 0, nets routed again $rerouted"
+puts "eco figures: spares used [llength $used], cells added 0, removed 0, resized 0, moved 0, nets routed again $rerouted, nets branched $branched"
 
 # Write the final database before extraction, which drops the router's patches
 save_stage 9_final
