@@ -300,10 +300,9 @@ foreach name [lsort [dict keys $touched]] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again, $branched to branch"
-global_route -end_incremental
-set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
-
 # Keep the routing off the clock wires round the plan's cells
+# The obstructions stand before the global routes are updated, so that those
+# of the touched nets go round them too.
 set keepout {}
 if {[info exists eco_clock_keepout]} {
   source [file join [file dirname [info script]] eco_keepout.tcl]
@@ -326,6 +325,9 @@ if {[info exists eco_clock_keepout]} {
   set keepout [clock_keepout_prune $keepout $reports/eco_keepout_drc.rpt]
   puts "eco: [llength $keepout] clock keep-out obstructions in the window [lmap value $window {ord::dbu_to_microns $value}] um"
 }
+global_route -end_incremental
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer]
+
 detailed_route -output_drc $reports/eco_route_drc.rpt {*}$route_args -verbose 1
 if {[llength $keepout] > 0} {
   clock_keepout_remove $keepout
