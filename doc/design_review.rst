@@ -517,6 +517,20 @@ which now take release 1.1.1 as their reference.
        and the mutant equal; the row stands in ``signoff/pending``.
      - ``make hold-count-proof``, ``make hold-count-proof-bad``
      - open (tool)
+   * - L6
+     - At release 1.5.1's top the spares and registers of ECO 4 lie under the
+       clk_fold tree that launches release 1.5's one listed crosstalk end, a
+       fabric port output gate's enable. Routed anew, the touched nets and
+       the nets that the router moved added load to that tree, and the end
+       fell from -13.118 to -13.215 ps.
+     - minor
+     - The top's ECO keeps the wires of nets that only gain loads and routes
+       with the free tracks beside the clock wires of the ECO's window
+       blocked, before the global routes are updated
+       (``flow/mfe_top/eco4_route_1333_si.tcl``). The end reads better than
+       its floor, release 1.5's figure, held in ``runs/xtalk_misses.txt``.
+     - ``make xtalk-si``
+     - in place
 
 Release 1.4
 ===========

@@ -10,8 +10,8 @@ drop-in replacement with the same outline, pins, pin order and macro places:
 release 1.1.1 at 1.2 GHz, and releases 1.3.1 and 1.5.1 at 1.333 GHz. They
 replace releases 1.1, 1.3 and 1.5, which are no longer handed off, and
 release 1.4. The run records *ECO 4: the stage-1 reset hold and the room
-assertions in shift* and *Release 1.5.1: ECO 4 within the crosstalk bars*
-hold the figures.
+assertions in shift*, *Release 1.5.1: ECO 4 within the crosstalk bars* and
+*Release 1.5.1: ECO 4 at the top kept off the clock tree* hold the figures.
 
 What changed
 ------------
@@ -34,9 +34,14 @@ What changed
   its hold buffers; in release 1.5.1 through a spare buffer that keeps hold
   less the coupling loss, so that the channel keeps release 1.5's crosstalk
   figures and its timing view asks of the top what release 1.5's did.
+  At release 1.5.1's top, whose spares lie under the clk_fold tree, the ECO
+  keeps the wires of nets that only gain loads and routes with the free
+  tracks beside the clock wires of its window blocked, so that its one listed
+  crosstalk end reads no worse than in release 1.5.
   Release 1.1.1 transplants ECO 4's synthesized cones onto ECO 1's databases.
 - The crosstalk judge holds a listed delay miss open at one end, down to a
-  floor, so a new end below 0 in a listed row fails.
+  floor, so a new end below 0 in a listed row fails. The top's output gate
+  enable is held at release 1.5's figure, -13.118 ps.
 - The project's checks that took release 1.1's behaviour at R+12 as their
   reference judge by the interface: the port comparisons take release 1.1.1
   as their reference, the reset hold test covers gaps up to 12 edges, and the
@@ -55,10 +60,13 @@ OPEN: its channel's benches catch 13 of 20 control mutants against a bar of
 14 in all but one run, because sign-off's proof leaves one that changes no
 output undecided on this RTL (``make hold-count-proof`` proves it equal), and
 its top misses its cell area goal (5,213.6 against 5,000 um2), with the
-levels check following the channel. Run E13, ``make signoff`` from a clean
-checkout at commit 62bc995 (8,886 s), rebuilt every ECO 4 database byte for
-byte and gave the same verdicts and figures; 63 project checks pass, and
-``checks-eco4-r15`` fails on the hold buffer share below. ``signoff run
+levels check following the channel. Run E14, ``make signoff`` from a clean
+checkout at commit ccd0121 (6,473 s), with release 1.5.1's top routed off the
+clock tree, rebuilt every ECO 4 database of the development build byte for
+byte; its proof settled the channel's survivor, so ``mfe_channel_1333_si_eco4``
+passed (14 of 20) and the top stands open on its cell area goal alone. 63
+project checks pass, and ``checks-eco4-r15`` fails on the hold buffer share
+below. ``signoff run
 --release`` was not run on these releases.
 
 Open in 1.5.1
@@ -68,12 +76,12 @@ Open in 1.5.1
   (``signoff/pending``).
 - The crosstalk estimates, as in release 1.5: the channel meets the delay
   bar; at the top one setup end, a clock gate's enable, loses more to
-  coupling than it has (-13.2 ps, -13.1 ps in release 1.5); 2 quiet nets in
-  the channel and 25 at the top are over the glitch bound
+  coupling than it has (-13.0 ps, -13.1 ps in release 1.5); 2 quiet nets in
+  the channel and 29 at the top are over the glitch bound (28 in release 1.5)
   (``runs/xtalk_misses.txt``).
 - Hold buffers take 10.3% of the channel's placed cells and 15.1% of the
   top's against a tenth (``make checks-eco4-r15`` fails on it). clk_half's
-  skew in flat timing is 99.7 ps (run E13).
+  skew in flat timing is 99.6 ps (run E14).
 
 Release 1.5
 ===========

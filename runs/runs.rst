@@ -1162,6 +1162,76 @@ table give the cause and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - EC4-11
+     - 0779683+
+     - top, release 1.5.1
+     - ECO 4 routed with branches: nets that only gain loads keep their wires; the same with every other net under dont_touch; output gate enable -13.151 ps less loss, rst_n_second's D branch beside clknet_leaf_7 on M6
+     - +85.2 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 13 nets routed otherwise than in release 1.5
+   * - EC4-12
+     - 0779683+
+     - top, release 1.5.1
+     - as EC4-11 with the touched nets' layers set for the route (four ways); enable -13.194 to -13.074 ps; on M2-M3 the pin stubs of two clock nets moved
+     - +84.6 to +85.2 ps
+     - 0
+     - +8.7 to +8.8 ps
+     - 0
+     - 0
+     - 14 to 43 nets
+   * - EC4-13
+     - 0779683+
+     - top, release 1.5.1
+     - as EC4-11 with the touched nets, or every clock net, routed first; enable as without
+     - +84.6 / +85.2 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 21 / 43 nets
+   * - EC4-14
+     - 0779683+, 44726aa
+     - top, release 1.5.1
+     - clock keep-out set after the global update (10 um window with and without branches, 3 um with branches, M6-M7 clocks only); enable -13.473 to -12.869 ps; the committed 3 um window by make -12.959 ps with fast hold +7.5 ps
+     - +85.0 ps (by make)
+     - 0
+     - +7.5 ps (by make)
+     - 0
+     - 0
+     - 96 to 311 nets
+   * - EC4-15
+     - ccd0121
+     - top, release 1.5.1
+     - branches and the clock keep-out before the global update, 3 um window; 1,844 obstructions; enable -12.973 ps less loss; crosstalk judge OPEN on the listed misses
+     - +85.0 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 84 nets; channel byte for byte as EC4-9
+   * - E14
+     - ccd0121
+     - releases 1.1.1, 1.3.1 and 1.5.1, clean checkout
+     - make signoff: SIGNOFF PASS for the four configurations of releases 1.1.1 and 1.3.1 and for mfe_channel_1333_si_eco4, whose proof settled survivor 96 (14 of 20), SIGNOFF OPEN for mfe_top_1333_si_eco4 (cell area goal); 63 project checks pass, checks-eco4-r15 fails (hold buffer share); crosstalk judge OPEN on the listed misses, the output gate enable at -12.973 ps over its floor of -13.118 ps; 6,473 s
+     - +39.1 / +61.3 ps (1.1.1), +36.2 / +49.7 ps (1.3.1), +65.6 / +85.0 ps (1.5.1)
+     - 0
+     - +1.0 / +6.0 ps, +7.4 / +5.3 ps, +8.7 / +8.8 ps
+     - 0
+     - 0
+     - release 1.5.1's ECO 4 databases, DEF and GDS, byte for byte as the development build (EC4-9, EC4-15)
+   * - CI22
+     - 44726aa
+     - both, clean checkout
+     - make ci: 38 steps passed in 986 s, beside a first start of run E14, stopped when the keep-out moved ahead of the global update, and E14's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs L1 to L4 mend hold repair, the shift balance and the turn loops (run
 records *Hold repair at its causes*, *Shift balance and flat timing* and
@@ -1210,7 +1280,10 @@ the room assertions in shift*); a commit marked "+" is that commit with the
 attempt's plan, left uncommitted. EC4-8 to EC4-10 lay release 1.5.1 out again
 within the crosstalk bars, SO5 is its development sign-off, and E13 is
 ``make signoff`` for the three releases (run record *Release 1.5.1: ECO 4
-within the crosstalk bars*).
+within the crosstalk bars*). EC4-11 to EC4-15 route ECO 4 at release 1.5.1's
+top again, off the clock tree, and E14 is ``make signoff`` with EC4-15 (run
+record *Release 1.5.1: ECO 4 at the top kept off the clock tree*); a commit
+marked "+" is that commit with the attempt's options, left uncommitted.
 
 F2 is the flat check on the layout of commit 5b7ed0d: every functional
 target holds (setup +38.7 ps, hold +10.9 ps, worst crossing 96.0 ps), while
