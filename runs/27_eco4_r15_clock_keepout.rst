@@ -206,4 +206,6 @@ run.
 
 Run CI22 is ``make ci`` at 44726aa in a fresh clone with an empty HOME,
 beside the first start of E14 and E14's layouts: 38 steps passed in 986 s.
-The commits after ccd0121 change documents and run records only.
+Run CI23 is ``make ci`` at 750fa12, which records E14, alone: 38 steps
+passed in 1,043 s. The commits after ccd0121 change documents and run
+records only.

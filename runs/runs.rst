@@ -1222,6 +1222,16 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - release 1.5.1's ECO 4 databases, DEF and GDS, byte for byte as the development build (EC4-9, EC4-15)
+   * - CI23
+     - 750fa12
+     - both, clean checkout
+     - make ci: 38 steps passed in 1,043 s, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - CI22
      - 44726aa
      - both, clean checkout
