@@ -1222,20 +1222,20 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 0
      - release 1.5.1's ECO 4 databases, DEF and GDS, byte for byte as the development build (EC4-9, EC4-15)
-   * - CI23
-     - 750fa12
-     - both, clean checkout
-     - make ci: 38 steps passed in 1,043 s, alone
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
    * - CI22
      - 44726aa
      - both, clean checkout
      - make ci: 38 steps passed in 986 s, beside a first start of run E14, stopped when the keep-out moved ahead of the global update, and E14's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - CI23
+     - 750fa12
+     - both, clean checkout
+     - make ci: 38 steps passed in 1,043 s, alone
      - n/a
      - n/a
      - n/a
